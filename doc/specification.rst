@@ -96,6 +96,9 @@ packed back to back at any byte position. A PDU is a 4-byte header and 0 to
      - 31:24
      - payload length in bytes
 
+The switch sends contiguous ``tkeep``. The block takes 16 bytes from every
+beat but the last, and the number of set ``tkeep`` bits from the last beat.
+
 A frame shorter than 4 bytes, or a PDU header cut by ``tlast`` (one to three
 bytes left in the frame), is discarded and counted as malformed. A PDU whose
 payload is cut by ``tlast`` is completed with zero bytes up to its declared
@@ -248,7 +251,11 @@ Eight 32-bit counters wrap at 2^32 and are cleared by a core reset.
    * - 7
      - malformed frames and commands
 
-A PDU with several destinations counts once in counters 0 to 3.
+A PDU with several destinations counts once in counters 0 to 3. A copy or a
+rule whose destination is CONTAINERS or more (possible only with fewer than 32
+containers) is dropped: the copy counts as malformed, the rule as skipped.
+Counters 5 and 6 do not follow the stream, so a read returns their value when
+the read leaves the pipeline.
 
 Configuration commands
 ----------------------
@@ -272,10 +279,12 @@ holds the opcode in bits 23:20, the table in bits 19:16 and the index in bits
      - returns the entry in a status frame
 
 Tables: 0 route way 0, 1 route way 1, 2 rule store, 3 container registers,
-4 counters (read only). Any other opcode, table, length, non-zero bits 15:8,
-a write to the counters, or a container index of CONTAINERS or more is
-ignored and counted as malformed. Its payload is skipped by its declared
-length.
+4 counters (read only, index 0 to 7, the count in bits 31:0 and zero above).
+Any other opcode, table, length, non-zero bits 15:8, a write to the counters,
+a counter index of 8 or more, or a container index of CONTAINERS or more is
+ignored and counted as malformed, and gives no status frame. Its payload is
+skipped by its declared length. A command whose payload is cut by ``tlast`` is
+discarded and counted as malformed.
 
 Commands take effect in stream order: a command acts after every PDU ahead of
 it in the ingress stream has passed the stage that owns the table, and before
@@ -478,7 +487,10 @@ A slot retires only at a PDU boundary, in one of three ways:
 - misfit: the reservation finds that the next item does not fit;
 - full: its fill is 253 or more, so no PDU can fit;
 - expiry: its timer has reached 16 times its timeout (timeout not 0). The
-  timer counts core cycles from the first append after the slot opened.
+  timer counts core cycles from the first append after the slot opened. A
+  timeout written while the timer runs applies at once, and 0 stops expiry.
+  Only the earliest retirement time is specified, because the scheduler may
+  pass over the slot for a while.
 
 The flush scheduler picks one full or expired slot per cycle by round robin.
 Its pick, grant and request clear take one cycle, which is the second
@@ -621,8 +633,18 @@ zero, ``tkeep`` 0x0001, ``tlast`` 1, ``tuser[0]`` 1). An ingress frame cut by
 the reset is dropped up to and including its ``tlast``: those beats are
 accepted and discarded once the reset has ended.
 
-After either reset, the first beat accepted on ``s_axis`` is written in the
-first cycle after ``s_axis_tready`` rises.
+When both resets overlap, each side behaves as for its own reset, and the
+ports open after the later release. ``s_axis_tready`` rises within 8 clk_sw
+cycles of the later release (the route table clear does not hold the ingress
+FIFO's write side), and a beat offered in the first cycle that
+``s_axis_tready`` is high is accepted.
+
+In test mode (``test_mode`` high) both resets must be held inactive, because
+scan and capture own every register. The link flops are on the scan chains, so
+the neighbours must ignore ``noc_e_data`` and ``noc_w_credit`` while
+``test_mode`` is high. The first capture pulse comes on the eighth or ninth
+functional clock edge after ``scan_en`` falls, so ``scan_en`` must stay low
+for at least 12 cycles of the captured domain's clock.
 
 NoC link
 --------

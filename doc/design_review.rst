@@ -1,0 +1,168 @@
+Mirandela-PRE design review
+===========================
+
+Before design work started, the architecture plan was checked against the
+requirements by working concrete cases through it: area and pin counts,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each row below is a fault shown by such a case,
+with the fix now in the specification. R1 to R12 came from that review and
+R13 to R18 from a second reading of the plan.
+
+Testbench runs are named by their plusarg (``+test=NAME``). Flow steps are
+named by stage or by the sign-off group that judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With flits and credits arriving every cycle, ``rst_core_n`` alone
+       cleared the link's valid and credit bits, so flits and credits were
+       lost and the cluster's credit count stayed short.
+     - high
+     - The link flops have no reset.
+     - ``+test=link_reset``: minimum-length core reset in link traffic, every
+       flit and credit out two cycles after it went in
+   * - R2
+     - Two 12-byte PDUs for one container two cycles apart both landed at the
+       same offset, and two 52-byte PDUs at fill 200 both passed the fit test.
+     - high
+     - Space reservation is one cycle (read, fit, retire or reopen, write
+       back) with a bypass to the next item.
+     - ``+test=same_container``: PDUs and rules to one container 0 to 3 cycles
+       apart, and an 8-byte then a 5-byte signal PDU at fill 248
+   * - R3
+     - Retirement raced the fill pipeline. An expiry and another container's
+       row wanted one bank in one cycle, an expiry cut a PDU in half, and a
+       second expiry overwrote a frame still waiting for the egress.
+     - high
+     - Retire only between PDUs. The old tail row goes through the bank
+       arbiter. A slot is not retired again before its last frame has
+       drained.
+     - ``+test=retire``: misfit and timeout with ``m_axis_tready`` low, all 32
+       containers expiring in back-to-back traffic, a timeout shorter than a
+       back-pressure stall, a timeout during a slow PDU
+   * - R4
+     - Each egress frame adds a header and a part-filled beat, so 68-byte PDUs
+       in 1,500-byte frames need more egress than ingress beats and ingress
+       falls below 80 Gb/s.
+     - high
+     - The specification derives the egress and lookup bounds and names the
+       traffic for which 80 Gb/s holds.
+     - ``+test=workload`` (``bench_ingress_gbps`` at least 80), and
+       ``+test=egress_bound`` with the 68-byte mix against the derived bound
+   * - R5
+     - A switch reset at ingress beat 4 of 8 made beat 4 parse as a container
+       header, and mid-frame on egress the engine kept draining a headless
+       tail into the emptied FIFO.
+     - high
+     - ``rst_sw_n`` resets the switch port. FIFO entries carry a
+       start-of-frame bit, the engine waits for one after either reset and
+       abandons the container it was draining. A core reset alone drops the
+       ingress frame to its ``tlast`` and closes the egress frame.
+     - ``+test=reset_sw`` and ``+test=reset_core``: each reset at ingress beat
+       4, right after a ``tlast``, and at egress beat 5, then a new frame in
+       the first cycle after release
+   * - R6
+     - A ``tlast`` 80 bytes into a PDU that declares 200 left the container
+       with a wrong length, so a receiver parsed the next PDU at the wrong
+       place.
+     - medium
+     - A cut PDU is padded with zero bytes to its declared length and
+       counted. Rules past the cut read zeros.
+     - ``+test=cut_pdu``: that cut followed by a PDU for the same container,
+       and the same cut made by ``rst_sw_n``
+   * - R7
+     - An LVT tree of about 300 ps plus 78 ps of gate and mux missed the
+       350 ps insertion limit, and SLVT flops would have used the whole 25%
+       SLVT share.
+     - high
+     - 55 ps for the controller and 270 ps for the tree at SS. Gate, mux and
+       tree buffers are SLVT, flops stay LVT.
+     - clock latency in all three modes after the clock tree, sign-off timing
+       (``clock_latency_ns``), SLVT share script
+   * - R8
+     - Egress FIFO, bank and link band stacked to 150 um with halos in a die
+       about 134 um high, and bank 1's pins faced a side with no room.
+     - medium
+     - Banks side by side on the link band, facing one pin channel. The
+       egress FIFO moved west of the banks.
+     - floorplan stage, sign-off layout (``macros``), CI floorplan check
+   * - R9
+     - The stock strap pitch could miss a 64x64 macro's supply pins entirely,
+       and a bank fed through one strap used most of the drop budget.
+     - medium
+     - Every macro gets its own M5 straps about 2 um apart, the core straps
+       are at most 12 um apart, and vias use the deck's cut pitch.
+     - sign-off layout (``macros``, ``grid``, ``ir``) with the stated macro
+       powers
+   * - R10
+     - With the container header stored in row 0, a legal PDU of 250 payload
+       bytes did not fit an empty container.
+     - medium
+     - The header stays out of the banks and is added at egress. Only PDUs of
+       253 to 255 payload bytes are dropped, and they are counted.
+     - ``+test=pdu_lengths``: 248, 249, 252, 253 and 255 payload bytes
+   * - R11
+     - A route entry had one destination, so a PDU needed in two zones'
+       containers could not be routed.
+     - medium
+     - Up to four destinations per PDU route, one copy each, read again from
+       the ingress FIFO.
+     - ``+test=multi_dest``: routes to two and to four destinations
+   * - R12
+     - Keeping ``tkeep`` and ``tlast`` for 64 entries cost 1,088 clk_sw flops.
+     - low
+     - Six bits an entry: byte count, ``tlast`` and start of frame.
+     - flop count by domain after the first synthesis
+   * - R13
+     - When containers expired and retired together, a frame could enter the
+       drain before its last rows were written, and the drain then waited on
+       a row stuck behind a stalled item.
+     - high
+     - A frame's record enters the drain queue only after its last row is
+       written. For a misfit that is cycle 10 of the item that caused it.
+     - ``+test=retire`` (all 32 containers expiring together)
+   * - R14
+     - Refilling only a container's own rows after they drained held ingress
+       to about 54 Gb/s with 256-byte frames of four 63-byte PDUs sent round
+       robin.
+     - high
+     - Rows are allocated in blocks of four from one free list for all slots.
+     - ``+test=workload``, which sends exactly this traffic
+   * - R15
+     - A clock mux that switched while ``clk_shift`` was high gave extra or
+       short clock pulses.
+     - high
+     - The select latch is open only while ``clk_shift`` is low, and capture
+       pulses count from the synchronized fall of the latched select.
+     - two-pulse simulation of the routed netlist, shift simulation through
+       every chain
+   * - R16
+     - A core reset withdrew an egress beat that the switch had not yet
+       accepted, which AXI4-Stream forbids.
+     - medium
+     - The offered beat is held until accepted, then a closing beat with
+       ``tuser[0]`` set follows.
+     - ``+test=reset_core`` with ``m_axis_tready`` low at the reset
+   * - R17
+     - Commands and PDUs behind a multi-destination PDU could act before its
+       later copies, and a discarded command could run twice.
+     - high
+     - Copies keep the first pass's destination list, younger items are
+       discarded and read again, and a command goes ahead only when no older
+       PDU can still be read again.
+     - ``+test=multi_dest`` with commands and PDUs right behind a
+       four-destination PDU
+   * - R18
+     - A signal rule that reached past the end of a short PDU had no defined
+       result.
+     - medium
+     - Such a rule appends nothing and is counted, and the route goes on.
+     - ``+test=rules``: rules past the payload, at its last bit, and out of
+       order
