@@ -1,0 +1,161 @@
+# Scan stitch: 16 chains by location, each within one clock domain
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $flow_dir/4_gpl.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_masters [dict values $flop_swap]
+
+# Scan cells by domain
+set cells {clk_core {} clk_sw {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} { continue }
+  set domain [clock_domain $inst]
+  if {![dict exists $cells $domain]} {
+    error "scan cell [path_of $inst] has no clock controller behind its clock"
+  }
+  dict lappend cells $domain $inst
+}
+set core_count [llength [dict get $cells clk_core]]
+set sw_count [llength [dict get $cells clk_sw]]
+
+# Chains per domain: the split that gives the shortest longest chain
+set best_length 0
+for {set sw_chains 1} {$sw_chains < $scan_chain_count} {incr sw_chains} {
+  set core_chains [expr {$scan_chain_count - $sw_chains}]
+  set length [expr {max(($core_count + $core_chains - 1) / $core_chains, ($sw_count + $sw_chains - 1) / $sw_chains)}]
+  if {$best_length == 0 || $length < $best_length} {
+    set best_length $length
+    set split [dict create clk_core $core_chains clk_sw $sw_chains]
+  }
+}
+puts "Scan cells: clk_core $core_count, clk_sw $sw_count, chains $split"
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# Order within one strip of cells. The chain climbs the west half of the strip in bands,
+# snaking east and west, and comes down the east half, so both of its ends lie at the
+# south edge beside the scan ports.
+proc strip_order {insts} {
+  global scan_band_height dbu
+  set band [expr {round($scan_band_height * $dbu)}]
+  set by_x [lsort -integer -index 1 [lmap inst $insts { list $inst {*}[location $inst] }]]
+  set half [expr {[llength $by_x] / 2}]
+  set order {}
+  foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {up down} {
+    set keyed {}
+    foreach entry $part {
+      lassign $entry inst x y
+      set row [expr {$y / $band}]
+      set along [expr {$row % 2 == 0 ? $x : -$x}]
+      lappend keyed [list $inst $row $along]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 [expr {$direction eq "up" ? "-increasing" : "-decreasing"}] $keyed]
+    foreach entry $keyed { lappend order [lindex $entry 0] }
+  }
+  return $order
+}
+
+# Chains: equal strips by x inside each domain
+set chains {}
+dict for {domain insts} $cells {
+  set count [dict get $split $domain]
+  set sorted [lmap entry [lsort -integer -index 1 [lmap inst $insts { list $inst {*}[location $inst] }]] { lindex $entry 0 }]
+  set total [llength $sorted]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last [expr {($i + 1) * $total / $count - 1}]
+    set members [strip_order [lrange $sorted $first $last]]
+    set sum 0
+    foreach inst $members { incr sum [lindex [location $inst] 0] }
+    lappend chains [list [expr {$sum / [llength $members]}] $domain $members]
+  }
+}
+set chains [lsort -integer -index 0 $chains]
+
+# Ports in the order of the scan_in pins along the south edge
+set ports {}
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+  set pin [$block findBTerm "scan_in\[$i\]"]
+  lappend ports [list $i [[$pin getBBox] xMin]]
+}
+set ports [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
+
+proc output_net {inst} {
+  global block
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  global block
+  set pin [$block findBTerm $name]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Stitch
+# SDFH has only QN, so every cell passes its neighbour the complement of what it holds.
+# scan_out was tied low in the RTL: its constant net loses the port and goes if it drives
+# nothing else.
+set description [open $flow_dir/scan_chains.txt w]
+puts $description "# mirandela_pre scan chains, stitched by location after global placement"
+puts $description "# Columns: chain, order from scan_in, cell, inversion. Inversion 1 means the cell holds"
+puts $description "# the complement of the bit shifted in at scan_in, because each SDFH passes on its QN."
+set lengths {}
+foreach chain $chains port $ports {
+  lassign $chain mean_x domain members
+  set length [llength $members]
+  puts $description "# chain $port $domain cells $length scan_out_inversion [expr {$length % 2}]"
+  set net [port_net "scan_in\[$port\]"]
+  set order 0
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    puts $description "$port $order [path_of $inst] [expr {$order % 2}]"
+    set net [output_net $inst]
+    incr order
+  }
+
+  set scan_output [$block findBTerm "scan_out\[$port\]"]
+  set tied [$scan_output getNet]
+  if {$tied ne "NULL"} {
+    $scan_output disconnect
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      set tie [[lindex [$tied getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_output connect $net
+  dict lappend lengths $domain $length
+}
+close $description
+
+# Balance inside each domain
+dict for {domain counts} $lengths {
+  set longest [tcl::mathfunc::max {*}$counts]
+  set shortest [tcl::mathfunc::min {*}$counts]
+  puts "Chains on $domain: [llength $counts], $shortest to $longest cells"
+  if {$longest > (1.0 + $scan_balance_limit) * $shortest} {
+    error "chains on $domain are out of balance: $shortest to $longest cells"
+  }
+}
+
+save_stage 5_stitch {odb def v}
