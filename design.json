@@ -1,0 +1,67 @@
+{
+  "top": "mirandela_pre",
+  "files": [
+    "rtl/cells/sync_2ff.sv",
+    "rtl/cells/reset_sync.sv",
+    "rtl/cells/clock_gate.sv",
+    "rtl/cells/clock_mux.sv",
+    "rtl/cells/clock_select_latch.sv",
+    "rtl/mem/sram_256x64.sv",
+    "rtl/mem/sram_256x128.sv",
+    "rtl/mem/regfile_64x64.sv",
+    "rtl/gray_to_binary.sv",
+    "rtl/priority_pick.sv",
+    "rtl/one_hot_index.sv",
+    "rtl/byte_shift.sv",
+    "rtl/occ.sv",
+    "rtl/ingress_fifo.sv",
+    "rtl/unpacker.sv",
+    "rtl/lookup.sv",
+    "rtl/packer.sv",
+    "rtl/containers.sv",
+    "rtl/egress.sv",
+    "rtl/egress_fifo.sv",
+    "rtl/config_unit.sv",
+    "rtl/link.sv",
+    "rtl/mirandela_pre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_sw", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "clk_shift", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_sw_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mirandela_pre_tb",
+    "files": ["tb/pre_model_pkg.sv", "tb/mirandela_pre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stress",
+      "+test=config +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_sw +seed=3",
+      "+test=reset_both +seed=4",
+      "+test=fill +seed=5",
+      "+test=retire +seed=6",
+      "+test=bound +seed=7",
+      "+test=routes +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=random +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pre_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_ingress_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
