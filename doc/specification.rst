@@ -96,8 +96,9 @@ packed back to back at any byte position. A PDU is a 4-byte header and 0 to
      - 31:24
      - payload length in bytes
 
-The switch sends contiguous ``tkeep``. The block takes 16 bytes from every
-beat but the last, and the number of set ``tkeep`` bits from the last beat.
+The switch sends contiguous ``tkeep``, never zero. The block takes 16 bytes
+from every beat but the last, and from the last beat the bytes up to its
+highest set ``tkeep`` bit.
 
 A frame shorter than 4 bytes, or a PDU header cut by ``tlast`` (one to three
 bytes left in the frame), is discarded and counted as malformed. A PDU whose
@@ -196,8 +197,8 @@ zero. A signal PDU is therefore 5 to 12 bytes long.
 A rule that reaches past the PDU's declared payload (``offset + length`` over
 ``8 * payload length``) appends nothing and is counted as skipped, and the
 route goes on with the next rule. So does a rule whose offset is lower than
-the offset of the rule before it in the same route, because the extractor's
-window only moves forward. Bits of a padded PDU beyond the cut read as zero.
+the highest offset of the rules before it in the same route, skipped or not,
+because the extractor's window only moves forward. Bits of a padded PDU beyond the cut read as zero.
 
 Container registers
 ~~~~~~~~~~~~~~~~~~~
@@ -344,9 +345,10 @@ Data beats follow their header beat one per cycle.
 
 A signal route reads its rules at cycles 7 and 8, extracts at cycle 9 and
 joins the reservation at cycle 10, three cycles later than a PDU route. To
-keep stream order, an item behind a signal route waits until the route's last
-signal PDU has passed the reservation stage. This costs at most three cycles
-at each change from a signal route to a PDU route.
+keep stream order, a PDU route behind a signal route waits until the route's
+last signal PDU has passed the reservation stage. This costs at most three
+cycles at each change from a signal route to a PDU route. Consecutive signal
+routes run at one rule per cycle with no gap between them.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -408,9 +410,16 @@ the last row, 1 to 16). Egress beats, ``u_egress`` to ``u_egress_fifo``:
 ``egress_bytes[4:0]`` (1 to 16), ``egress_first``, ``egress_last``.
 
 Counter events are one-cycle pulses into ``u_config``: ``count_miss``,
-``count_drop``, ``count_oversize`` (``u_lookup``), ``count_padded``,
-``count_malformed`` (``u_unpacker``), ``count_skipped`` (``u_packer``),
-``count_retired``, ``count_abandoned`` (``u_containers``).
+``count_drop``, ``count_oversize``, ``count_padded``, ``count_malformed``
+(``u_lookup``), ``count_skipped`` (``u_packer``), ``count_retired``,
+``count_abandoned`` (``u_containers``). Padding and malformed frames are found
+by the unpacker, but they travel to cycle 6 as marker items and are counted
+there, so an item that a replay discards and reads again counts once. The
+configuration unit is the module ``config_unit``, because ``config`` is a
+SystemVerilog keyword.
+
+After a counter read, the unpacker issues nothing more until that read's reply
+has reached ``u_config``, so every count that follows the stream is exact.
 
 Multi-destination PDUs
 ----------------------
@@ -632,6 +641,10 @@ requires. If the frame was still open, one closing beat follows (``tdata``
 zero, ``tkeep`` 0x0001, ``tlast`` 1, ``tuser[0]`` 1). An ingress frame cut by
 the reset is dropped up to and including its ``tlast``: those beats are
 accepted and discarded once the reset has ended.
+
+A reset acts at the ports within three clk_sw cycles of its assertion
+(two-flop synchronizer and output register), and the closing beat after
+``rst_core_n`` follows the release of the reset.
 
 When both resets overlap, each side behaves as for its own reset, and the
 ports open after the later release. ``s_axis_tready`` rises within 8 clk_sw
