@@ -1,0 +1,110 @@
+# Synthesis, equivalence and layout tools, included by the Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+# Layout: eight threads, pinned so that runs repeat
+PNR_THREADS ?= 8
+PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# Synthesis inputs
+SYNTH_DIR ?= build/synth
+SYNTH_TOP := mirandela_pre
+SYNTH_SDC := constraints/flow.sdc
+SYNTH_THREADS ?= 4
+SYNTH_PARAMS ?=
+SYNTH_LIST ?=
+
+ifneq ($(SYNTH_LIST),)
+SYNTH_FILES := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(SYNTH_LIST))
+else ifneq ($(wildcard design.json),)
+SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
+else
+SYNTH_FILES := $(wildcard rtl/*.sv rtl/cells/*.sv rtl/mem/*.sv)
+endif
+
+# SS libraries: LVT first, then SLVT and RVT, macros last. The first file
+# sets the units (ps, fF), and the macros' own are ns and pF.
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeregfile_64x64.lib)
+
+.PHONY: synth eqcheck eqcheck-placed eqcheck-bad-case
+
+synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_FILES) $(wildcard constraints/*.sdc constraints/*.tcl) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $@
+	@printf '%s\n' $(SYNTH_FILES) > $(SYNTH_DIR)/rtl.f
+	@echo "== synth"
+	@start=$$(date +%s); \
+	$(GATESYN) tools/synth.tcl top $(SYNTH_TOP) files $(SYNTH_DIR)/rtl.f sdc $(SYNTH_SDC) out $(SYNTH_DIR) \
+	  threads $(SYNTH_THREADS) libs "$(SYNTH_LIBS)" params "$(SYNTH_PARAMS)" > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/synth.time
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/summary.txt
+
+# Equivalence
+# eqcheck refuses paths through a symbolic link and inputs in its own folder,
+# so each job runs in the real folder behind build/eqcheck/JOB with its inputs
+# in in/. Only exit 0 is a pass: 2 is no answer, and a real fault can end so.
+EQCHECK_DIR ?= build/eqcheck
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL ?= 3600
+PLACED_NETLIST ?= $(or $(FLOW_DIR),build/flow)/5_stitch.v
+comma := ,
+space := $(empty) $(empty)
+EQCHECK_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))
+
+# $(1) job, $(2) candidate netlist, $(3) ports taken off both designs,
+# $(4) extra job line, $(5) hint folder copied to in/stages
+define eqcheck_job
+	@rm -rf $(EQCHECK_DIR)/$(1)
+	@mkdir -p $(EQCHECK_DIR)/$(1)/in
+	@echo "== eqcheck $(1)"
+	@job=$$(realpath $(EQCHECK_DIR)/$(1)); \
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
+	  $(addprefix --remove-port ,$(3)) -o $$job/in/ref.v --findings $$job/in/ref.findings $(SYNTH_FILES) \
+	  > $$job/ref.log 2>&1 || { tail -n 20 $$job/ref.log; exit 1; }; \
+	if [ -n "$(3)" ]; then \
+	  python3 tools/netlist_without_ports.py $(2) $$job/in/net.v $(3) || exit 1; \
+	else \
+	  cp $(2) $$job/in/net.v; \
+	fi; \
+	if [ -n "$(5)" ]; then cp -r $(5) $$job/in/stages; fi; \
+	sed -e "s|TOP|$(SYNTH_TOP)|" -e "s|LIBERTY|$(EQCHECK_LIBERTY)|" -e "s|THREADS|$(EQCHECK_THREADS)|" \
+	  -e "s|WALL|$(EQCHECK_WALL)|" -e "s|^EXTRA$$|$(4)|" tools/eqcheck_job.yaml > $$job/job.yaml; \
+	cd $$job && start=$$(date +%s); \
+	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	echo "eqcheck $(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee eqcheck.time; \
+	grep -h 'Verdict' eqcheck.out; \
+	exit $$status
+endef
+
+eqcheck: $(SYNTH_DIR)/$(SYNTH_TOP).v
+	$(call eqcheck_job,synth,$<,,hints: ['in/stages'],$(SYNTH_DIR)/stages)
+
+# The placed netlist is taken as it stands and never rebuilt from here, so a
+# missing one fails. The synthesis stages guide this job too, since registers
+# keep their names through the flow. They are only hints, so stale ones cost
+# time alone.
+eqcheck-placed:
+	@test -f $(PLACED_NETLIST) || { echo "no placed netlist $(PLACED_NETLIST)"; exit 1; }
+	$(call eqcheck_job,placed,$(PLACED_NETLIST),scan_out,constants: {scan_en: 0}$(if $(wildcard $(SYNTH_DIR)/stages),\nhints: ['in/stages']),$(wildcard $(SYNTH_DIR)/stages))
+
+# The check must reject a netlist with one gate inverted (the first XOR2 made
+# an XNOR2). Exit 1, not equivalent, is the only good end here.
+eqcheck-bad-case: $(SYNTH_DIR)/$(SYNTH_TOP).v
+	@mkdir -p $(SYNTH_DIR)/bad_case
+	sed '0,/XOR2x\([0-9p]*\)_ASAP7/s//XNOR2x\1_ASAP7/' $< > $(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v
+	@cmp -s $< $(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v && { echo "no XOR2 to invert"; exit 1; } || true
+	@status=0; \
+	$(MAKE) --no-print-directory -f tools/tools.mk eqcheck-placed PLACED_NETLIST=$(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v \
+	  EQCHECK_DIR=$(EQCHECK_DIR)/bad_case SYNTH_DIR=$(SYNTH_DIR) || status=$$?; \
+	if grep -q 'exit 1$$' $(EQCHECK_DIR)/bad_case/placed/eqcheck.time; then \
+	  echo "eqcheck rejected the bad case"; \
+	else \
+	  echo "eqcheck did not reject the bad case"; exit 1; \
+	fi
