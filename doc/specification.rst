@@ -16,6 +16,18 @@ clock. What the block shows at its ports and registers, with the outcome of
 every collision, is in ``interface.rst``. This document gives the structure,
 the pipeline and the reasons for the numbers.
 
+Size
+----
+
+The number of open containers moves the size most, because each slot keeps a
+tail row, a fill count, a timer, a block list and a frame record in flops.
+Trial synthesis with 32 slots gave 63,083 cells (16,384 registers) and 73,097
+placed instances including 5,233 taps, well above the planned 48,000. With
+24 slots, the lowest count accepted, synthesis gives 54,319 cells, so the
+design is built with ``CONTAINERS = 24``. Per-cycle throughput does not depend
+on the count. The placed count at 24 slots is given with the RTL freeze
+below.
+
 Units
 -----
 
@@ -348,7 +360,10 @@ joins the reservation at cycle 10, three cycles later than a PDU route. To
 keep stream order, a PDU route behind a signal route waits until the route's
 last signal PDU has passed the reservation stage. This costs at most three
 cycles at each change from a signal route to a PDU route. Consecutive signal
-routes run at one rule per cycle with no gap between them.
+routes run at one rule per cycle with no gap between them: the next route's
+first rule is read in the cycle that the last rule of the route ahead leaves
+the rule store, provided the next route's first beat has arrived by then. A
+route with no more rules than beats can still show one bubble.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
