@@ -6,7 +6,7 @@ Status: ready for RTL
 Mirandela-PRE is the PDU routing engine of the zonal gateway SoC. It takes
 container frames from the SoC's Ethernet switch on a 128-bit AXI4-Stream at
 625 MHz, looks up every PDU that a frame contains, and appends the PDU, or
-signals cut out of it, to one of 32 open containers. Full or expired
+signals cut out of it, to one of 24 open containers. Full or expired
 containers go back to the switch as frames on a second 128-bit stream. The
 fabric's 576-bit NoC link passes through the block on two pipeline stages and
 shares only clk_core with the engine.
@@ -265,8 +265,9 @@ Eight 32-bit counters wrap at 2^32 and are cleared by a core reset.
      - malformed frames and commands
 
 A PDU with several destinations counts once in counters 0 to 3. A copy or a
-rule whose destination is CONTAINERS or more (possible only with fewer than 32
-containers) is dropped: the copy counts as malformed, the rule as skipped.
+rule whose destination is CONTAINERS or more (the 5-bit fields can name 32
+slots, and 24 exist) is dropped: the copy counts as malformed, the rule as
+skipped. Such a rule still raises the highest offset of its route.
 Counters 5 and 6 do not follow the stream, so a read returns their value when
 the read leaves the pipeline.
 
