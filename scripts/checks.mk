@@ -1,0 +1,91 @@
+# The project's own checks, beside the sign-off command. Included by the Makefile.
+
+include tools/sim.mk
+
+CHECKS_DIR := build/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_CASES := tests/cases/checks
+CHECK_TIMER ?= openroad
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains utilization
+
+.PHONY: own-checks check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+
+# Cell models for gate-level runs, written from the kit at run time
+$(CHECK_CELLS): $(CHECK_SCRIPTS)/cell_models.py
+	python3 $< --out $@
+
+# Real build
+# Each script reads the newest layout outputs by default and exits non-zero on any FAIL.
+check-scan-shift: $(CHECK_CELLS)
+	python3 $(CHECK_SCRIPTS)/scan_shift.py --sim $(SIM)
+check-reset-x: $(CHECK_CELLS)
+	python3 $(CHECK_SCRIPTS)/reset_x.py --sim $(SIM)
+check-clock-report:
+	python3 $(CHECK_SCRIPTS)/clock_report.py --timer "$(CHECK_TIMER)"
+check-capture-pulses: $(CHECK_CELLS)
+	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM)
+check-slvt-share:
+	python3 $(CHECK_SCRIPTS)/slvt_share.py
+check-chains:
+	python3 $(CHECK_SCRIPTS)/chains.py
+check-utilization:
+	python3 $(CHECK_SCRIPTS)/utilization.py
+
+# All seven, each run to its end whatever the others give
+own-checks: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for check in $(subst _,-,$(OWN_CHECKS)); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_DIR)/$$check.log 2>&1 \
+	    || failed="$$failed $$check"; \
+	  cat $(CHECKS_DIR)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Bad cases
+# The layout cases are placed at run time from the small netlist.
+CASES_DIR := $(CHECKS_DIR)/cases
+$(CASES_DIR)/bad_block.def: $(CHECK_CASES)/bad_block.v $(CHECK_SCRIPTS)/case_layout.tcl
+	@mkdir -p $(@D)
+	CASE_NETLIST=$< CASE_DEF=$@ $(CHECK_TIMER) -exit -no_splash -threads 1 $(CHECK_SCRIPTS)/case_layout.tcl \
+	  > $(CASES_DIR)/case_layout.log 2>&1 || { tail -n 20 $(CASES_DIR)/case_layout.log; rm -f $@; exit 1; }
+
+# Each script must exit non-zero on its case with the named items failing and without a
+# crash, so a check that cannot run does not count as one that caught the fault.
+CASE_scan_shift := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --chains $(CHECK_CASES)/bad_block_chains.txt \
+  --work $(CASES_DIR)/scan_shift
+EXPECT_scan_shift := "FAIL scan_shift chain 1:" "PASS scan_shift chain 0:"
+CASE_reset_x := --sim $(SIM) --files $(CHECK_CASES)/reset_x_bad.sv --work $(CASES_DIR)/reset_x
+EXPECT_reset_x := "FAIL reset_x m_axis_tvalid:" "PASS reset_x s_axis_tready:"
+CASE_clock_report := --timer "$(CHECK_TIMER)" --def $(CASES_DIR)/bad_block.def --sdc-dir $(CHECK_CASES)/bad_block_sdc \
+  --estimate --work $(CASES_DIR)/clock_report
+EXPECT_clock_report := "FAIL clock_report insertion capture clk_core:" "FAIL clock_report skew func clk_sw:" \
+  "FAIL clock_report func against capture clk_core:" "FAIL clock_report clock slew shift SS:"
+CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --work $(CASES_DIR)/capture_pulses
+EXPECT_capture_pulses := "FAIL capture_pulses window 0 u_occ_core:" "FAIL capture_pulses window 1 u_occ_sw:"
+CASE_slvt_share := --def $(CASES_DIR)/bad_block.def
+EXPECT_slvt_share := "FAIL slvt_share slvt:"
+CASE_chains := --netlist $(CHECK_CASES)/bad_block.v --chains $(CHECK_CASES)/bad_block_chains.txt
+EXPECT_chains := "FAIL chains count:" "FAIL chains chain 1:" "FAIL chains balance clk_core:" "PASS chains chain 0:"
+CASE_utilization := --def $(CASES_DIR)/bad_block.def
+EXPECT_utilization := "FAIL utilization utilization:"
+
+check-cases: $(CHECK_CELLS) $(CASES_DIR)/bad_block.def
+	@failed=""; \
+	$(foreach check,$(OWN_CHECKS), \
+	  log=$(CASES_DIR)/$(check).log; \
+	  if python3 $(CHECK_SCRIPTS)/$(check).py $(CASE_$(check)) > $$log 2>&1; then \
+	    echo "$(check) passed its bad case"; failed="$$failed $(check)"; \
+	  elif grep -q "^FAIL $(check) run:" $$log; then \
+	    echo "$(check) could not run on its bad case:"; grep "^FAIL $(check) run:" $$log; failed="$$failed $(check)"; \
+	  else \
+	    missing=0; \
+	    for line in $(EXPECT_$(check)); do grep -qF "$$line" $$log || { echo "$(check): no line '$$line'"; missing=1; }; done; \
+	    if [ $$missing -eq 0 ]; then echo "$(check) failed its bad case as expected ($$(grep -c '^FAIL' $$log) FAIL lines)"; \
+	    else failed="$$failed $(check)"; fi; \
+	  fi;) \
+	if [ -n "$$failed" ]; then echo "check-cases: not as expected:$$failed"; exit 1; fi; \
+	echo "check-cases: every own check failed its bad case"
