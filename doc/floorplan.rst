@@ -450,10 +450,14 @@ The 16 chains each stay within one domain. With about 11,000 clk_core and
      - 450
      - 786
 
-We use 14 + 2. A pattern then needs 786 shift cycles, 7.9 us at 100 MHz, and
-chains 0 to 13 serve clk_core and 14 and 15 clk_sw. Chain lengths are
-``ceil(N / chains)`` of each domain, so they stay within one flop of each
-other inside a domain, well inside the 10% allowed.
+The stitch step takes whichever split gives the shorter longest chain from
+the flop counts of the netlist it reads, so the split follows the design.
+With 32 slots (about 13,200 clk_core and 860 clk_sw scan flops, run 002) it
+took 15 + 1, with chains of 877 to 878 and 860 cells. With 24 slots the
+clk_core count falls by about 2,300 flops and 14 + 2 becomes the shorter.
+Chain lengths are ``ceil(N / chains)`` of each domain, so they stay within one
+cell of each other inside a domain, well inside the 10% allowed. The chain
+description that the flow writes gives each chain's domain, ports and order.
 
 Left off the chains are the controllers' own flops (clocked by the raw PLL
 clock) and the first stage of every reset and pointer synchronizer, about 50

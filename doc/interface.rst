@@ -654,26 +654,26 @@ controller gives exactly two pulses of its functional clock per capture
 window, and only when its ``test_capture_*`` input is high. The sequence
 that the tester must follow is in the integration notes.
 
-Not yet defined
----------------
-
-The specification does not settle the cases below. The testbench must not
-depend on them until it does.
+Edge cases
+----------
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Open question
+     - Outcome
    * - read of counter index 8 to 255
-     - whether it is malformed or returns a value
+     - malformed (counter 7), no status frame
    * - upper 32 bits of a counter read
-     - assumed zero, not stated
+     - zero
    * - a command whose payload is cut by ``tlast``
-     - whether it is padded and executed, or discarded as malformed
-   * - a non-contiguous or zero ``tkeep`` on ingress
-     - the switch never sends one, and no outcome is given
+     - discarded and counted as malformed
+   * - ``tkeep`` on ingress
+     - 16 bytes on every beat but the last; on the last beat the bytes up to
+       the highest set bit (the switch must send contiguous ``tkeep``, never
+       zero)
    * - timeout written while the slot's timer runs
-     - whether the new value applies to the running timer
-   * - a destination container of CONTAINERS or more
-     - only possible when the block is built with fewer than 32 slots
+     - applies at once; 0 stops expiry
+   * - a destination container of 24 or more (the 5-bit fields name 32)
+     - the copy is dropped and counted as malformed; a rule is skipped and
+       counted in counter 4

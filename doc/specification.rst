@@ -621,8 +621,10 @@ insertion delays match.
 
 The 350 ps insertion budget is split as 55 ps for the controller and 270 ps
 for the tree at SS with the late derate, which leaves 25 ps. The controller's
-latch, gate and mux are SLVT cells, and the tree uses SLVT clock buffers
-routed on M5 to M7. Flops stay LVT.
+gate and mux are SLVT cells, and the tree uses SLVT clock buffers routed on
+M5 to M7. Flops stay LVT. The select latch and the select inverter are
+written as SLVT cells too, but they sit on the select path and not on the
+clock path, so timing repair may give them another threshold voltage.
 
 Paths between clk_core and clk_sw cross only in the two FIFOs (Gray pointers
 through two-flop synchronizers, and read data behind them). No generated clock
