@@ -50,6 +50,9 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_FILES) $(wildcard constraints/*.sdc constra
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so each job runs in the real folder behind build/eqcheck/JOB with its inputs
 # in in/. Only exit 0 is a pass: 2 is no answer, and a real fault can end so.
+# Where the RTL leaves a value open (a read past the end of an array of 24
+# entries, say), an x of the reference may take any value that serves, as the
+# reference's findings ask.
 EQCHECK_DIR ?= build/eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 3600
@@ -74,8 +77,12 @@ define eqcheck_job
 	  cp $(2) $$job/in/net.v; \
 	fi; \
 	if [ -n "$(5)" ]; then cp -r $(5) $$job/in/stages; fi; \
+	golden_x=free; \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $$job/in/ref.findings; then \
+	  golden_x=dont_care; echo "the RTL leaves values open (in/ref.findings), so golden_x is dont_care"; \
+	fi; \
 	sed -e "s|TOP|$(SYNTH_TOP)|" -e "s|LIBERTY|$(EQCHECK_LIBERTY)|" -e "s|THREADS|$(EQCHECK_THREADS)|" \
-	  -e "s|WALL|$(EQCHECK_WALL)|" -e "s|^EXTRA$$|$(4)|" tools/eqcheck_job.yaml > $$job/job.yaml; \
+	  -e "s|WALL|$(EQCHECK_WALL)|" -e "s|GOLDEN_X|$$golden_x|" -e "s|^EXTRA$$|$(4)|" tools/eqcheck_job.yaml > $$job/job.yaml; \
 	cd $$job && start=$$(date +%s); \
 	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	echo "eqcheck $(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee eqcheck.time; \
