@@ -431,8 +431,9 @@ real figure, with the cell currents of the workload.
 Scan chains
 -----------
 
-The 16 chains each stay within one domain. With about 11,000 clk_core and
-900 clk_sw scan flops *(est.)*, the longest chain sets the shift time.
+The 16 chains each stay within one domain, and the longest chain sets the
+shift time. The plan estimated about 11,000 clk_core and 900 clk_sw scan
+flops, which would favour 14 + 2. The measured counts are higher on clk_core.
 
 .. list-table::
    :header-rows: 1
@@ -441,20 +442,21 @@ The 16 chains each stay within one domain. With about 11,000 clk_core and
      - clk_core chain
      - clk_sw chain
      - Longest
-   * - 15 + 1
-     - 734
-     - 900
-     - 900
+   * - 15 + 1 (run 003)
+     - 877 to 878
+     - 860
+     - 878
    * - 14 + 2
-     - 786
-     - 450
-     - 786
+     - 940
+     - 430
+     - 940
 
 The stitch step takes whichever split gives the shorter longest chain from
 the flop counts of the netlist it reads, so the split follows the design.
-With 32 slots (about 13,200 clk_core and 860 clk_sw scan flops, run 002) it
-took 15 + 1, with chains of 877 to 878 and 860 cells. With 24 slots the
-clk_core count falls by about 2,300 flops and 14 + 2 becomes the shorter.
+With 24 slots (13,159 clk_core and 860 clk_sw scan cells, run 003) it takes
+15 + 1, with chains of 877 to 878 cells and one of 860. A 14 + 2 split would
+give 940-cell chains. With 32 slots (run 002) it was also 15 + 1, at 1,031 to
+1,032 and 860 cells.
 Chain lengths are ``ceil(N / chains)`` of each domain, so they stay within one
 cell of each other inside a domain, well inside the 10% allowed. The chain
 description that the flow writes gives each chain's domain, ports and order.
