@@ -6,7 +6,8 @@ requirements by working concrete cases through it: area and pin counts,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each row below is a fault shown by such a case,
 with the fix now in the specification. R1 to R12 came from that review and
-R13 to R18 from a second reading of the plan.
+R13 to R18 from a second reading of the plan, and R19 was found by the
+testbench on the RTL.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Flow steps are
 named by stage or by the sign-off group that judges them.
@@ -26,16 +27,17 @@ named by stage or by the sign-off group that judges them.
        lost and the cluster's credit count stayed short.
      - high
      - The link flops have no reset.
-     - ``+test=link_reset``: minimum-length core reset in link traffic, every
-       flit and credit out two cycles after it went in
+     - link check in every cycle of every run, through the minimum-length
+       resets of ``+test=reset_core``, ``+test=reset_sw`` and
+       ``+test=reset_both``
    * - R2
      - Two 12-byte PDUs for one container two cycles apart both landed at the
        same offset, and two 52-byte PDUs at fill 200 both passed the fit test.
      - high
      - Space reservation is one cycle (read, fit, retire or reopen, write
        back) with a bypass to the next item.
-     - ``+test=same_container``: PDUs and rules to one container 0 to 3 cycles
-       apart, and an 8-byte then a 5-byte signal PDU at fill 248
+     - ``+test=fill``: PDUs and rules to one container 0 to 3 cycles apart,
+       and an 8-byte then a 5-byte signal PDU at fill 248
    * - R3
      - Retirement raced the fill pipeline. An expiry and another container's
        row wanted one bank in one cycle, an expiry cut a PDU in half, and a
@@ -44,7 +46,7 @@ named by stage or by the sign-off group that judges them.
      - Retire only between PDUs. The old tail row goes through the bank
        arbiter. A slot is not retired again before its last frame has
        drained.
-     - ``+test=retire``: misfit and timeout with ``m_axis_tready`` low, all 32
+     - ``+test=retire``: misfit and timeout with ``m_axis_tready`` low, all 24
        containers expiring in back-to-back traffic, a timeout shorter than a
        back-pressure stall, a timeout during a slow PDU
    * - R4
@@ -55,7 +57,7 @@ named by stage or by the sign-off group that judges them.
      - The specification derives the egress and lookup bounds and names the
        traffic for which 80 Gb/s holds.
      - ``+test=workload`` (``bench_ingress_gbps`` at least 80), and
-       ``+test=egress_bound`` with the 68-byte mix against the derived bound
+       ``+test=bound`` with the 68-byte mix against the derived bound
    * - R5
      - A switch reset at ingress beat 4 of 8 made beat 4 parse as a container
        header, and mid-frame on egress the engine kept draining a headless
@@ -65,7 +67,7 @@ named by stage or by the sign-off group that judges them.
        start-of-frame bit, the engine waits for one after either reset and
        abandons the container it was draining. A core reset alone drops the
        ingress frame to its ``tlast`` and closes the egress frame.
-     - ``+test=reset_sw`` and ``+test=reset_core``: each reset at ingress beat
+     - ``+test=reset_sw``, ``+test=reset_core`` and ``+test=reset_both``: each reset at ingress beat
        4, right after a ``tlast``, and at egress beat 5, then a new frame in
        the first cycle after release
    * - R6
@@ -75,8 +77,8 @@ named by stage or by the sign-off group that judges them.
      - medium
      - A cut PDU is padded with zero bytes to its declared length and
        counted. Rules past the cut read zeros.
-     - ``+test=cut_pdu``: that cut followed by a PDU for the same container,
-       and the same cut made by ``rst_sw_n``
+     - ``+test=fill``: that cut followed by a PDU for the same container, and
+       ``+test=reset_sw``: the same cut made by ``rst_sw_n``
    * - R7
      - An LVT tree of about 300 ps plus 78 ps of gate and mux missed the
        350 ps insertion limit, and SLVT flops would have used the whole 25%
@@ -107,14 +109,14 @@ named by stage or by the sign-off group that judges them.
      - medium
      - The header stays out of the banks and is added at egress. Only PDUs of
        253 to 255 payload bytes are dropped, and they are counted.
-     - ``+test=pdu_lengths``: 248, 249, 252, 253 and 255 payload bytes
+     - ``+test=fill``: 248, 249, 252, 253 and 255 payload bytes
    * - R11
      - A route entry had one destination, so a PDU needed in two zones'
        containers could not be routed.
      - medium
      - Up to four destinations per PDU route, one copy each, read again from
        the ingress FIFO.
-     - ``+test=multi_dest``: routes to two and to four destinations
+     - ``+test=routes``: routes to two and to four destinations
    * - R12
      - Keeping ``tkeep`` and ``tlast`` for 64 entries cost 1,088 clk_sw flops.
      - low
@@ -127,7 +129,8 @@ named by stage or by the sign-off group that judges them.
      - high
      - A frame's record enters the drain queue only after its last row is
        written. For a misfit that is cycle 10 of the item that caused it.
-     - ``+test=retire`` (all 32 containers expiring together)
+     - ``+test=retire``: a misfit retirement while two other containers
+       expire and another retires right after
    * - R14
      - Refilling only a container's own rows after they drained held ingress
        to about 54 Gb/s with 256-byte frames of four 63-byte PDUs sent round
@@ -157,12 +160,22 @@ named by stage or by the sign-off group that judges them.
      - Copies keep the first pass's destination list, younger items are
        discarded and read again, and a command goes ahead only when no older
        PDU can still be read again.
-     - ``+test=multi_dest`` with commands and PDUs right behind a
-       four-destination PDU
+     - ``+test=routes``: a one-beat PDU to two containers followed by a
+       command that changes its route
    * - R18
      - A signal rule that reached past the end of a short PDU had no defined
        result.
      - medium
      - Such a rule appends nothing and is counted, and the route goes on.
-     - ``+test=rules``: rules past the payload, at its last bit, and out of
+     - ``+test=routes``: rules past the payload, at its last bit, and out of
        order
+   * - R19
+     - Found by the testbench: with every block held by open containers, a
+       misfit's new first row waited for a free block, and the retired
+       frame's record waited behind that row, so no drain ever freed a
+       block and the engine stopped.
+     - high
+     - The record enters the drain queue as soon as the old last row is
+       written, even while the new item's row waits for a block.
+     - ``+test=stress``: 20-byte PDUs round robin until the row storage is
+       full, then more PDUs
