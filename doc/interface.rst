@@ -385,7 +385,9 @@ A rule appends nothing, counts once in counter 4, and the route goes on with
 the next rule, in two cases:
 
 - ``offset + length`` is over 8 times the declared payload length.
-- Its offset is lower than that of the rule before it in the same route.
+- Its offset is lower than the highest offset of the rules before it in the
+  same route, skipped or not.
+- Its destination is 24 or more.
 
 Bits of a padded PDU beyond the cut read as zero.
 
@@ -397,7 +399,7 @@ Container registers
 -------------------
 
 Table 3 holds one 64-bit register per slot ``c``, for ``c`` from 0 to
-CONTAINERS-1 (0 to 31 as built).
+CONTAINERS-1 (0 to 23 as built).
 
 .. list-table::
    :header-rows: 1
@@ -607,9 +609,9 @@ be held low for at least 16 ns. Either may be asserted at any time.
        sent.
      - As for ``rst_core_n`` alone.
 
-After either reset, the first beat accepted on ``s_axis`` is written in the
-first cycle after ``s_axis_tready`` rises. The time from the end of a reset to
-the rise of ``s_axis_tready`` is not fixed, so a testbench waits for it.
+A reset shows at the ports within three clk_sw cycles of its assertion.
+``s_axis_tready`` rises within 8 clk_sw cycles of the later release, and a
+beat offered in the first cycle that it is high is accepted.
 
 NoC link
 --------

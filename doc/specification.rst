@@ -545,7 +545,9 @@ Throughput
 ----------
 
 The pipeline moves one realigned PDU beat per core cycle on PDU routes, and
-runs one rule per core cycle on signal routes. The ingress stream carries at
+runs one rule per core cycle on signal routes, for traffic that the row
+storage can absorb. A full or expired container costs one stall cycle when it
+retires, and a write that finds no free block waits for a drain. The ingress stream carries at
 most one beat of 16 bytes per clk_sw cycle, 80 Gb/s, which is 10 bytes per
 core cycle. Two bounds sit below that for some traffic.
 
