@@ -1,4 +1,4 @@
-# mirandela_pre: RTL to placed layout
+# mirandela_pre: RTL to GDS and hand-off views
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -10,6 +10,7 @@ FLOW_SDC := constraints/flow.sdc
 
 # Tool set: synthesis, equivalence, and PNR (the command that runs a layout script)
 include tools/tools.mk
+include scripts/checks.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -22,7 +23,8 @@ export FLOW_DIR PLATFORM_DIR FLOW_SDC NETLIST
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn scan gpl stitch place picture check-floorplan check-floorplan-cases ci FORCE
+.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views \
+  signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -30,6 +32,12 @@ scan: $(FLOW_DIR)/3_scan.odb
 gpl: $(FLOW_DIR)/4_gpl.odb
 stitch: $(FLOW_DIR)/5_stitch.odb
 place: $(FLOW_DIR)/6_place.odb
+cts: $(FLOW_DIR)/7_cts.odb
+cts-repair: $(FLOW_DIR)/8_cts_repair.odb
+global-route: $(FLOW_DIR)/9_global_route.odb
+route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 ci: stitch check-floorplan check-floorplan-cases
 
 # Content sums
@@ -79,6 +87,91 @@ $(FLOW_DIR)/place.sum: $(FLOW_DIR)/stitch.sum flow/place.tcl $(COMMON) FORCE
 	$(content_sum)
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/place.sum $(FLOW_DIR)/5_stitch.odb
 	$(call run_stage,place,place.tcl)
+
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/place.sum flow/cts.tcl $(CONSTRAINTS) $(COMMON) FORCE
+	$(content_sum)
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.sum $(FLOW_DIR)/6_place.odb
+	$(call run_stage,cts,cts.tcl)
+
+$(FLOW_DIR)/cts_repair.sum: $(FLOW_DIR)/cts.sum flow/cts_repair.tcl $(CONSTRAINTS) $(COMMON) FORCE
+	$(content_sum)
+$(FLOW_DIR)/8_cts_repair.odb: $(FLOW_DIR)/cts_repair.sum $(FLOW_DIR)/7_cts.odb
+	$(call run_stage,cts_repair,cts_repair.tcl)
+
+$(FLOW_DIR)/global_route.sum: $(FLOW_DIR)/cts_repair.sum flow/global_route.tcl $(CONSTRAINTS) $(COMMON) FORCE
+	$(content_sum)
+$(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/global_route.sum $(FLOW_DIR)/8_cts_repair.odb
+	$(call run_stage,global_route,global_route.tcl)
+
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/global_route.sum flow/detail_route.tcl $(CONSTRAINTS) $(COMMON) FORCE
+	$(content_sum)
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/route.sum $(FLOW_DIR)/9_global_route.odb
+	$(call run_stage,route,detail_route.tcl)
+
+# The ECO stage repairs what the extracted wires show on the routed database and reroutes
+# the nets around the new cells.
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.sum flow/eco.tcl $(CONSTRAINTS) $(COMMON) FORCE
+	$(content_sum)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.sum $(FLOW_DIR)/10_route.odb
+	$(call run_stage,eco,eco.tcl)
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts. The macros have no layout in
+# the kit and stay black boxes.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
+	@echo "== gds"
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" \
+	  -rd def_file=$(FLOW_DIR)/final.def -rd top_name=mirandela_pre -rd cell_gds="$(KIT_GDS)" \
+	  -rd allow_empty='fake.*' -rd out_file=$@ -r flow/gds_merge.py > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/gds.time
+
+# Clock reports of the routed layout, one session a mode, and the largest difference
+# between functional and capture insertion at any flop
+CLOCK_MODES := func shift capture
+clocks: $(foreach mode,$(CLOCK_MODES),$(FLOW_DIR)/clock_$(mode).rpt)
+	@awk 'FNR == 1 { file++ } file == 1 { late[$$1] = $$3; next } ($$1 in late) { d = $$3 - late[$$1]; if (d < 0) d = -d; if (d > most) most = d } \
+	  END { printf "func against capture insertion: largest difference %.1f ps, limit 20 ps\n", most; exit most > 20 }' \
+	  $(FLOW_DIR)/clock_func.tsv $(FLOW_DIR)/clock_capture.tsv
+$(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
+	CLOCK_MODE=$* CLOCK_STAGE=final $(PNR) flow/clock_report.tcl > $(FLOW_DIR)/clock_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/clock_$*.log; exit 1; }
+	@cat $@
+
+# Hand-off views
+# Each mode's constraints are written as the final layout resolves them, and the timing
+# models are written from a copy without set_driving_cell, one session a corner.
+VIEWS_DIR ?= build/views
+VIEW_MODES := func shift capture
+VIEW_CORNERS := slow typical fast
+export VIEWS_DIR
+views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@echo "== views"
+	@for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(PNR) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
+	  grep -v '^set_driving_cell' $(VIEWS_DIR)/mirandela_pre_$$mode.sdc > $(VIEWS_DIR)/mirandela_pre_$${mode}_model.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(VIEWS_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR) | grep -v '\.log$$'
+
+# Sign-off of the routed layout: timing alone between layouts, the whole run at the end
+SIGNOFF_CONFIG := signoff/mirandela_pre.toml
+signoff-timing: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_timing
+signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # The stitched netlist and chain description come with the stitch stage
 $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb

@@ -19,24 +19,29 @@ proc read_views {} {
   }
 }
 
-# Slow corner only. The macros ship a typical view alone, which the SDC derates.
-proc read_timing_libraries {} {
-  global platform_dir vt_suffixes macro_masters
-  foreach vt $vt_suffixes {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*] {
-        read_liberty $lib
+# Liberty of the named corners. With one corner the session has no corner names, as
+# in the earlier stages. The macros ship a typical view alone, which the SDC derates,
+# and it serves every corner.
+proc read_timing_libraries {{corners slow}} {
+  global platform_dir vt_suffixes macro_masters corner_tags library_dates
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_suffixes {
+      dict for {group date} $library_dates {
+        read_liberty {*}$scope $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date
       }
     }
-  }
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
+    foreach macro $macro_masters {
+      read_liberty {*}$scope $platform_dir/lib/NLDM/$macro.lib
+    }
   }
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {corners slow}} {
   global platform_dir dont_use_cells signal_layers clock_layers
-  read_timing_libraries
+  read_timing_libraries $corners
   read_db $odb
   read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
@@ -46,10 +51,10 @@ proc load_stage {odb} {
 }
 
 proc save_stage {name {formats {odb}}} {
-  global flow_dir tap_master
+  global flow_dir tap_master fill_cells
   if {"odb" in $formats} { write_db $flow_dir/$name.odb }
   if {"def" in $formats} { write_def $flow_dir/$name.def }
-  if {"v" in $formats} { write_verilog -remove_cells [list $tap_master] $flow_dir/$name.v }
+  if {"v" in $formats} { write_verilog -remove_cells [list $tap_master {*}$fill_cells] $flow_dir/$name.v }
 }
 
 # Flat names keep the hierarchy with either separator, so compare them as slash paths.
@@ -170,4 +175,33 @@ proc adopt_fenced_cells {} {
     }
   }
   puts "Fences adopted $adopted new cells"
+}
+
+# Setup by clock and hold by corner, written to NAME_timing.rpt with the worst paths beside it
+proc stage_timing_report {name {corners {}}} {
+  global flow_dir
+  set report [open $flow_dir/${name}_timing.rpt w]
+  foreach clock {clk_core clk_sw clk_shift} {
+    set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+    set tns 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [get_property $path slack]}]
+      incr failing
+    }
+    puts $report [format "setup %-10s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %6d" $clock $wns $tns $failing]
+  }
+  if {[llength $corners]} {
+    foreach corner $corners {
+      puts $report [format "hold  %-10s WNS %8.1f ps  TNS %10.1f ps" $corner \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+  } else {
+    puts $report [format "hold  %-10s WNS %8.1f ps  TNS %10.1f ps" all [worst_slack -min] [total_negative_slack -min]]
+  }
+  close $report
+  puts [exec cat $flow_dir/${name}_timing.rpt]
+  report_checks -path_delay max -group_path_count 5 -digits 1 -fields {slew cap fanout} > $flow_dir/${name}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew cap fanout} >> $flow_dir/${name}_paths.rpt
 }

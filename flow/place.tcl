@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage $flow_dir/5_stitch.odb
 
+# Sign-off wants a buffer between every data port and the logic. The clock ports are
+# left to the tree stage.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -7,6 +7,9 @@ set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_L
 set vt_suffixes {L R SL}
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+set macro_clock_pins {clk wclk rclk}
+set corner_tags {slow SS typical TT fast FF}
+set library_dates {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 set flop_swap {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -18,7 +21,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set top_signal_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -63,3 +66,23 @@ set scan_band_height 5.4
 
 # Placement
 set placement_density 0.60
+
+# Clock tree
+# SLVT buffers only, all of them barred elsewhere. Times are in ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx8_ASAP7_75t_SL
+set clock_port_buffer BUFx4_ASAP7_75t_SL
+set clock_max_skew 50
+set clock_max_slew 50
+
+# Timing repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set routing_adjustment 0.25
+set route_iterations 64
+
+# ECO on the routed database
+set eco_hold_margin 5

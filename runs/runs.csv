@@ -1,0 +1,10 @@
+run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk_sw WNS ps,hold WNS ps,overflow,DRC count,core area um2,placed instances,note
+001a,2026-12-25,38bce172,clock tree,-97.5,,,-350.4,,,33885.3,,macro clock pins on register leaves; rclk of the ingress FIFO 407.6 ps late; slack before repair
+001b,2026-12-25,38bce172,clock tree,,,,,,,33885.3,,own leaf buffer per macro clock pin; clk_core insertion 341.1 ps; TT clock slew 70.8 ps
+001c,2026-12-25,38bce172,clock tree,-34.2,,,-290.2,,,33885.3,,port buffers on registers only and 50 ps slew aim; insertion 274.2 ps; skew 15.3 ps; TT slew 48.8 ps; slack before repair
+002,2026-12-25,38bce172,detailed route,30.8,0.0,380.1,7.8,0,0,33885.3,73984,first routed layout; port buffers added at placement; two runs gave the same DEF
+003,2026-12-25,6c16ea75,detailed route,36.6,0.0,356.5,1.6,0,0,30695.0,64851,smaller netlist (54,319 cells); full sign-off run on this layout
+004,2026-12-25,6c16ea75,ECO on 003,36.8,0.0,356.5,9.5,,0,30695.0,65056,205 hold buffers at a 5 ps margin on extracted wires; 0 router violations
+005,2026-12-25,00e915d9,ECO and GDS,43.5,0.0,331.9,8.6,0,0,30695.0,64684,whole flow by make with the ECO stage; 221 ECO hold buffers; views written
+003s,2026-12-25,6c16ea75,sign-off of 003,44.0,,,-160.3,0,0,30695.0,64842,sign-off figures; hold fails in capture mode only (scan_in and scan_en); func FF hold +8.1 ps; shift FF hold +4.0 ps
+005s,2026-12-25,00e915d9,sign-off timing of 005,49.7,,,7.9,0,0,30695.0,64684,slack and electrical pass in every mode and corner with the hold exceptions on the test ports
