@@ -24,7 +24,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views \
-  signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci FORCE
+  signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -38,7 +38,7 @@ global-route: $(FLOW_DIR)/9_global_route.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-ci: stitch check-floorplan check-floorplan-cases
+ci: ci-signoff placement-gate placement-gate-case eqcheck-placed ci-early check-floorplan check-floorplan-cases check-cases
 
 # Content sums
 # A stage runs again only when the content of one of its inputs changes. Each
@@ -168,6 +168,40 @@ views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc
 
 # Sign-off of the routed layout: timing alone between layouts, the whole run at the end
 SIGNOFF_CONFIG := signoff/mirandela_pre.toml
+
+# Everything from the checkout to GDS, then the whole sign-off and our own checks
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	$(MAKE) own-checks
+
+# Continuous integration: sources, bench, coverage and mutants, then the flow
+# through global placement with its gate, equivalence of the stitched netlist,
+# the early sign-off on the placed DEF and the floorplan and own-check cases
+CI_DIR := build/ci
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+ci-early: $(FLOW_DIR)/5_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
+
+# Gate on the globally placed design. Empty constraint queries are only
+# warnings to the timer, so its log is searched for them too.
+EMPTY_QUERY := ^\[WARNING STA-[0-9]+\].*(not found|does nothing)
+placement-gate: $(FLOW_DIR)/4_gpl.odb
+	@$(PNR) flow/placement_gate.tcl > $(FLOW_DIR)/placement_gate.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|^  ' $(FLOW_DIR)/placement_gate.log; \
+	if grep -E '$(EMPTY_QUERY)' $(FLOW_DIR)/placement_gate.log; then echo "FAIL sdc: constraint queries matched nothing"; exit 1; fi; \
+	exit $$status
+
+GATE_CASE := tests/cases/placement_gate_bad
+placement-gate-case: $(FLOW_DIR)/4_gpl.odb
+	@GATE_DAMAGE=$(GATE_CASE)/damage.tcl FLOW_SDC=$(GATE_CASE)/bad.sdc \
+	  $(PNR) flow/placement_gate.tcl > $(FLOW_DIR)/placement_gate_case.log 2>&1 \
+	  && { echo "the placement gate passed its bad case"; exit 1; } || true
+	@grep -qE '$(EMPTY_QUERY)' $(FLOW_DIR)/placement_gate_case.log || { echo "gate case: empty queries not seen"; exit 1; }
+	@for heading in endpoints macro supplies; do \
+	  grep -q "^FAIL $$heading" $(FLOW_DIR)/placement_gate_case.log || { echo "gate case: no $$heading failure"; exit 1; }; \
+	done
+	@echo "the placement gate rejected its bad case under every heading"
 signoff-timing: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_timing
 signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
