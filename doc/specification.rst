@@ -695,3 +695,37 @@ one domain and balanced within 10% inside it. The clock controllers' flops and
 the first stage of every synchronizer are left off the chains, and no chain
 ends on a synchronizer's first stage. SDFH has only QN, so the chain
 description lists the inversion at each cell.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that last changed ``rtl/`` (the reset of the
+egress port's ``tlast`` and ``tuser``), with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - container count
+     - 24
+     - trial synthesis (see Size)
+   * - synthesized cells
+     - 54,239, with 14,067 registers
+     - synthesis of netlist ``00e915d9``
+   * - placed instances after placement
+     - 64,918, with 4,914 taps
+     - placement of run 005
+   * - cell area at SDFH size, macros
+     - 8,868.8 um2, 5,852.0 um2
+     - floorplan of run 005
+   * - core at 48% utilization
+     - 222.912 x 137.700 um (30,695 um2), 47.96%
+     - floorplan of run 005
+   * - die at 1.6 to 1
+     - 227.232 x 142.020 um (32,271 um2)
+     - floorplan of run 005
+
+The outline stays fixed from here on. A later RTL change goes through the
+review table and, once the design is handed over, an ECO.
