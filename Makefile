@@ -39,6 +39,7 @@ route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 ci: ci-signoff placement-gate placement-gate-case eqcheck-placed ci-early check-floorplan check-floorplan-cases check-cases
+eqcheck-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
 # A stage runs again only when the content of one of its inputs changes. Each
@@ -179,7 +180,7 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds views
 # the early sign-off on the placed DEF and the floorplan and own-check cases
 CI_DIR := build/ci
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
 

@@ -40,6 +40,10 @@ set core_height [expr {ceil(($die_height - 2.0 * $core_margin) / $row_height) * 
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_width [expr {round(($die_aspect * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $core_margin}]
+if {[info exists frozen_die]} {
+  puts [format "outline from utilization %.3f x %.3f um, frozen %s" $die_width $die_height $frozen_die]
+  lassign $frozen_die die_width die_height
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -29,6 +29,10 @@ set pin_layer_vertical M5
 # Floorplan
 set target_utilization 0.48
 set die_aspect 1.6
+
+# Outline frozen at RTL freeze, from 48% utilization of the frozen netlist
+# (run 005). The floorplan keeps it and reports the utilization it gives.
+set frozen_die {227.232 142.020}
 set core_margin 2.16
 set macro_halo 2.0
 set tap_distance 20
