@@ -415,7 +415,7 @@ to the end of the pipeline with their data, and ``u_containers`` hands each to
 ``u_config`` (``reply_valid``, ``reply_command[23:0]``, ``reply_data[63:0]``),
 which fills in counter reads and builds the status frame. ``u_config`` offers
 status beats to ``u_egress`` on ``status_valid``, ``status_ready`` and
-``status_data[127:0]``. ``u_unpacker`` issues a read command only while
+``status_data[127:0]``. ``u_unpacker`` sends a read command only while
 ``u_config`` has room for its reply, so the reply port needs no ready.
 
 Drain stream, ``u_containers`` to ``u_egress``: ``drain_valid``,
@@ -434,7 +434,7 @@ there, so an item that a replay discards and reads again counts once. The
 configuration unit is the module ``config_unit``, because ``config`` is a
 SystemVerilog keyword.
 
-After a counter read, the unpacker issues nothing more until that read's reply
+After a counter read, the unpacker sends nothing more until that read's reply
 has reached ``u_config``, so every count that follows the stream is exact.
 
 Multi-destination PDUs
@@ -454,7 +454,7 @@ The FIFO's read pointer, as the write side sees it, stays at the first beat of
 the oldest PDU in cycles 0 to 6 until its copies have started, so rewound
 beats are never overwritten.
 
-The unpacker issues a command only when no PDU is in cycles 0 to 6, because a
+The unpacker sends a command only when no PDU is in cycles 0 to 6, because a
 discarded command would otherwise run twice (a read would give two status
 frames). A command therefore costs up to seven cycles of bubble.
 
@@ -568,7 +568,7 @@ The traffic for which 80 Gb/s holds, and which the workload run sends, is
 256-byte ingress frames, each with four PDUs of 63 bytes (59 payload bytes),
 PDU routes spread round robin over all containers. Four PDUs fill 252 bytes of
 a container, which leaves as a 256-byte frame, so egress and ingress both
-need 16 beats per four PDUs. Because the row storage is shared, a slot that
+need 16 beats per four PDUs. Because all slots draw on one pool of rows, a slot that
 retires fills free blocks while its old frame drains.
 
 Clocks and modes
