@@ -1,8 +1,6 @@
 Mirandela-PRE specification
 ===========================
 
-Status: ready for RTL
-
 Mirandela-PRE is the PDU routing engine of the zonal gateway SoC. It takes
 container frames from the SoC's Ethernet switch on a 128-bit AXI4-Stream at
 625 MHz, looks up every PDU that a frame contains, and appends the PDU, or
