@@ -63,3 +63,14 @@ at the east end. Our reading of the grid, not yet tested when this run was
 recorded, is that the 0.12 um M5 straps (10.8 um pitch in the core, 2 um over
 the macros) carry the current of about 40 rows, or of a whole macro, between
 M6 crossings 10.8 um apart. Both misses stand in ``signoff/pending``.
+
+Own checks
+----------
+
+``make own-checks`` on the same layout (3 minutes) passed all seven scripts:
+16 chains shifted with every bit right, no control output unknown after
+reset, clk_core insertion 255.7 ps and skew 18.1 ps, clk_sw 216.0 ps and
+14.1 ps at SS with the late derate, 0.0 ps between functional and capture
+insertion, two pulses per capture window from the selected controller only,
+647 of 64,675 cells SLVT (1.00%), chains within 0.1% in each domain, and
+47.96% utilization at the floorplan.

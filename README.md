@@ -1,0 +1,115 @@
+# Mirandela-PRE
+
+Mirandela-PRE is the PDU routing engine of a zonal gateway SoC. It takes
+container frames from the Ethernet switch on a 128-bit AXI4-Stream at 625 MHz,
+looks up every contained PDU in a two-way route table, and appends the PDU, or
+signals cut out of it, to one of 24 open containers that go back to the switch
+as frames. The fabric's 576-bit NoC link passes through the block on two
+pipeline stages. The block is one flat level in ASAP7 at a 1.0 GHz core clock,
+with nine SRAM macros, two clock controllers and three modes (func, shift,
+capture).
+
+![Placed layout: link band along the south edge, banks at the east end](doc/images/placement.png)
+
+The documents are in `doc/`: the specification (`specification.rst`), the
+ports and registers (`interface.rst`), the floorplan and budgets
+(`floorplan.rst`), the review table (`design_review.rst`) and the integration
+notes (`integration.rst`). Run records are in `runs/`.
+
+## Targets and results
+
+Figures come from the sources of commit `d347bea` (RTL frozen at `19c8ea6`,
+netlist md5 `00e915d9`, the layout of run 005 rebuilt by make), sign-off run
+006 (`signoff run signoff/mirandela_pre.toml --record`) and `make own-checks`
+on that layout. Timing through the SRAMs rests on their typical-only models
+with a 10% derate, so those paths and the macro power are estimates.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +49.7 ps func and capture, +726.6 ps shift | sign-off 006, slack |
+| Hold, SS and FF, all modes | slack >= 0 | +27.6 ps at SS, +7.9 ps at FF, every mode | sign-off 006, slack |
+| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off 006, sdc |
+| Clock insertion, controller included, every mode | <= 350 ps | clk_core 255.7 ps, clk_sw 216.0 ps (SS, late, func) | own clock report |
+| Skew within a domain | <= 80 ps | clk_core 18.1 ps, clk_sw 14.1 ps | own clock report |
+| Insertion, func against capture | <= 20 ps | 0.0 ps | own clock report |
+| Pulses per capture window | exactly 2 | 2 from the selected controller, 0 from the other, 7 windows | own two-pulse simulation of the routed netlist |
+| SLVT share | <= 25% of cells | 1.00% (647 of 64,675) | own SLVT check |
+| Starting utilization | 48% | 47.96% | own utilization check |
+| Static IR drop per rail | <= 2% | VDD 7.58%, VSS 4.49% (missed) | sign-off 006, ir |
+| Scan chains | 16, one domain each, within 10% | 15 x 877 to 878 on clk_core, 1 x 860 on clk_sw | own chain and shift checks |
+| Ingress rate, workload | >= 80 Gb/s | 80.0 Gb/s in, 80.0 Gb/s out | bench, `+test=workload` |
+| Per-cycle rates at equal clock periods | 1 beat and 1 rule per cycle | 1.000 beats, 0.998 rules (4,320 in 4,330 cycles) | bench, `+test=stress` |
+| PDU route, FIFO read to container write | <= 12 cycles | 11 cycles by the pipeline table (not measured by a test) | specification |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off 006 |
+| Placed instances | about 48,000 (estimate) | 64,675 at 24 containers, the lowest count accepted | sign-off 006, placement |
+
+## Status
+
+The design is **not signed off**. Sign-off run 006 ended SIGNOFF FAIL with 26
+checks passed. Its gate-level runs failed on a testbench check made before
+the power-up reset had acted; the testbench was mended and `--only gatesim`
+then passed 24 of 24, but the whole run was not repeated. The remaining
+misses stand in `signoff/pending` with their figures. Open:
+
+- Static IR drop is over 2% on both rails (VDD 7.58% at the ingress FIFO
+  macros in the north-west corner, VSS 4.49% near the east end of the link
+  band). The power grid needs wider straps between M6 crossings and over the
+  macros.
+- The placed design has 64,675 instances against the planned 48,000, at the
+  lowest container count accepted (24). The per-slot state (tail rows, frame
+  records, block lists) is what costs the size.
+- Eight mutants survive within the bars: five in the clock controllers (the
+  testbench stays in functional mode), two in block allocation and one in the
+  unpacker's end-of-frame offset.
+- The PDU route latency (11 cycles) follows from the pipeline table and is
+  not measured by a test. A timeout changed in the middle of a frame is only
+  checked for its earliest expiry.
+- The hand-off views (`make views`: LEF, Liberty per mode and corner, SDC,
+  netlist, SPEF, GDS, chain description) are written but not judged by the
+  sign-off command.
+
+Closed in this state: the specification, the reference model and the
+testbench (12 runs, 99.4% of lines and 98.1% of branches, 27 of 30 and 15 of
+20 control mutants caught), the full RTL at 24 containers, constraints for
+the three modes, the flow from synthesis to GDS and the hand-off views, the
+placement gate, equivalence of the synthesized and placed netlists, and the
+project's own checks.
+
+## Building
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sources, testbench, coverage and mutants through the sign-off
+command, synthesis, the flow through global placement with its gate,
+equivalence of the stitched netlist, the early sign-off on the placed DEF,
+the floorplan check and every own check on its bad case (about 20 minutes).
+
+    make gds views      # netlist to routed GDS and the hand-off views in build/views
+    make signoff        # the same, then the whole sign-off and the own checks
+    make own-checks     # scan shift, reset, clocks, pulses, SLVT, chains, utilization
+
+`build/` may be a link to a scratch folder; everything in it is rebuilt from
+the committed files. A stage runs again only when the content of its inputs
+changes.
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
+KLayout, Verilator, Python 3 and Tcl, the ASAP7 platform of
+OpenROAD-flow-scripts (`FLOW_HOME`), and the synthesis, layout, simulation
+and equivalence tools named in `tools/README.rst`, which also says which tool
+runs each step.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/`, `models/` | the RTL, one module per file, and simulation models of the three macro types |
+| `tb/` | the reference model and the self-checking testbench |
+| `constraints/` | one SDC per mode and the flow's SDC, built from files by clock and interface |
+| `flow/` | one script per layout stage, with settings by stage |
+| `tools/` | the tool-specific make include, synthesis script and equivalence job |
+| `scripts/` | the floorplan check, the own sign-off checks and the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `tests/cases/` | bad inputs on which each project check is seen to fail |
+| `doc/`, `runs/` | documents and run records |
