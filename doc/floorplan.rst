@@ -351,11 +351,22 @@ typical-only macro views with their 10% derate.
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails, M5 straps every 10.8 um, M6 straps every
-10.8 um, M7 straps every 21.6 um and an M8/M9 mesh of 1.6 um straps every
-21.6 um, fed at the block's M9 pins. Every macro gets its own M5 straps
-(0.12 um) every 2 um over its M4 supply pins. Vias between the upper layers
-use the deck's cut pitch.
+The grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um)
+every 5.4 um for each net, M7 straps (0.544 um) every 10.8 um and an M8/M9
+mesh of 1.6 um straps every 5.4 um, fed at the block's M9 pins. Every macro
+gets its own M5 straps (0.12 um) every 2 um over its M4 supply pins. Vias
+between the upper layers use the deck's cut pitch.
+
+The first grid had M5 and M6 every 10.8 um and M7 and the mesh every 21.6 um.
+Sign-off run 006 measured 7.58% on VDD and 4.49% on VSS with it. The current
+maps showed the drop in the M6 and M7 runs, not in the mesh: no VDD M7 strap
+crossed the register files at the west edge, so their current ran 6.3 um
+along one M6 segment (3.3 mA, 28 mV), and the rails in the channel between
+the banks were fed from an M5 strap 8 um away. Halving the M5, M6 and M7
+pitches and taking the mesh to 5.4 um brought the sign-off figures to 1.56%
+(10.9 mV) on VDD and 1.41% (9.8 mV) on VSS, with global route still free of
+overflow (M5 12%, M6 35%, M7 13% used). The estimate below predates that
+measurement and is kept for its method.
 
 The sign-off computes static drop at the typical corner, TT at 0.70 V, with
 the power of the workload run. The limit of 2% per rail is therefore 14 mV.

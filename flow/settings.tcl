@@ -49,15 +49,18 @@ set bank_channel_width 15.0
 set egress_channel_width 15.0
 
 # Power grid
+# Pitches are per net. M5 and M6 at 5.4 um keep the rails beside the banks and the
+# M6 runs out of the register files short, and the mesh at 5.4 um halves the M7 runs.
+# Global route still leaves M5 and M6 under 40% used.
 set rail_width 0.018
 set core_strap_width 0.12
-set core_strap_pitch 10.8
+set core_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+set m6_strap_pitch 5.4
 set m7_strap_width 0.544
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 set mesh_strap_width 1.6
-set mesh_strap_pitch 21.6
+set mesh_strap_pitch 5.4
 set macro_strap_width 0.12
 set macro_strap_pitch 2.0
 set cut_pitch_m6_m7 0.08
