@@ -6,8 +6,8 @@ requirements by working concrete cases through it: area and pin counts,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each row below is a fault shown by such a case,
 with the fix now in the specification. R1 to R12 came from that review and
-R13 to R18 from a second reading of the plan, and R19 was found by the
-testbench on the RTL.
+R13 to R18 from a second reading of the plan, R19 was found by the
+testbench on the RTL, and R20 by the first whole sign-off.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Flow steps are
 named by stage or by the sign-off group that judges them.
@@ -179,3 +179,11 @@ named by stage or by the sign-off group that judges them.
        written, even while the new item's row waits for a block.
      - ``+test=stress``: 20-byte PDUs round robin until the row storage is
        full, then more PDUs
+   * - R20
+     - Found by sign-off run 006: with core straps every 10.8 um on M5 and M6
+       and every 21.6 um on M7 and the mesh, the static drop was 7.58% on VDD
+       at the west-edge register files and 4.49% on VSS between the banks.
+     - high
+     - M5 and M6 every 5.4 um, M7 every 10.8 um, the M8/M9 mesh every 5.4 um
+       (run 007).
+     - sign-off ``ir`` with the specified macro powers
