@@ -694,6 +694,23 @@ the first stage of every synchronizer are left off the chains, and no chain
 ends on a synchronizer's first stage. SDFH has only QN, so the chain
 description lists the inversion at each cell.
 
+Floorplan and power
+-------------------
+
+The outline is 1.6 wide to 1 high, sized for 48% utilization, with the
+stream ports on the north edge, the link on the west and east edges low down,
+and clocks, resets and test ports in the south centre. The link's stage
+flops sit in a 32.4 um band along the south edge, west and east, so its wires
+stay clear of the byte-shift network between the rule store and the banks.
+The two banks stand side by side at the east end above the band, facing one
+pin channel. Signals route on M2 to M7, clocks on M5 to M7, and M8 and M9
+carry only the power mesh. The grid has M1 and M2 rails, M5 and M6 straps
+every 5.4 um for each net, M7 straps every 10.8 um, an M8/M9 mesh every
+5.4 um fed at the block's M9 pins, and M5 straps every 2 um over every macro.
+The static drop must stay within 2% per rail with 4.0 mW per 256x128 macro,
+2.5 mW per 256x64 and 1.5 mW per two-clock macro. ``floorplan.rst`` derives
+the sizes, budgets and margins.
+
 RTL freeze
 ----------
 
