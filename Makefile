@@ -171,8 +171,9 @@ views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc
 SIGNOFF_CONFIG := signoff/mirandela_pre.toml
 
 # Everything from the checkout to GDS, then the whole sign-off and our own checks
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
 	$(MAKE) own-checks
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow

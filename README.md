@@ -75,6 +75,18 @@ the three modes, the flow from synthesis to GDS and the hand-off views, the
 placement gate, equivalence of the synthesized and placed netlists, and the
 project's own checks.
 
+## RTL freeze
+
+The RTL is frozen at `19c8ea6` with 24 containers: 54,239 synthesized cells
+(14,067 registers), 64,675 placed instances, and an outline of
+227.232 x 142.020 um (32,271 um2) with a core of 222.912 x 137.700 um at
+47.96% utilization. The outline is fixed in `flow/settings.tcl`. The
+specification gives the derivation.
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
+No SDC limits the slew on clock paths, so no own clock-slew check runs; the
+sign-off's clock-pin slew bar (60 ps at TT) applies.
+
 ## Building
 
 The test command, which CI runs through `.ci/run`, is:
@@ -88,6 +100,7 @@ the floorplan check and every own check on its bad case (about 20 minutes).
 
     make gds views      # netlist to routed GDS and the hand-off views in build/views
     make signoff        # the same, then the whole sign-off and the own checks
+                        # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make own-checks     # scan shift, reset, clocks, pulses, SLVT, chains, utilization
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
