@@ -1,7 +1,7 @@
 Mirandela-PRE integration notes
 ===============================
 
-Mirandela-PRE is a hard block of about 217 x 136 um *(est.)* that sits
+Mirandela-PRE is a hard block of 227.232 x 142.020 um that sits
 between the Ethernet switch and the NoC fabric. It talks to the switch over
 two AXI4-Stream ports on the north edge, passes the fabric's link from its
 west edge to its east edge, and takes its clocks, resets and test controls on
@@ -20,31 +20,34 @@ Views
      - Status
    * - GDS
      - full layout, top cell ``mirandela_pre``
-     - first full layout
+     - ``make views``, into ``build/views/``
    * - LEF
      - outline, signal pins, obstructions on M1 to M7, M9 supply pins
-     - first full layout
+     - ``make views``, into ``build/views/``
    * - Liberty
      - one timing model per mode (func, shift, capture) and corner (SS, TT,
        FF)
-     - first full layout
+     - ``make views``, into ``build/views/``
    * - Verilog netlist
      - routed netlist with scan cells
-     - first full layout
+     - ``make views``, into ``build/views/``
    * - SPEF
-     - parasitics of the routed netlist, per corner
-     - first full layout
+     - parasitics of the routed netlist
+     - ``make views``, into ``build/views/``
    * - SDC
-     - ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``
-     - written, not yet run on a layout
+     - ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``, and the
+       resolved copy of each that the timing models come from
+     - ``make views``, into ``build/views/``
    * - scan chain description
      - per chain: ports, domain, length and cell order, with the inversion at
        every cell
-     - first full layout
+     - ``make views``, into ``build/views/``
 
-So far only the constraints exist. No synthesis or layout has run, so every
-other view, and every figure marked *(est.)* here, comes with the first full
-layout. The Makefile will build all of them from a clean checkout.
+``make views`` builds every view from a clean checkout, after the flow has
+reached the routed GDS. The views are written by the flow and not judged by
+the sign-off command itself: the sign-off judges the database, the GDS and the
+netlist that they come from. The Liberty models rest on the SRAMs'
+typical-only views with a 10% derate.
 
 Each timing model is written with one corner loaded at a time, and from
 constraints without the input driving cell. Loading several corners together
@@ -117,7 +120,7 @@ domain. Each pattern runs as follows:
 
 1. Hold ``test_mode`` high and set ``scan_en`` high while ``clk_shift`` is low.
    Both clock controllers then select ``clk_shift``.
-2. Shift 786 cycles *(est.)* of ``clk_shift``, the length of the longest
+2. Shift 878 cycles of ``clk_shift``, the length of the longest
    chain. The tester's ``scan_in`` and ``scan_out`` timing may use 4 ns
    outside the block.
 3. Stop ``clk_shift`` low. Set exactly one of ``test_capture_core`` and

@@ -5,16 +5,16 @@ mirandela_pre,bench_pdu_beats_per_cycle,1
 mirandela_pre,bench_rules_per_cycle,0.9977
 mirandela_pre,bench_workload_end_ns,11705.2
 mirandela_pre,bench_workload_start_ns,2105.2
-mirandela_pre,cell_area_um2,9816.82
+mirandela_pre,cell_area_um2,9820.64
 mirandela_pre,core_area_um2,30695
 mirandela_pre,die_area_um2,32271.5
 mirandela_pre,excepted_endpoints,28358
 mirandela_pre,exceptions,22
-mirandela_pre,hold_slack_ns,0.007881
+mirandela_pre,hold_slack_ns,0.008232
 mirandela_pre,max_delays_ns,42.6
 mirandela_pre,period_ns,1
-mirandela_pre,power_mw,89.4566
-mirandela_pre,setup_slack_ns,0.049736
+mirandela_pre,power_mw,89.5306
+mirandela_pre,setup_slack_ns,0.040361
 mirandela_pre,synth_cells,54230
 mirandela_pre,timed_endpoints,102961
-mirandela_pre,wire_length_um,538852
+mirandela_pre,wire_length_um,542557

@@ -18,44 +18,40 @@ notes (`integration.rst`). Run records are in `runs/`.
 
 ## Targets and results
 
-Figures come from the sources of commit `d347bea` (RTL frozen at `19c8ea6`,
-netlist md5 `00e915d9`, the layout of run 005 rebuilt by make), sign-off run
-006 (`signoff run signoff/mirandela_pre.toml --record`) and `make own-checks`
-on that layout. Timing through the SRAMs rests on their typical-only models
+Figures come from a clean checkout of commit `0f1fe50` (RTL frozen at
+`19c8ea6`, netlist md5 `00e915d9`): `make gds views`, then sign-off run 008
+(`signoff run signoff/mirandela_pre.toml --record`), then `make own-checks`
+on that layout (run record `runs/008-signoff-pass.rst`). Timing through the SRAMs rests on their typical-only models
 with a 10% derate, so those paths and the macro power are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +49.7 ps func and capture, +726.6 ps shift | sign-off 006, slack |
-| Hold, SS and FF, all modes | slack >= 0 | +27.6 ps at SS, +7.9 ps at FF, every mode | sign-off 006, slack |
-| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off 006, sdc |
-| Clock insertion, controller included, every mode | <= 350 ps | clk_core 255.7 ps, clk_sw 216.0 ps (SS, late, func) | own clock report |
-| Skew within a domain | <= 80 ps | clk_core 18.1 ps, clk_sw 14.1 ps | own clock report |
+| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +40.4 ps func and capture, +723.8 ps shift | sign-off 008, slack |
+| Hold, SS and FF, all modes | slack >= 0 | +28.6 ps at SS, +8.2 ps at FF, every mode | sign-off 008, slack |
+| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off 008, sdc |
+| Clock insertion, controller included, every mode | <= 350 ps | clk_core 257.6 ps, clk_sw 220.0 ps (SS, late, func) | own clock report |
+| Skew within a domain | <= 80 ps | clk_core 18.7 ps, clk_sw 12.5 ps | own clock report |
 | Insertion, func against capture | <= 20 ps | 0.0 ps | own clock report |
 | Pulses per capture window | exactly 2 | 2 from the selected controller, 0 from the other, 7 windows | own two-pulse simulation of the routed netlist |
-| SLVT share | <= 25% of cells | 1.00% (647 of 64,675) | own SLVT check |
+| SLVT share | <= 25% of cells | 0.80% (515 of 64,207) | own SLVT check |
 | Starting utilization | 48% | 47.96% | own utilization check |
-| Static IR drop per rail | <= 2% | VDD 7.58%, VSS 4.49% (missed) | sign-off 006, ir |
+| Static IR drop per rail | <= 2% | VDD 1.56%, VSS 1.41% | sign-off 008, ir |
 | Scan chains | 16, one domain each, within 10% | 15 x 877 to 878 on clk_core, 1 x 860 on clk_sw | own chain and shift checks |
 | Ingress rate, workload | >= 80 Gb/s | 80.0 Gb/s in, 80.0 Gb/s out | bench, `+test=workload` |
 | Per-cycle rates at equal clock periods | 1 beat and 1 rule per cycle | 1.000 beats, 0.998 rules (4,320 in 4,330 cycles) | bench, `+test=stress` |
 | PDU route, FIFO read to container write | <= 12 cycles | 11 cycles by the pipeline table (not measured by a test) | specification |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off 006 |
-| Placed instances | about 48,000 (estimate) | 64,675 at 24 containers, the lowest count accepted | sign-off 006, placement |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off 008 |
+| Placed instances | about 48,000 (estimate) | 64,207 at 24 containers, the lowest count accepted | sign-off 008, placement |
 
 ## Status
 
-The design is **not signed off**. Sign-off run 006 ended SIGNOFF FAIL with 26
-checks passed. Its gate-level runs failed on a testbench check made before
-the power-up reset had acted; the testbench was mended and `--only gatesim`
-then passed 24 of 24, but the whole run was not repeated. The remaining
-misses stand in `signoff/pending` with their figures. Open:
+The design is **signed off**: sign-off run 008 gave SIGNOFF PASS with 28
+checks passed (frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own check passed on the same layout. The pending list
+is empty. The first whole run (006) had failed the static drop, which led to
+the denser power grid of run 007. Still open or weak:
 
-- Static IR drop is over 2% on both rails (VDD 7.58% at the ingress FIFO
-  macros in the north-west corner, VSS 4.49% near the east end of the link
-  band). The power grid needs wider straps between M6 crossings and over the
-  macros.
-- The placed design has 64,675 instances against the planned 48,000, at the
+- The placed design has 64,207 instances against the planned 48,000, at the
   lowest container count accepted (24). The per-slot state (tail rows, frame
   records, block lists) is what costs the size.
 - Eight mutants survive within the bars: five in the clock controllers (the
@@ -63,10 +59,14 @@ misses stand in `signoff/pending` with their figures. Open:
   unpacker's end-of-frame offset.
 - The PDU route latency (11 cycles) follows from the pipeline table and is
   not measured by a test. A timeout changed in the middle of a frame is only
-  checked for its earliest expiry.
+  checked for its earliest expiry. The stress run's rule rate (0.998 per
+  cycle) passes inside the testbench's four-beat allowance for the FIFO
+  crossing.
 - The hand-off views (`make views`: LEF, Liberty per mode and corner, SDC,
   netlist, SPEF, GDS, chain description) are written but not judged by the
   sign-off command.
+- The capture-pulse check is a zero-delay simulation, so a short pulse from
+  the mux with real delays would not show there.
 
 Closed in this state: the specification, the reference model and the
 testbench (12 runs, 99.4% of lines and 98.1% of branches, 27 of 30 and 15 of
@@ -78,7 +78,7 @@ project's own checks.
 ## RTL freeze
 
 The RTL is frozen at `19c8ea6` with 24 containers: 54,239 synthesized cells
-(14,067 registers), 64,675 placed instances, and an outline of
+(14,067 registers), 64,207 placed instances (run 008), and an outline of
 227.232 x 142.020 um (32,271 um2) with a core of 222.912 x 137.700 um at
 47.96% utilization. The outline is fixed in `flow/settings.tcl`. The
 specification gives the derivation.
