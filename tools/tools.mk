@@ -29,7 +29,7 @@ SYNTH_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeregfile_64x64.lib)
 
-.PHONY: synth eqcheck eqcheck-placed eqcheck-bad-case
+.PHONY: synth equivalence equivalence-placed equivalence-bad-case
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -90,25 +90,25 @@ define eqcheck_job
 	exit $$status
 endef
 
-eqcheck: $(SYNTH_DIR)/$(SYNTH_TOP).v
+equivalence: $(SYNTH_DIR)/$(SYNTH_TOP).v
 	$(call eqcheck_job,synth,$<,,hints: ['in/stages'],$(SYNTH_DIR)/stages)
 
 # The placed netlist is taken as it stands and never rebuilt from here, so a
 # missing one fails. The synthesis stages guide this job too, since registers
 # keep their names through the flow. They are only hints, so stale ones cost
 # time alone.
-eqcheck-placed:
+equivalence-placed:
 	@test -f $(PLACED_NETLIST) || { echo "no placed netlist $(PLACED_NETLIST)"; exit 1; }
 	$(call eqcheck_job,placed,$(PLACED_NETLIST),scan_out,constants: {scan_en: 0}$(if $(wildcard $(SYNTH_DIR)/stages),\nhints: ['in/stages']),$(wildcard $(SYNTH_DIR)/stages))
 
 # The check must reject a netlist with one gate inverted (the first XOR2 made
 # an XNOR2). Exit 1, not equivalent, is the only good end here.
-eqcheck-bad-case: $(SYNTH_DIR)/$(SYNTH_TOP).v
+equivalence-bad-case: $(SYNTH_DIR)/$(SYNTH_TOP).v
 	@mkdir -p $(SYNTH_DIR)/bad_case
 	sed '0,/XOR2x\([0-9p]*\)_ASAP7/s//XNOR2x\1_ASAP7/' $< > $(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v
 	@cmp -s $< $(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v && { echo "no XOR2 to invert"; exit 1; } || true
 	@status=0; \
-	$(MAKE) --no-print-directory -f tools/tools.mk eqcheck-placed PLACED_NETLIST=$(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v \
+	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed PLACED_NETLIST=$(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v \
 	  EQCHECK_DIR=$(EQCHECK_DIR)/bad_case SYNTH_DIR=$(SYNTH_DIR) || status=$$?; \
 	if grep -q 'exit 1$$' $(EQCHECK_DIR)/bad_case/placed/eqcheck.time; then \
 	  echo "eqcheck rejected the bad case"; \
