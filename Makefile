@@ -38,8 +38,8 @@ global-route: $(FLOW_DIR)/9_global_route.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-ci: ci-signoff placement-gate placement-gate-case eqcheck-placed ci-early check-floorplan check-floorplan-cases check-cases
-eqcheck-placed: $(FLOW_DIR)/5_stitch.v
+ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases check-cases
+equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
 # A stage runs again only when the content of one of its inputs changes. Each
