@@ -7,7 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each row below is a fault shown by such a case,
 with the fix now in the specification. R1 to R12 came from that review and
 R13 to R18 from a second reading of the plan, R19 was found by the
-testbench on the RTL, and R20 by the first whole sign-off.
+testbench on the RTL, R20 by the first whole sign-off, and R21 by the route
+latency check.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Flow steps are
 named by stage or by the sign-off group that judges them.
@@ -187,3 +188,15 @@ named by stage or by the sign-off group that judges them.
      - M5 and M6 every 5.4 um, M7 every 10.8 um, the M8/M9 mesh every 5.4 um
        (run 007).
      - sign-off ``ir`` with the specified macro powers
+   * - R21
+     - Found by the route latency check on the RTL: a 252-byte PDU at the
+       start of a frame needs bytes of the second FIFO beat for its first
+       row, so its route took 12 cycles with one beat per core cycle and 13
+       at the 1.6 ns switch clock, against the 11 of the pipeline table.
+     - medium
+     - None in the RTL: 12 cycles meet the limit, and the thirteenth is spent
+       waiting for the switch's second beat. The specification gives the
+       spanning case and counts the limit uncontended, with one beat per core
+       cycle.
+     - ``make check-pdu-latency``: a one-beat PDU, a 252-byte PDU and a
+       signal rule, asserted at 12 cycles

@@ -354,6 +354,18 @@ A PDU route thus takes 11 cycles, counted 0 to 10, from the FIFO read of its
 first beat to the write of its first completed row, within the 12 allowed.
 Data beats follow their header beat one per cycle.
 
+The table assumes that the PDU's first 16 bytes lie in one FIFO beat. When
+they span two beats, as for a PDU of more than 12 bytes at the start of a
+frame, the realignment at cycle 2 waits one cycle for the second beat and the
+route takes 12 cycles. Both figures are uncontended: no item is ahead, and the
+FIFO hands over one beat per core cycle. At the 1.6 ns switch clock the
+second beat of a frame crosses one or two core cycles after the first, so the
+first PDU of a frame that spans two beats shows 12 or 13 cycles from its first
+read, the extra cycle being spent waiting for the switch. The 12-cycle limit
+applies to PDU routes. A signal route's first signal PDU reaches the
+reservation 11 cycles after its first read (cycle 10), and its first row is
+written 14 cycles after it.
+
 A signal route reads its rules at cycles 7 and 8, extracts at cycle 9 and
 joins the reservation at cycle 10, three cycles later than a PDU route. To
 keep stream order, a PDU route behind a signal route waits until the route's

@@ -8,6 +8,7 @@ CHECK_CASES := tests/cases/checks
 CHECK_TIMER ?= openroad
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains utilization
+OWN_CHECKS += pdu_latency
 
 .PHONY: own-checks check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -31,8 +32,10 @@ check-chains:
 	python3 $(CHECK_SCRIPTS)/chains.py
 check-utilization:
 	python3 $(CHECK_SCRIPTS)/utilization.py
+check-pdu-latency: $(CHECK_CELLS)
+	python3 $(CHECK_SCRIPTS)/pdu_latency.py --sim $(SIM) --cells $(CHECK_CELLS) --work $(CHECKS_DIR)/pdu_latency
 
-# All seven, each run to its end whatever the others give
+# Every own check, each run to its end whatever the others give
 own-checks: $(CHECK_CELLS)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
@@ -72,6 +75,10 @@ CASE_chains := --netlist $(CHECK_CASES)/bad_block.v --chains $(CHECK_CASES)/bad_
 EXPECT_chains := "FAIL chains count:" "FAIL chains chain 1:" "FAIL chains balance clk_core:" "PASS chains chain 0:"
 CASE_utilization := --def $(CASES_DIR)/bad_block.def
 EXPECT_utilization := "FAIL utilization utilization:"
+CASE_pdu_latency := --sim $(SIM) --cells $(CHECK_CELLS) --patch $(CHECK_CASES)/pdu_latency_late_write.patch \
+  --work $(CASES_DIR)/pdu_latency
+EXPECT_pdu_latency := "FAIL pdu_latency one_beat:" "FAIL pdu_latency pdu_252:" "PASS pdu_latency signal_rule:" \
+  "PASS pdu_latency assertion:"
 
 check-cases: $(CHECK_CELLS) $(CASES_DIR)/bad_block.def
 	@failed=""; \
