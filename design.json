@@ -38,7 +38,7 @@
   "bench": {
     "top": "mirandela_pre_tb",
     "files": ["tb/pre_model_pkg.sv", "tb/mirandela_pre_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -46,15 +46,14 @@
       "+test=workload",
       "+test=stress",
       "+test=config +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_sw +seed=3",
-      "+test=reset_both +seed=4",
+      "+test=resets +seed=2",
       "+test=fill +seed=5",
       "+test=retire +seed=6",
       "+test=bound +seed=7",
       "+test=routes +seed=8",
       "+test=backpressure +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=timeout +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

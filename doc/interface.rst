@@ -277,7 +277,30 @@ in one of three ways:
 The scheduler retires one full or expired slot per core cycle, so the expiry
 time is a lower bound on the retirement. A slot whose previous frame has not finished draining is not
 retired again until it has, and a misfit on such a slot stalls the engine
-until then. No frame is ever empty.
+until then. No frame is ever empty. When no other slot is due, no PDU for the
+slot is in the engine, its previous frame has left and the engine does not
+stall, the slot retires within three core cycles of its expiry. With
+``m_axis_tready`` high, the testbench then expects the frame's last beat
+within 60 ns of the expiry (a two-beat frame took about 20 ns, and each
+further beat adds a switch cycle).
+
+The timer runs from the first append whatever the timeout, 0 included, and a
+timeout written while the container is open applies at once against the time
+already run:
+
+- Lowered to a time already passed, the slot retires right away.
+- Lowered or raised to a time still ahead, it retires at the new time and not
+  at the old one.
+- Written again with the same value, nothing changes (the timer does not
+  restart).
+- Set to 0, only a misfit or fullness retires the slot.
+- Raised from 0, the time since the first append counts in full.
+
+A write comes too late when it reaches the container stage in the core cycle
+of the old expiry or after it, and the slot then retires under the old value,
+since a retirement once started is never taken back. For the same reason a
+timeout lowered below the time run and set to 0 by the next command still
+retires the slot.
 
 Each retirement counts once in counter 5.
 
@@ -611,7 +634,8 @@ be held low for at least 16 ns. Either may be asserted at any time.
 
 A reset shows at the ports within three clk_sw cycles of its assertion.
 ``s_axis_tready`` rises within 8 clk_sw cycles of the later release, and a
-beat offered in the first cycle that it is high is accepted.
+beat offered in the first cycle that it is high is accepted. Beats still in
+either FIFO when a reset reaches it are dropped, whole frames included.
 
 NoC link
 --------
@@ -675,7 +699,7 @@ Edge cases
        the highest set bit (the switch must send contiguous ``tkeep``, never
        zero)
    * - timeout written while the slot's timer runs
-     - applies at once; 0 stops expiry
+     - applies at once against the time run (see Retirement)
    * - a destination container of 24 or more (the 5-bit fields name 32)
      - the copy is dropped and counted as malformed; a rule is skipped and
        counted in counter 4

@@ -521,11 +521,35 @@ A slot retires only at a PDU boundary, in one of three ways:
 
 - misfit: the reservation finds that the next item does not fit;
 - full: its fill is 253 or more, so no PDU can fit;
-- expiry: its timer has reached 16 times its timeout (timeout not 0). The
-  timer counts core cycles from the first append after the slot opened. A
-  timeout written while the timer runs applies at once, and 0 stops expiry.
-  Only the earliest retirement time is specified, because the scheduler may
-  pass over the slot for a while.
+- expiry: its timer has reached 16 times its timeout (timeout not 0).
+
+The timer counts core cycles from the first append after the slot opened,
+whatever the timeout, 0 included. It stops at 16 x 65,535 cycles, which is
+the largest timeout, so every timeout can still expire. The timer is compared
+with the timeout in every cycle, and a timeout write acts in the cycle after
+the command passes the merge stage (cycle 9). A timeout changed while the
+container is open is therefore measured against the time already run. Take a
+slot with a timeout of 100 (1,600 cycles) whose first append was 600 cycles
+before a new value is written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value written
+     - Outcome
+   * - 10
+     - due at once, since its 160 cycles have passed
+   * - 50
+     - due 800 cycles after the first append
+   * - 150
+     - due after 2,400 cycles, not after 1,600
+   * - 100 again
+     - due after 1,600 cycles, because a write never restarts the timer
+   * - 0
+     - never due, so only a misfit or fullness retires the slot
+
+A timeout raised from 0 works the same way, because the timer ran while the
+timeout was 0.
 
 The flush scheduler picks one full or expired slot per cycle by round robin.
 Its pick, grant and request clear take one cycle, which is the second
@@ -533,6 +557,21 @@ one-cycle loop. It passes over a slot that has an item in cycles 7 to 10 and a
 slot whose previous frame is still waiting for its drain or draining. A
 retirement by expiry or fullness takes one cycle of bank-write slot, and stalls
 the pipeline for that cycle.
+
+The expired flag is registered one cycle after the timer reaches the limit,
+or two cycles after a write that brings the limit below the time run has
+passed cycle 9. When nothing holds the scheduler back (nothing of the above,
+no other slot flagged and no stall), the slot is picked in the next cycle, and
+its retirement is counted three cycles after the pick. Otherwise the slot
+waits, and only the earliest retirement time is fixed. While it waits, a write
+that raises the timeout or sets 0 clears the flag again and the slot stays
+open.
+
+A pick is never taken back. A write that raises the timeout or sets 0
+therefore saves the container only when it passes cycle 9 before the cycle in
+which the timer reaches the old limit. Likewise a flag that stands for a
+single cycle is enough, so a timeout lowered below the time run and set to 0
+by the next command still retires a slot that nothing holds back.
 
 On retirement the slot's fill, block list and register (container ID and bus)
 are taken as the frame's record, the slot reopens empty, and the old tail row
@@ -655,6 +694,13 @@ cycle of the synchronized reset.
 A reset of either domain empties both FIFOs, because each side also takes the
 other's reset. While either reset is active, ``s_axis_tready`` is low, and
 ``m_axis_tvalid`` is low except for a beat already offered (below).
+
+The writing side of each FIFO resets its pointers only once the reading side
+is in reset, one switch cycle later on the ingress side and three core cycles
+later on the egress side, so the reader never follows the Gray code back to
+zero. A reset may therefore arrive in any cycle of a beat's crossing, from the
+write through both synchronizer stages to the read. The beat is either read
+before the reset reaches the reading side or dropped with the FIFO.
 
 ``rst_sw_n`` alone is the switch port's own reset, so the switch starts new
 frames on both streams after it. The output beat on ``m_axis`` is dropped. The
