@@ -25,7 +25,7 @@ check-reset-x: $(CHECK_CELLS)
 check-clock-report:
 	python3 $(CHECK_SCRIPTS)/clock_report.py --timer "$(CHECK_TIMER)"
 check-capture-pulses: $(CHECK_CELLS)
-	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM)
+	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM) --timer "$(CHECK_TIMER)"
 check-slvt-share:
 	python3 $(CHECK_SCRIPTS)/slvt_share.py
 check-chains:
@@ -66,9 +66,13 @@ EXPECT_reset_x := "FAIL reset_x m_axis_tvalid:" "PASS reset_x s_axis_tready:"
 CASE_clock_report := --timer "$(CHECK_TIMER)" --def $(CASES_DIR)/bad_block.def --sdc-dir $(CHECK_CASES)/bad_block_sdc \
   --estimate --work $(CASES_DIR)/clock_report
 EXPECT_clock_report := "FAIL clock_report insertion capture clk_core:" "FAIL clock_report skew func clk_sw:" \
-  "FAIL clock_report func against capture clk_core:" "FAIL clock_report clock slew shift SS:"
-CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --work $(CASES_DIR)/capture_pulses
-EXPECT_capture_pulses := "FAIL capture_pulses window 0 u_occ_core:" "FAIL capture_pulses window 1 u_occ_sw:"
+  "FAIL clock_report func against capture clk_core:" "FAIL clock_report clock slew shift SS:" \
+  "FAIL clock_report gating capture SS u_occ_core select setup:" "PASS clock_report gating capture SS u_occ_core select hold:" \
+  "FAIL clock_report gating capture FF u_occ_core enable setup:" "PASS clock_report gating func FF u_occ_sw enable hold:"
+CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --work $(CASES_DIR)/capture_pulses \
+  --timer "$(CHECK_TIMER)" --def $(CASES_DIR)/bad_block.def --estimate --sdc $(CHECK_CASES)/bad_block_sdc/clocks.tcl
+EXPECT_capture_pulses := "FAIL capture_pulses window 0 u_occ_core:" "FAIL capture_pulses window 1 u_occ_sw:" \
+  "FAIL capture_pulses SS window 0 u_occ_core:" "FAIL capture_pulses FF window 1 u_occ_sw:" "PASS capture_pulses SS delays:"
 CASE_slvt_share := --def $(CASES_DIR)/bad_block.def
 EXPECT_slvt_share := "FAIL slvt_share slvt:"
 CASE_chains := --netlist $(CHECK_CASES)/bad_block.v --chains $(CHECK_CASES)/bad_block_chains.txt

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Counts the capture pulses of both clock controllers in the routed netlist, at zero delay."""
+"""Counts the capture pulses of both clock controllers in the routed netlist, at zero delay and
+with the layout's delays at SS and FF."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import sys
@@ -9,11 +11,35 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import checklib  # noqa: E402
+import clock_report  # noqa: E402
 from checklib import CheckError  # noqa: E402
 
 # Window order: each controller alone, twice, with a window where neither is selected
 WINDOWS = ["core", "sw", "core", "none", "sw", "sw", "core"]
 CONTROLLERS = {"core": "u_occ_core", "sw": "u_occ_sw"}
+HALF_PERIODS = {"core": 500, "sw": 800}
+SHORTEST_HIGH = 0.8
+# The slow corner takes the SDF's max delays and the fast one its min delays
+SDF_VALUES = {"SS": "max", "TT": "max", "FF": "min"}
+
+SDF_TCL = """\
+# SDF of the routed layout at one corner, for the capture runs with delays
+foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+read_def $::env(CHECK_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
+
+write_sdf -no_timestamp -no_version $::env(CHECK_SDF)
+puts "SDF WRITTEN"
+"""
 
 
 def arguments():
@@ -25,6 +51,15 @@ def arguments():
     parser.add_argument("--work", default=os.path.join(checklib.ROOT, "build/checks/capture_pulses"))
     parser.add_argument("--sim", default=os.environ.get("SIM"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--corners", nargs="*", default=["SS", "FF"],
+                        help="corners of the runs with delays; none for the zero-delay run alone")
+    parser.add_argument("--def", dest="def_file", default=checklib.newest("build/flow/final.def"),
+                        help="layout that the SDF is written from")
+    parser.add_argument("--spef", default=checklib.newest("build/flow/final.spef"))
+    parser.add_argument("--estimate", action="store_true", help="estimate parasitics from placement")
+    parser.add_argument("--sdc", default=os.path.join(checklib.ROOT, "constraints", "flow.sdc"),
+                        help="constraints for the SDF's slews, without case analysis on the controllers")
+    parser.add_argument("--timer", default="openroad")
     return parser.parse_args()
 
 
@@ -43,11 +78,16 @@ def testbench(top, probes):
         "  logic test_capture_core = 1'b0;",
         "  logic test_capture_sw = 1'b0;",
         "  logic counting = 1'b0;",
+        "  logic measuring = 1'b0;",
         f"  int rising [{count}];",
         f"  int unknown [{count}];",
+        f"  realtime rose [{count}];",
+        f"  realtime shortest [{count}];",
+        f"  realtime shift_delay [{count}];",
+        "  realtime shift_rise;",
         "",
-        "  always #0.5 clk_core = ~clk_core;",
-        "  always #0.8 clk_sw = ~clk_sw;",
+        f"  always #{HALF_PERIODS['core'] / 1000:g} clk_core = ~clk_core;",
+        f"  always #{HALF_PERIODS['sw'] / 1000:g} clk_sw = ~clk_sw;",
         "",
         f"  {top} dut (",
         "    .clk_core (clk_core),",
@@ -63,19 +103,30 @@ def testbench(top, probes):
         "    .scan_out ()",
         "  );",
         "",
-        "  // Rising edges and unknown values at each probe while a window is open",
+        "  // Rising edges, unknown values and the shortest high time at each probe while a window",
+        "  // is open, and the delay from clk_shift while shifting",
     ]
     for index, name in enumerate(names):
         reference = probes[name]
         lines += [
-            f"  always @(posedge {reference}) if (counting && {reference} === 1'b1) rising[{index}]++;",
+            f"  always @(posedge {reference}) if ({reference} === 1'b1) begin",
+            f"    if (counting) begin",
+            f"      rising[{index}]++;",
+            f"      rose[{index}] = $realtime;",
+            "    end",
+            f"    if (measuring) shift_delay[{index}] = $realtime - shift_rise;",
+            "  end",
+            f"  always @(negedge {reference}) if (counting && rose[{index}] >= 0.0"
+            f" && $realtime - rose[{index}] < shortest[{index}])",
+            f"    shortest[{index}] = $realtime - rose[{index}];",
             f"  always @({reference}) if (counting && $isunknown({reference})) unknown[{index}]++;",
         ]
     lines += [
         "",
         "  task automatic shift_cycles(input int cycles);",
         "    repeat (cycles) begin",
-        "      #5 clk_shift = 1'b1;",
+        "      #5 shift_rise = $realtime;",
+        "      clk_shift = 1'b1;",
         "      #5 clk_shift = 1'b0;",
         "    end",
         "  endtask",
@@ -86,7 +137,13 @@ def testbench(top, probes):
         "",
         "    test_mode = 1'b1;",
         "    scan_en = 1'b1;",
+        f"    for (int index = 0; index < {count}; index++) shift_delay[index] = -1.0;",
+        "    measuring = 1'b1;",
         "    shift_cycles(4);",
+        "    measuring = 1'b0;",
+        "    $write(\"SHIFT DELAY\");",
+        f"    for (int index = 0; index < {count}; index++) $write(\" %0.1f\", shift_delay[index] * 1000.0);",
+        "    $write(\"\\n\");",
     ]
     for window, select in enumerate(WINDOWS):
         lines += [
@@ -99,16 +156,21 @@ def testbench(top, probes):
             f"    for (int index = 0; index < {count}; index++) begin",
             "      rising[index] = 0;",
             "      unknown[index] = 0;",
+            "      rose[index] = -1.0;",
+            "      shortest[index] = 1.0e6;",
             "    end",
             "    counting = 1'b1;",
             "    scan_en = 1'b0;",
             "    #64;",
-            "    counting = 1'b0;",
-            "    #1;",
-            f"    $write(\"WINDOW {window} {select}\");",
-            f"    for (int index = 0; index < {count}; index++) $write(\" %0d/%0d\", rising[index], unknown[index]);",
-            "    $write(\"\\n\");",
+            "    // The window stays open while the select returns to clk_shift",
             "    scan_en = 1'b1;",
+            "    #1;",
+            "    counting = 1'b0;",
+            f"    $write(\"WINDOW {window} {select}\");",
+            f"    for (int index = 0; index < {count}; index++)",
+            "      $write(\" %0d/%0d/%0.1f\", rising[index], unknown[index],"
+            " shortest[index] < 1.0e6 ? shortest[index] * 1000.0 : -1.0);",
+            "    $write(\"\\n\");",
         ]
     lines += [
         "",
@@ -121,6 +183,72 @@ def testbench(top, probes):
     return "\n".join(lines) + "\n"
 
 
+def write_sdf(args, corner, work, spef):
+    """One timer session at one corner, which writes the layout's SDF."""
+    os.makedirs(work, exist_ok=True)
+    script = os.path.join(work, "write_sdf.tcl")
+    with open(script, "w") as out:
+        out.write(SDF_TCL)
+    sdf = os.path.join(work, f"{args.top}.sdf")
+    if os.path.exists(sdf):
+        os.remove(sdf)
+    env = {
+        "CHECK_DEF": os.path.abspath(args.def_file),
+        "CHECK_SDC": os.path.abspath(args.sdc),
+        "CHECK_SPEF": spef,
+        "CHECK_SDF": sdf,
+        "CHECK_LEFS": " ".join(checklib.kit_lefs()),
+        "CHECK_LIBS": " ".join(clock_report.liberty_files(work, corner)),
+    }
+    log = os.path.join(work, "timer.log")
+    status, text = checklib.run([*args.timer.split(), "-exit", "-no_splash", "-threads", "1", script], log,
+                                args.timeout, env=env, cwd=checklib.ROOT)
+    if status != 0 or "SDF WRITTEN" not in text or not os.path.isfile(sdf):
+        raise CheckError(f"SDF at {corner}: timer ended with status {status}: {checklib.tail(text, 4)}")
+    return sdf
+
+
+def simulate(args, command, log):
+    status, text = checklib.run([args.sim, *command], log + ".run", args.timeout)
+    text = open(log, errors="replace").read() if os.path.exists(log) else text
+    if status != 0 or "CAPTURE DONE" not in text:
+        raise CheckError(f"simulation ended with status {status} before the end of the bench: {checklib.tail(text)}")
+    return text
+
+
+def judge(verdict, text, names, prefix):
+    for window, select in enumerate(WINDOWS):
+        match = re.search(rf"^WINDOW {window} {select}((?: \d+/\d+/-?[\d.]+){{{len(names)}}})\s*$", text, re.M)
+        if not match:
+            verdict.item(False, f"{prefix}window {window}", "no result in the simulation log")
+            continue
+        figures = {}
+        for name, triple in zip(names, match.group(1).split()):
+            edges, unknown, shortest = triple.split("/")
+            figures[name] = (int(edges), int(unknown), float(shortest))
+        for controller in CONTROLLERS:
+            want = 2 if controller == select else 0
+            out_edges, out_unknown, out_shortest = figures[f"{controller}_out"]
+            leaf_edges, leaf_unknown, leaf_shortest = figures[f"{controller}_leaf"]
+            # A pulse cut by the mux is shorter than the clock's own high phase
+            least = SHORTEST_HIGH * HALF_PERIODS[controller]
+            shortest = min(out_shortest, leaf_shortest)
+            short = want > 0 and shortest < least
+            ok = (out_edges == want and leaf_edges == want and out_unknown == 0 and leaf_unknown == 0
+                  and not short)
+            chosen = f"test_capture_{select} high" if select != "none" else "both test_capture inputs low"
+            figure = (f"{chosen}, "
+                      f"{CONTROLLERS[controller]} clk_out {out_edges} rising edges, register clock {leaf_edges}, "
+                      f"expected {want}")
+            if want > 0 and shortest >= 0:
+                figure += f", shortest high {shortest:.1f} ps (limit {least:.0f} ps)"
+            elif want > 0:
+                figure += ", no whole pulse"
+            if out_unknown or leaf_unknown:
+                figure += f", unknown {out_unknown} and {leaf_unknown} times"
+            verdict.item(ok, f"{prefix}window {window} {CONTROLLERS[controller]}", figure)
+
+
 def body(verdict):
     args = arguments()
     if not args.sim:
@@ -130,6 +258,20 @@ def body(verdict):
     for model in args.models:
         checklib.need_file(model, "macro model")
     verdict.note(f"netlist {checklib.describe(netlist_path)}")
+    corners = [corner for corner in args.corners if corner != "none"]
+    for corner in corners:
+        if corner not in SDF_VALUES:
+            raise CheckError(f"unknown corner {corner}")
+    spef = ""
+    if corners:
+        checklib.need_file(args.def_file, "layout DEF")
+        checklib.need_file(args.sdc, "constraints for the SDF")
+        verdict.note(f"SDF from {checklib.describe(args.def_file)} with {os.path.relpath(args.sdc, checklib.ROOT)}")
+        if args.estimate:
+            verdict.note("parasitics for the SDF estimated from placement, not extracted")
+        else:
+            spef = os.path.abspath(checklib.need_file(args.spef, "parasitics"))
+            verdict.note(f"parasitics for the SDF {checklib.describe(spef)}")
 
     netlist = checklib.Netlist(netlist_path)
     drivers = netlist.drivers(checklib.cell_directions())
@@ -151,6 +293,7 @@ def body(verdict):
             raise CheckError(f"no scan cell is clocked through the {domain} controller")
         probes[f"{select}_leaf"] = f"dut.{checklib.verilog_name(leaf)}.CLK"
         verdict.note(f"{select}_leaf is the clock pin of {leaf}")
+    names = list(probes)
 
     os.makedirs(args.work, exist_ok=True)
     bench = os.path.join(args.work, "capture_pulses_tb.sv")
@@ -160,31 +303,38 @@ def body(verdict):
     with open(filelist, "w") as out:
         out.write("\n".join(os.path.abspath(path) for path in [args.cells, *args.models, netlist_path, bench]) + "\n")
 
+    # Zero delay
     log = os.path.join(args.work, "sim.log")
-    status, text = checklib.run([args.sim, "netlist", filelist, "capture_pulses_tb", log], log + ".run", args.timeout)
-    text = open(log, errors="replace").read() if os.path.exists(log) else text
-    if status != 0 or "CAPTURE DONE" not in text:
-        raise CheckError(f"simulation ended with status {status} before the end of the bench: {checklib.tail(text)}")
+    judge(verdict, simulate(args, ["netlist", filelist, "capture_pulses_tb", log], log), names, "")
 
-    names = list(probes)
-    for window, select in enumerate(WINDOWS):
-        match = re.search(rf"^WINDOW {window} {select}((?: \d+/\d+){{{len(names)}}})\s*$", text, re.M)
+    # SDF of every corner, one timer session each
+    sdfs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(corners))) as pool:
+        futures = {pool.submit(write_sdf, args, corner, os.path.join(args.work, corner), spef): corner
+                   for corner in corners}
+        for future in concurrent.futures.as_completed(futures):
+            sdfs[futures[future]] = future.result()
+
+    # Delays of each corner
+    for corner in corners:
+        log = os.path.join(args.work, corner, "sim.log")
+        text = simulate(args, ["sdf", filelist, "capture_pulses_tb", log, sdfs[corner], "capture_pulses_tb.dut",
+                               SDF_VALUES[corner]], log)
+        match = re.search(r"^sim_run: (\d+) timing-check violations", text, re.M)
+        if match:
+            verdict.note(f"{corner}: {match.group(1)} timing-check violations reported, none of them acted on")
+
+        # Without delays on the clock path the run would only repeat the zero-delay one
+        match = re.search(rf"^SHIFT DELAY((?: -?[\d.]+){{{len(names)}}})\s*$", text, re.M)
         if not match:
-            verdict.item(False, f"window {window}", "no result in the simulation log")
-            continue
-        figures = dict(zip(names, (tuple(int(value) for value in pair.split("/")) for pair in match.group(1).split())))
-        for controller in CONTROLLERS:
-            want = 2 if controller == select else 0
-            out_edges, out_unknown = figures[f"{controller}_out"]
-            leaf_edges, leaf_unknown = figures[f"{controller}_leaf"]
-            ok = out_edges == want and leaf_edges == want and out_unknown == 0 and leaf_unknown == 0
-            chosen = f"test_capture_{select} high" if select != "none" else "both test_capture inputs low"
-            figure = (f"{chosen}, "
-                      f"{CONTROLLERS[controller]} clk_out {out_edges} rising edges, register clock {leaf_edges}, "
-                      f"expected {want}")
-            if out_unknown or leaf_unknown:
-                figure += f", unknown {out_unknown} and {leaf_unknown} times"
-            verdict.item(ok, f"window {window} {CONTROLLERS[controller]}", figure)
+            verdict.item(False, f"{corner} delays", "no shift delays in the simulation log")
+        else:
+            delays = dict(zip(names, (float(value) for value in match.group(1).split())))
+            figure = "; ".join(f"{CONTROLLERS[controller]} clk_out {delays[controller + '_out']:.1f} ps, "
+                               f"register clock {delays[controller + '_leaf']:.1f} ps" for controller in CONTROLLERS)
+            verdict.item(all(delay > 0 for delay in delays.values()), f"{corner} delays",
+                         f"clk_shift rise to {figure}")
+        judge(verdict, text, names, f"{corner} ")
 
 
 if __name__ == "__main__":

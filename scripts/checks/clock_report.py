@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock insertion, skew, functional against capture arrival and clock-tree slew of the final layout."""
+"""Clock insertion, skew, functional against capture arrival, clock-tree slew and the clock
+controllers' gating checks of the final layout."""
 
 import argparse
 import concurrent.futures
@@ -19,6 +20,8 @@ SKEW_LIMIT = 80.0
 MODE_DIFFERENCE_LIMIT = 20.0
 DOMAINS = ["clk_core", "clk_sw"]
 CORNERS = ["SS", "TT", "FF"]
+GATING_CORNERS = ["SS", "FF"]
+CONTROLLERS = ["u_occ_core", "u_occ_sw"]
 LIBRARY_DATES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
                  "SEQ": "220123.lib", "SIMPLE": "211120.lib.gz"}
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"]
@@ -128,10 +131,13 @@ def run_session(args, mode, corner, libraries, spef, with_slew):
     work = os.path.join(args.work, f"{mode}_{corner}")
     os.makedirs(work, exist_ok=True)
     table = os.path.join(work, "clock.tsv")
-    if os.path.exists(table):
-        os.remove(table)
+    sdc_copy = os.path.join(work, "constraints.sdc")
+    for stale in (table, sdc_copy):
+        if os.path.exists(stale):
+            os.remove(stale)
     env = {
         "CHECK_OUT": table,
+        "CHECK_SDC_COPY": sdc_copy,
         "CHECK_MODE": mode,
         "CHECK_DEF": os.path.abspath(args.def_file),
         "CHECK_SDC": os.path.join(os.path.abspath(args.sdc_dir), f"{mode}.sdc"),
@@ -145,23 +151,156 @@ def run_session(args, mode, corner, libraries, spef, with_slew):
                                 args.timeout, env=env, cwd=checklib.ROOT)
     if status != 0 or "CLOCK TABLE WRITTEN" not in text or not os.path.isfile(table):
         raise CheckError(f"{mode} at {corner}: timer ended with status {status}: {checklib.tail(text, 4)}")
-    sinks, slews = [], []
+    session = {"sinks": [], "slews": [], "clocks": {}, "constants": {}, "checks": [], "arrivals": {},
+               "missing": [], "period": None}
     ended = False
     for number, line in enumerate(open(table), 1):
         fields = line.rstrip("\n").split("\t")
         if line.startswith("#"):
             continue
         if fields[0] == "sink" and len(fields) == 6:
-            sinks.append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
+            session["sinks"].append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
         elif fields[0] == "slew" and len(fields) == 3:
-            slews.append((fields[1], float(fields[2])))
+            session["slews"].append((fields[1], float(fields[2])))
+        elif fields[0] == "clocks" and len(fields) == 3:
+            session["clocks"][fields[1]] = fields[2].split()
+        elif fields[0] == "constant" and len(fields) == 4:
+            session["constants"][(fields[1], fields[2])] = fields[3]
+        elif fields[0] == "check" and len(fields) == 6:
+            session["checks"].append((fields[1], fields[2], fields[3], float(fields[4]), fields[5]))
+        elif fields[0] == "period" and len(fields) == 3:
+            session["period"] = float(fields[2])
+        elif fields[0] == "arrival" and len(fields) == 8:
+            session["arrivals"][(fields[1], fields[2])] = (fields[3], *(float(value) for value in fields[4:]))
+        elif fields[0] == "arrival" and len(fields) == 4 and fields[2] == "none":
+            session["missing"].append((fields[1], fields[3]))
         elif fields[0] == "end":
             ended = True
         else:
             raise CheckError(f"{table}:{number}: unreadable line")
     if not ended:
         raise CheckError(f"{table} is cut short")
-    return sinks, slews
+    session.update(constraints_as_read(sdc_copy))
+    return session
+
+
+def constraints_as_read(path):
+    """Global derates and the clk_shift uncertainty from the SDC that the timer wrote back."""
+    checklib.need_file(path, "constraints written by the timer")
+    derates = {"early": [], "late": []}
+    uncertainty = {"setup": 0.0, "hold": 0.0}
+    for number, line in enumerate(open(path, errors="replace"), 1):
+        words = line.split()
+        if not words or words[0] not in ("set_timing_derate", "set_clock_uncertainty"):
+            continue
+        values = [word for word in words[1:] if re.fullmatch(r"-?\d+(\.\d*)?(e-?\d+)?", word)]
+        if len(values) != 1:
+            raise CheckError(f"{path}:{number}: unreadable line: {line.strip()}")
+        value = float(values[0])
+        if words[0] == "set_timing_derate":
+            # A derate on named cells or nets ends with the objects, a global one with its value
+            if words[-1] != values[0]:
+                continue
+            kinds = [kind for kind in ("early", "late") if f"-{kind}" in words]
+            if len(kinds) != 1:
+                raise CheckError(f"{path}:{number}: unreadable line: {line.strip()}")
+            scope = next((word[1:].replace("_", " ") for word in words
+                          if word in ("-cell_delay", "-cell_check", "-net_delay", "-data", "-clock")), None)
+            derates[kinds[0]].append((scope, value))
+            continue
+        clocks = [word.strip("{}[]") for word in words[words.index(values[0]) + 1:]]
+        if "clk_shift" not in clocks:
+            continue
+        if any(word.startswith(("-from", "-to", "-rise_", "-fall_")) for word in words):
+            raise CheckError(f"{path}:{number}: uncertainty between clocks is not read: {line.strip()}")
+        for kind in ("setup", "hold"):
+            if f"-{kind}" in words or not ({"-setup", "-hold"} & set(words)):
+                uncertainty[kind] = value
+    return {"derates": derates, "uncertainty": uncertainty}
+
+
+def derate_text(derates, kind):
+    entries = derates[kind]
+    if not entries:
+        return f"no {kind} derate"
+    return f"{kind} derate " + ", ".join(f"{value:g}" + (f" on {scope}" if scope else "") for scope, value in entries)
+
+
+def finite(value):
+    # A pin that no clock edge reaches reads as an infinite arrival
+    return abs(value) < 1e6
+
+
+def gating_items(verdict, mode, corner, session):
+    """The gating checks of both controllers in one session.
+
+    The mux is an AND-OR cell, and clk_shift and the select meet in one AND term. That term
+    passes a clean clk_shift only if the select moves while clk_shift is low at the mux,
+    which is the gating check of an AND gate: the select must settle before the next rising
+    edge (setup) and must not move before the falling edge that opened the latch (hold).
+    Select and strobe come from the same clk_shift edges within one period, so the late
+    select is held against the early rise one period on, and the early select against the
+    late fall. The other term carries the gated PLL clock, which is low while the select
+    moves because the gate is closed then. The ICG's own arcs time that enable."""
+    uncertainty = session["uncertainty"]
+    missing = dict(session["missing"])
+    for controller in CONTROLLERS:
+        name = f"gating {mode} {corner} {controller}"
+
+        # Gate enable
+        value = session["constants"].get((controller, "enable"))
+        for role in ("setup", "hold"):
+            if value is not None:
+                # Only functional mode may hold the gate, and only open
+                ok = mode == "func" and value == "1"
+                state = "open" if value == "1" else "closed"
+                verdict.item(ok, f"{name} enable {role}",
+                             f"ENA held at {value} by the mode's constants, so the gate stays {state} "
+                             "and there is no path to time")
+                continue
+            slacks = [(slack, start) for check_controller, kind, check_role, slack, start in session["checks"]
+                      if check_controller == controller and kind == "enable" and check_role == role]
+            if not slacks:
+                verdict.item(False, "run", f"{name} enable {role}: no path to the gate's ENA")
+                continue
+            slack, start = min(slacks)
+            verdict.item(slack >= 0, f"{name} enable {role}", f"{slack:.1f} ps slack from {start}")
+
+        # Mux select
+        value = session["constants"].get((controller, "select"))
+        if value is not None:
+            for role in ("setup", "hold"):
+                verdict.item(False, f"{name} select {role}", f"the select latch output is held at {value}")
+            continue
+        select = session["arrivals"].get((controller, "select"))
+        clock = session["arrivals"].get((controller, "clock"))
+        if controller in missing or select is None or clock is None:
+            verdict.item(False, "run", f"{name} select: {missing.get(controller, 'no arrivals at the mux')}")
+            continue
+        select_pin, select_min_rise, select_max_rise, select_min_fall, select_max_fall = select
+        clock_pin, clock_min_rise, _, _, clock_max_fall = clock
+        lates = [arrival for arrival in (select_max_rise, select_max_fall) if finite(arrival)]
+        earlies = [arrival for arrival in (select_min_rise, select_min_fall) if finite(arrival)]
+        if not lates or not earlies:
+            verdict.item(False, "run", f"{name} select: no path from the select latch to {select_pin}")
+            continue
+        select_late, select_early = max(lates), min(earlies)
+        if session["period"] is None or not (finite(clock_min_rise) and finite(clock_max_fall)):
+            verdict.item(False, "run", f"{name} select: no clk_shift edge at {clock_pin}")
+            continue
+        select_input = select_pin.rsplit("/", 1)[-1]
+        clock_input = clock_pin.rsplit("/", 1)[-1]
+
+        rise = session["period"] + clock_min_rise
+        slack = rise - uncertainty["setup"] - select_late
+        verdict.item(slack >= 0, f"{name} select setup",
+                     f"{slack:.1f} ps slack, select settles at {select_input} by {select_late:.1f} ps, "
+                     f"clk_shift rises at {clock_input} at {rise:.1f} ps, {uncertainty['setup']:g} ps uncertainty")
+        slack = select_early - clock_max_fall - uncertainty["hold"]
+        verdict.item(slack >= 0, f"{name} select hold",
+                     f"{slack:.1f} ps slack, select moves at {select_input} from {select_early:.1f} ps, "
+                     f"clk_shift falls at {clock_input} at {clock_max_fall:.1f} ps, "
+                     f"{uncertainty['hold']:g} ps uncertainty")
 
 
 def body(verdict):
@@ -172,7 +311,7 @@ def body(verdict):
     verdict.note(f"layout {checklib.describe(def_path)}")
 
     limit = clock_slew_limit(args.sdc_dir)
-    corners = CORNERS if limit is not None else ["SS"]
+    corners = [corner for corner in CORNERS if corner in GATING_CORNERS or limit is not None]
     spefs = parasitics(args, verdict)
     libraries = {corner: liberty_files(args.work, corner) for corner in corners}
 
@@ -187,31 +326,35 @@ def body(verdict):
     # Insertion and skew at SS, late derate, per mode and domain
     late_by_mode = {}
     for mode in args.modes:
-        sinks, _ = results[(mode, "SS")]
+        session = results[(mode, "SS")]
+        sinks = session["sinks"]
+        derate = derate_text(session["derates"], "late")
         for domain in DOMAINS:
+            # In shift mode the domain's registers take clk_shift, which the name says
+            clocks = session["clocks"].get(domain, [])
+            label = domain if clocks in ([], [domain]) else f"{' and '.join(clocks)} to {domain} registers"
             flops = [(name, early, late) for sink_domain, kind, name, early, late in sinks
                      if sink_domain == domain and kind == "flop"]
             macros = [late for sink_domain, kind, name, early, late in sinks
                       if sink_domain == domain and kind == "macro"]
-            # A pin that no clock edge reaches reads as an infinite arrival
             unclocked = [name for sink_domain, kind, name, early, late in sinks
-                         if sink_domain == domain and not (abs(late) < 1e6 and abs(early) < 1e6)]
+                         if sink_domain == domain and not (finite(late) and finite(early))]
             if not flops:
-                verdict.item(False, f"insertion {mode} {domain}", "no register of the domain found")
+                verdict.item(False, f"insertion {mode} {label}", "no register of the domain found")
                 continue
             if unclocked:
-                verdict.item(False, f"insertion {mode} {domain}",
+                verdict.item(False, f"insertion {mode} {label}",
                              f"{len(unclocked)} clock pins get no clock edge, first {unclocked[0]}")
                 continue
             lates = [late for _, _, late in flops]
             worst = max(lates + macros)
-            verdict.item(worst <= INSERTION_LIMIT, f"insertion {mode} {domain}",
-                         f"{worst:.1f} ps latest at SS with derate over {len(flops)} registers and {len(macros)} macro "
-                         f"clock pins (limit {INSERTION_LIMIT:.0f} ps)")
+            verdict.item(worst <= INSERTION_LIMIT, f"insertion {mode} {label}",
+                         f"{worst:.1f} ps latest at SS with {derate} over {len(flops)} registers and "
+                         f"{len(macros)} macro clock pins (limit {INSERTION_LIMIT:.0f} ps)")
             skew = max(lates) - min(lates)
-            verdict.item(skew <= SKEW_LIMIT, f"skew {mode} {domain}",
-                         f"{skew:.1f} ps between registers, {min(lates):.1f} to {max(lates):.1f} ps "
-                         f"(limit {SKEW_LIMIT:.0f} ps)")
+            verdict.item(skew <= SKEW_LIMIT, f"skew {mode} {label}",
+                         f"{skew:.1f} ps between registers at SS with {derate}, {min(lates):.1f} to "
+                         f"{max(lates):.1f} ps (limit {SKEW_LIMIT:.0f} ps)")
             late_by_mode[(mode, domain)] = {name: late for name, _, late in flops}
 
     # Functional against capture, register by register
@@ -231,13 +374,18 @@ def body(verdict):
             verdict.item(difference <= MODE_DIFFERENCE_LIMIT, f"func against capture {domain}",
                          f"{difference:.1f} ps at most, at {name} (limit {MODE_DIFFERENCE_LIMIT:.0f} ps)")
 
+    # Clock gating in the controllers, every mode at SS and FF
+    for mode in args.modes:
+        for corner in GATING_CORNERS:
+            gating_items(verdict, mode, corner, results[(mode, corner)])
+
     # Clock-tree slew, where the constraints limit it
     if limit is None:
         verdict.note(f"no set_max_transition -clock_path in {os.path.relpath(args.sdc_dir, checklib.ROOT)}/, "
                      "so clock-tree slew is not judged")
         return
     for mode, corner in sessions:
-        _, slews = results[(mode, corner)]
+        slews = results[(mode, corner)]["slews"]
         if not slews:
             verdict.item(False, f"clock slew {mode} {corner}", "no clock-tree pin found")
             continue

@@ -1,4 +1,5 @@
-# Clock arrivals and clock-tree slews of one mode at one corner, written as a table for clock_report.py
+# Clock arrivals, clock-tree slews and the controllers' gating checks of one mode at one corner,
+# written as a table for clock_report.py
 
 set out_file $::env(CHECK_OUT)
 set mode $::env(CHECK_MODE)
@@ -79,6 +80,10 @@ foreach inst [$block getInsts] {
     set kind [expr {[$master isBlock] ? "macro" : "flop"}]
     puts $table "sink\t$domain\t$kind\t$name\t$early\t$late"
     incr sinks
+    if {![info exists domain_clocks($domain)]} {
+      set domain_clocks($domain) [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+      puts $table "clocks\t$domain\t[join $domain_clocks($domain) " "]"
+    }
   }
 }
 
@@ -113,6 +118,77 @@ if {$::env(CHECK_SLEW) eq "1"} {
     }
   }
   puts "clock tree pins: $tree_pins"
+}
+
+# Constraints as the timer holds them, for the derates and uncertainties in the report
+write_sdc -no_timestamp $::env(CHECK_SDC_COPY)
+
+# Gate enables
+# Each ICG carries its own setup and hold arcs from ENA to CLK. An enable that the mode's
+# constants hold has no path, so its value is written instead.
+set controllers {u_occ_core u_occ_sw}
+foreach controller $controllers {
+  set enable [get_pins $controller/u_gate/u_cell/ENA]
+  set value [sta::pin_sim_logic_value $enable]
+  if {$value in {0 1}} {
+    puts $table "constant\t$controller\tenable\t$value"
+    continue
+  }
+  foreach min_max {max min} {
+    foreach path_end [find_timing_paths -to $enable -path_delay $min_max -group_path_count 1] {
+      set start [get_full_name [get_property $path_end startpoint]]
+      puts $table "check\t$controller\tenable\t[$path_end check_role]\t[get_property $path_end slack]\t$start"
+    }
+  }
+}
+
+# Mux selects
+# The timer infers gating checks on simple AND and OR gates only, and the mux is an AO22, so
+# we write the arrivals at its pins and clock_report.py forms the check. Every mode holds the
+# latch outputs at their steady value, so that register paths see one clock. The select only
+# moves when the mode changes, so that case is lifted here and the mode's port constants stay.
+# The latch's CLK to Q (and a D to Q that borrows) then reaches the mux.
+foreach controller $controllers {
+  unset_case_analysis [get_pins $controller/u_select_latch/u_cell/Q]
+}
+
+# Latch paths need the full search before their arrivals can be read
+report_worst_slack -max
+report_worst_slack -min
+
+puts $table "period\tclk_shift\t[get_property [get_clocks clk_shift] period]"
+foreach controller $controllers {
+  set value [sta::pin_sim_logic_value [get_pins $controller/u_select_latch/u_cell/Q]]
+  if {$value in {0 1}} {
+    puts $table "constant\t$controller\tselect\t$value"
+    continue
+  }
+
+  # In the AND term of the mux that clk_shift drives, the other input is the select. Timing
+  # repair may swap the two inputs of a term, so the pins are found by their clocks.
+  set found 0
+  foreach term {A B} {
+    set clock_pin ""
+    set select_pin ""
+    foreach input {1 2} {
+      set pin [get_pins $controller/u_mux/u_cell/$term$input]
+      if {"clk_shift" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+        set clock_pin $pin
+      } else {
+        set select_pin $pin
+      }
+    }
+    if {$clock_pin eq "" || $select_pin eq ""} { continue }
+    foreach {role pin} [list select $select_pin clock $clock_pin] {
+      set arrivals {}
+      foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+        lappend arrivals [get_property $pin $property]
+      }
+      puts $table "arrival\t$controller\t$role\t[get_full_name $pin]\t[join $arrivals \t]"
+    }
+    incr found
+  }
+  if {$found != 1} { puts $table "arrival\t$controller\tnone\t$found terms take clk_shift" }
 }
 
 puts $table "end\t$sinks"
