@@ -211,16 +211,15 @@ signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 # The stitched netlist and chain description come with the stitch stage
 $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb
-$(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
 
-# Picture of the placed design
-picture: doc/images/placement.png
-doc/images/placement.png: $(FLOW_DIR)/6_place.def scripts/layout_picture.tcl scripts/layout_picture.py
+# Picture of the routed design
+picture: doc/images/layout.png
+doc/images/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl scripts/layout_picture.py
 	@mkdir -p $(PICTURE_DIR) $(@D)
-	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/placement_full.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
-	test -s $(PICTURE_DIR)/placement_full.png
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/placement_full.png -rd target=$@ \
+	test -s $(PICTURE_DIR)/layout_full.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_full.png -rd target=$@ \
 	  -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design

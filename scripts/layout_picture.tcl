@@ -1,4 +1,4 @@
-# Picture of a placed layout, drawn from its DEF
+# Picture of a layout, drawn from its DEF
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
