@@ -53,6 +53,7 @@
       "+test=routes +seed=8",
       "+test=backpressure +seed=9",
       "+test=random +seed=10",
+      "+test=scan_capture +seed=11",
       "+test=timeout +seed=12"
     ]
   },
