@@ -24,7 +24,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views \
-  signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-early placement-gate placement-gate-case signoff FORCE
+  signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-cases ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -38,7 +38,7 @@ global-route: $(FLOW_DIR)/9_global_route.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases check-cases
+ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases
 equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
@@ -147,7 +147,8 @@ $(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
 
 # Hand-off views
 # Each mode's constraints are written as the final layout resolves them, and the timing
-# models are written from a copy without set_driving_cell, one session a corner.
+# models are written from a copy without set_driving_cell and with the model's own
+# exceptions (flow/views_sdc.tcl), one session a corner.
 VIEWS_DIR ?= build/views
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
@@ -158,7 +159,6 @@ views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc
 	@for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(PNR) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
-	  grep -v '^set_driving_cell' $(VIEWS_DIR)/mirandela_pre_$$mode.sdc > $(VIEWS_DIR)/mirandela_pre_$${mode}_model.sdc; \
 	  for corner in $(VIEW_CORNERS); do \
 	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/model_$${mode}_$$corner.log 2>&1 \
 	      || { tail -n 20 $(VIEWS_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
@@ -184,6 +184,10 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
+
+# Every own check on its bad case, except the views check, whose case needs the routed views
+ci-cases:
+	$(MAKE) --no-print-directory check-cases CASE_CHECKS="$(filter-out views,$(OWN_CHECKS))"
 
 # Gate on the globally placed design. Empty constraint queries are only
 # warnings to the timer, so its log is searched for them too.

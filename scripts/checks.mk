@@ -9,6 +9,7 @@ CHECK_TIMER ?= openroad
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains utilization
 OWN_CHECKS += pdu_latency
+OWN_CHECKS += views
 
 .PHONY: own-checks check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -34,6 +35,9 @@ check-utilization:
 	python3 $(CHECK_SCRIPTS)/utilization.py
 check-pdu-latency: $(CHECK_CELLS)
 	python3 $(CHECK_SCRIPTS)/pdu_latency.py --sim $(SIM) --cells $(CHECK_CELLS) --work $(CHECKS_DIR)/pdu_latency
+check-views:
+	python3 $(CHECK_SCRIPTS)/views.py --timer "$(CHECK_TIMER)" --views $(VIEWS_DIR) --flow $(FLOW_DIR) \
+	  --work $(CHECKS_DIR)/views
 
 # Every own check, each run to its end whatever the others give
 own-checks: $(CHECK_CELLS)
@@ -84,9 +88,34 @@ CASE_pdu_latency := --sim $(SIM) --cells $(CHECK_CELLS) --patch $(CHECK_CASES)/p
 EXPECT_pdu_latency := "FAIL pdu_latency one_beat:" "FAIL pdu_latency pdu_252:" "PASS pdu_latency signal_rule:" \
   "PASS pdu_latency assertion:"
 
+# The views case damages copies of the real views at run time, since those are too large to
+# keep. Without make views there is nothing to copy, and the case then fails as not run.
+VIEWS_CASE := $(CASES_DIR)/views
+VIEWS_DAMAGE := tests/cases/views_bad/damage.sed
+.PHONY: views-case
+views-case:
+	@rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)
+	@if [ -f $(VIEWS_DIR)/mirandela_pre.lef ]; then \
+	  for view in $(VIEWS_DIR)/*; do ln -s "$$(realpath $$view)" $(VIEWS_CASE)/; done; \
+	  for view in mirandela_pre.lef mirandela_pre_func.sdc mirandela_pre_func_slow.lib; do \
+	    rm $(VIEWS_CASE)/$$view; sed -f $(VIEWS_DAMAGE) $(VIEWS_DIR)/$$view > $(VIEWS_CASE)/$$view; \
+	    if cmp -s $(VIEWS_DIR)/$$view $(VIEWS_CASE)/$$view; then \
+	      echo "views case: $(VIEWS_DAMAGE) left $$view unchanged"; rm $(VIEWS_CASE)/$$view; \
+	    fi; \
+	  done; \
+	else echo "views case: no views in $(VIEWS_DIR), run make views"; fi
+# CI has no routed views, so it runs the cases of the other checks alone (CASE_CHECKS)
+CASE_CHECKS ?= $(OWN_CHECKS)
+check-cases: $(if $(filter views,$(CASE_CHECKS)),views-case)
+CASE_views := --timer "$(CHECK_TIMER)" --views $(VIEWS_CASE) --modes func --corners slow --work $(CASES_DIR)/views_work
+EXPECT_views := "FAIL views lef pin places:" "FAIL views gds pins:" "FAIL views sdc func reads:" \
+  "FAIL views sdc func sources:" "FAIL views timing func slow setup budgets:" "FAIL views timing func slow hold budgets:" \
+  "FAIL views lef supply pin access M9:" "FAIL views timing func slow bounds:" \
+  "PASS views lef size:" "PASS views lef obstruction M8:" "PASS views insertion func slow clk_sw:"
+
 check-cases: $(CHECK_CELLS) $(CASES_DIR)/bad_block.def
 	@failed=""; \
-	$(foreach check,$(OWN_CHECKS), \
+	$(foreach check,$(CASE_CHECKS), \
 	  log=$(CASES_DIR)/$(check).log; \
 	  if python3 $(CHECK_SCRIPTS)/$(check).py $(CASE_$(check)) > $$log 2>&1; then \
 	    echo "$(check) passed its bad case"; failed="$$failed $(check)"; \
