@@ -10,7 +10,8 @@ R13 to R18 from a second reading of the plan, R19 was found by the
 testbench on the RTL, R20 by the first whole sign-off, and R21 by the route
 latency check.
 
-Testbench runs are named by their plusarg (``+test=NAME``). Flow steps are
+Testbench runs are named by their plusarg (``+test=NAME``). The former runs
+``reset_core``, ``reset_sw`` and ``reset_both`` are parts of ``resets`` now. Flow steps are
 named by stage or by the sign-off group that judges them.
 
 .. list-table::
@@ -29,8 +30,7 @@ named by stage or by the sign-off group that judges them.
      - high
      - The link flops have no reset.
      - link check in every cycle of every run, through the minimum-length
-       resets of ``+test=reset_core``, ``+test=reset_sw`` and
-       ``+test=reset_both``
+       resets of ``+test=resets``
    * - R2
      - Two 12-byte PDUs for one container two cycles apart both landed at the
        same offset, and two 52-byte PDUs at fill 200 both passed the fit test.
@@ -68,9 +68,10 @@ named by stage or by the sign-off group that judges them.
        start-of-frame bit, the engine waits for one after either reset and
        abandons the container it was draining. A core reset alone drops the
        ingress frame to its ``tlast`` and closes the egress frame.
-     - ``+test=reset_sw``, ``+test=reset_core`` and ``+test=reset_both``: each reset at ingress beat
-       4, right after a ``tlast``, and at egress beat 5, then a new frame in
-       the first cycle after release
+     - ``+test=resets``: each reset alone and both together at ingress beat
+       4, right after a ``tlast``, at egress beat 5, and in each cycle of a
+       crossing of either FIFO, then a new frame in the first cycle after
+       release
    * - R6
      - A ``tlast`` 80 bytes into a PDU that declares 200 left the container
        with a wrong length, so a receiver parsed the next PDU at the wrong
@@ -79,7 +80,7 @@ named by stage or by the sign-off group that judges them.
      - A cut PDU is padded with zero bytes to its declared length and
        counted. Rules past the cut read zeros.
      - ``+test=fill``: that cut followed by a PDU for the same container, and
-       ``+test=reset_sw``: the same cut made by ``rst_sw_n``
+       ``+test=resets``: the same cut made by ``rst_sw_n``
    * - R7
      - An LVT tree of about 300 ps plus 78 ps of gate and mux missed the
        350 ps insertion limit, and SLVT flops would have used the whole 25%
@@ -145,15 +146,17 @@ named by stage or by the sign-off group that judges them.
      - high
      - The select latch is open only while ``clk_shift`` is low, and capture
        pulses count from the synchronized fall of the latched select.
-     - two-pulse simulation of the routed netlist, shift simulation through
-       every chain
+     - two-pulse simulation of the routed netlist at zero delay and with its
+       SS and FF delays, the clock report's gating checks of the select at
+       the mux and of each gate enable, ``+test=scan_capture``, shift
+       simulation through every chain
    * - R16
      - A core reset withdrew an egress beat that the switch had not yet
        accepted, which AXI4-Stream forbids.
      - medium
      - The offered beat is held until accepted, then a closing beat with
        ``tuser[0]`` set follows.
-     - ``+test=reset_core`` with ``m_axis_tready`` low at the reset
+     - ``+test=resets`` with ``m_axis_tready`` low at the reset
    * - R17
      - Commands and PDUs behind a multi-destination PDU could act before its
        later copies, and a discarded command could run twice.
