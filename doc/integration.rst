@@ -1,59 +1,202 @@
 Mirandela-PRE integration notes
 ===============================
 
-Mirandela-PRE is a hard block of 227.232 x 142.020 um that sits
-between the Ethernet switch and the NoC fabric. It talks to the switch over
-two AXI4-Stream ports on the north edge, passes the fabric's link from its
-west edge to its east edge, and takes its clocks, resets and test controls on
-the south edge. Everything the SoC top needs to place, connect, time and test
-it is below. The port list, frame formats and register map are in the
-interface document.
+Mirandela-PRE is a hard block of 227.232 x 142.020 um that sits between the
+Ethernet switch and the NoC fabric. It talks to the switch over two
+AXI4-Stream ports on the north edge, passes the fabric's link from its west
+edge to its east edge, and takes its clocks, resets and test controls on the
+south edge. Everything the SoC top needs to place, connect, time and test it
+is below. The port list, frame formats and register map are in the interface
+document. Figures come from the release run (``runs/009-release.rst``) unless
+a row says otherwise.
 
 Views
 -----
+
+``make views`` writes every view into ``build/views/`` from the routed
+database, after the flow has reached the routed GDS, and ``make check-views``
+reads each one back against the routed layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Status
    * - GDS
-     - full layout, top cell ``mirandela_pre``
-     - ``make views``, into ``build/views/``
+     - ``final.gds``
+     - full layout, top cell ``mirandela_pre``, a shape and a label on every
+       pin
    * - LEF
-     - outline, signal pins, obstructions on M1 to M7, M9 supply pins
-     - ``make views``, into ``build/views/``
+     - ``mirandela_pre.lef``
+     - outline, signal pins, M9 supply pins, obstructions over the whole die
+       on M1 to M8 and on M9 outside the supply straps
    * - Liberty
-     - one timing model per mode (func, shift, capture) and corner (SS, TT,
-       FF)
-     - ``make views``, into ``build/views/``
+     - ``mirandela_pre_MODE_CORNER.lib``
+     - one timing model per mode (func, shift, capture) and corner (slow,
+       typical, fast)
    * - Verilog netlist
+     - ``final.v``
      - routed netlist with scan cells
-     - ``make views``, into ``build/views/``
    * - SPEF
+     - ``final.spef``
      - parasitics of the routed netlist
-     - ``make views``, into ``build/views/``
    * - SDC
-     - ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``, and the
-       resolved copy of each that the timing models come from
-     - ``make views``, into ``build/views/``
-   * - scan chain description
+     - ``mirandela_pre_MODE.sdc``
+     - each mode's constraints as the routed layout resolves them; the
+       models come from a copy without ``set_driving_cell``
+   * - scan chains
+     - ``scan_chains.txt``
      - per chain: ports, domain, length and cell order, with the inversion at
        every cell
-     - ``make views``, into ``build/views/``
 
-``make views`` builds every view from a clean checkout, after the flow has
-reached the routed GDS. The views are written by the flow and not judged by
-the sign-off command itself: the sign-off judges the database, the GDS and the
-netlist that they come from. The Liberty models rest on the SRAMs'
-typical-only views with a 10% derate.
+Each timing model is written with one corner loaded, from constraints
+without the input driving cell. With several corners loaded the fast model
+would get the slow clock-to-output and hide hold at the top, and the driving
+cell would be counted twice once the top's own drivers are in place. The
+models' setup and hold arcs carry the block's 5% derate, while their
+clock-to-output arcs are nominal, so the top must derate the block's instance
+by 5% (0.95 early, 1.05 late) as the block's own constraints do. The models
+then agree with the flat routed design at every port within 7 ps, which
+``make check-views`` checks at each corner.
 
-Each timing model is written with one corner loaded at a time, and from
-constraints without the input driving cell. Loading several corners together
-gives the fast model the slow clock-to-output, which hides hold at the top,
-and the driving cell would otherwise be counted twice once the top's own
-drivers are in place.
+Some ports are timed inside the block only by a ``set_max_delay`` bound,
+because their paths are asynchronous or static. The timing models carry no
+arc for them, since the model writer would fold the clock insertion into the
+arc, and the top must not time them against a clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Why no arc
+   * - ``rst_core_n``, ``rst_sw_n``
+     - all
+     - asynchronous, sampled by two-flop synchronizers in both domains
+   * - ``test_capture_core``, ``test_capture_sw``
+     - all
+     - set before ``scan_en`` falls and held through the capture window
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - func, capture
+     - scan data moves only on clk_shift edges, in shift mode, where the
+       models time them against clk_shift
+
+In capture mode the model times ``scan_en`` into the clock controllers'
+select latches against the latch's closing edge, but does not see the path
+from the latch to the clock mux. A ``scan_en`` that settled more than about
+9.6 ns after a rising clk_shift edge would pass the model and still miss at
+the mux, so the top must hold ``scan_en`` to its 4 ns budget.
+
+Paths through the SRAMs rest on the SRAMs' typical-only timing views with a
+10% derate, and the macro powers below are the specification's figures, not
+characterized ones. Timing through the macros, the power and the IR figures
+are therefore estimates.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are its
+M9 straps, which run north to south over the full core height (2.151 um to
+139.869 um). Each strap is 1.6 um wide. The straps of one net are 5.4 um
+apart, 41 for ``VDD`` and 41 for ``VSS``, and the two nets alternate 2.7 um
+apart across the block. Below them an M8 mesh at the same pitch, M7 straps
+every 10.8 um and M5 and M6 straps every 5.4 um reach the M1 and M2 rails and
+the macros' M4 supply bars.
+
+The top must land its grid on every M9 strap along its length, or at least at
+the points the block's drop was computed from (below). The block's own static
+drop, from its M9 pins to every cell and macro pin, is held to 2% of the
+supply, and the release run measured VDD 1.56% and VSS 1.41%. That figure
+assumes:
+
+- the workload's power, 89.5 mW at TT over the workload run (80 Gb/s in and
+  out);
+- the specification's macro powers: 4.0 mW for each 256x128 bank, 2.5 mW for
+  each 256x64 route table way and 1.5 mW for each 64x64 FIFO macro;
+- the supply fed at all 41 M9 straps of each net along their length, as the
+  sign-off's drop analysis takes them.
+
+Since the top's drop to the M9 pins adds to the block's own, the chip's IR
+budget must give this block its 2%, and the top's grid must hold its own drop
+to these pins within the chip's limit less that share.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7 and uses M8 and M9 for its supply.
+The top must leave M1 to M8 over the block to it, and on M9 it may only land
+its own supply straps on the block's M9 pins. The LEF says the same: it
+obstructs M1 to M8 over the whole die and M9 outside the supply straps, and
+the 1.1 um gaps between the straps are too narrow for a wire. The top reaches
+the block only at its pins: signal pins on M4 and M5 at the die edge, and the
+supply pins on M9.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - north, west part
+     - ``s_axis_*``
+     - M5
+     - from x = 5.2 um to 19.3 um, in name order, over the ingress FIFO
+   * - north, east part
+     - ``m_axis_*``
+     - M5
+     - from x = 165.1 um to 179.2 um, in name order, over the egress FIFO
+   * - west
+     - ``noc_w_data[575:0]``, ``noc_w_credit[15:0]``
+     - M4
+     - one track (48 nm) apart from y = 2.268 um, data bit 0 lowest, then
+       the credits up to y = 30.636 um
+   * - east
+     - ``noc_e_data[575:0]``, ``noc_e_credit[15:0]``
+     - M4
+     - at the same heights as the west pins of the same name and index
+   * - south, centre
+     - clocks, resets, test and scan pins
+     - M5
+     - from x = 93.7 um to 106.8 um
+
+Each link pin lines up with its partner on the other edge, so the fabric's
+592 wires can run straight through the neighbouring blocks on M4 tracks with
+no jog.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time that the top may use outside the block, counted from
+the mean clock arrival at the block's port registers. Every input was timed
+with a ``BUFx4_ASAP7_75t_R`` driving it and every output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, input and output
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk_sw`` (``clk_shift`` in shift mode)
+     - 640 ps
+   * - ``noc_w_*``
+     - ``clk_core`` (``clk_shift`` in shift mode)
+     - 550 ps
+   * - ``noc_e_*``
+     - ``clk_core`` (``clk_shift`` in shift mode)
+     - 450 ps
+   * - ``scan_*``, ``test_*``
+     - ``clk_shift``
+     - 4 ns, in shift and capture mode
+   * - ``rst_core_n``, ``rst_sw_n``
+     - none, asynchronous
+     - no budget; inside the block 1 ns from the pin to the first
+       synchronizer stage
 
 Clocks
 ------
@@ -64,65 +207,124 @@ Clocks
    * - Pin
      - Period
      - Source
-     - Insertion delay inside the block
    * - ``clk_core``
      - 1.0 ns
      - SoC PLL A
-     - 350 ps at most, every mode
    * - ``clk_sw``
      - 1.6 ns
      - switch PLL
-     - 350 ps at most, every mode
    * - ``clk_shift``
      - 10 ns
      - test controller
-     - 350 ps at most
 
-The three clocks are asynchronous to each other. Insertion is measured at SS
-with the late derate and includes the block's clock controller. Within each
-domain the skew is 80 ps at most, and the functional and capture insertion
-differ by 20 ps at most, so the top can balance the block against its
-neighbours with one latency figure per clock. The link's neighbours on
-clk_core must be balanced to the block's clk_core latency, since the link
-budgets assume it.
+The three clocks are asynchronous to each other. The table gives the
+insertion delay from each clock pin to the registers, the block's clock
+controller included, and the skew between registers, at SS with the late
+derate, from the own clock report of the release run. In shift mode
+``clk_shift`` reaches the registers of both domains through each domain's
+controller.
 
-Each clock pin was timed with a ``BUFx4_ASAP7_75t_R`` driving it.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Insertion
+     - Skew
+   * - func
+     - ``clk_core``
+     - 257.6 ps
+     - 18.7 ps
+   * - func
+     - ``clk_sw``
+     - 220.0 ps
+     - 12.5 ps
+   * - capture
+     - ``clk_core``
+     - 257.6 ps
+     - 18.7 ps
+   * - capture
+     - ``clk_sw``
+     - 220.0 ps
+     - 12.5 ps
+   * - shift
+     - ``clk_shift``, core registers
+     - 243.6 ps
+     - 18.7 ps
+   * - shift
+     - ``clk_shift``, switch registers
+     - 205.3 ps
+     - 12.5 ps
+
+The functional and capture insertion differ by 0.0 ps at every register, so
+the top can balance the block against its neighbours with one latency figure
+per clock. The link's neighbours on ``clk_core`` must be balanced to the
+block's ``clk_core`` latency, since the link budgets assume it.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_sw_n`` are active low and may be asserted and
 released at any time, asynchronously to every clock. Each must stay low for
-at least 16 ns. They need no order between them. Both are synchronized into
-both domains inside the block. A reset of either domain also empties the
-crossing FIFOs, so the switch must treat its own reset as a restart of both
-streams.
+at least 16 ns (16 clk_core cycles, 10 clk_sw cycles). They need no order
+between them. Each is synchronized into both domains inside the block, and a
+reset of either domain also empties both crossing FIFOs.
 
-Hold both resets high while ``test_mode`` is high.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the ports
+   * - ``rst_sw_n`` alone
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall within three clk_sw
+       cycles. The offered egress beat is dropped, and the switch starts new
+       frames on both streams after the reset. Open containers and queued
+       frames are kept and leave afterwards.
+   * - ``rst_core_n`` alone
+     - ``s_axis_tready`` falls within three clk_sw cycles. A beat already
+       offered on ``m_axis`` is held until it is accepted, and one closing
+       beat (``tuser[0]`` high) follows if its frame was open. The rest of an
+       ingress frame that the reset cut is accepted and dropped up to its
+       ``tlast``. The route table is cleared, so routes must be written
+       again.
+   * - both
+     - each side as for its own reset; the ports open after the later
+       release
+
+``s_axis_tready`` rises within 8 clk_sw cycles of the later release, and a
+beat offered in the first cycle that it is high is accepted. Both resets
+must be held high while ``test_mode`` is high.
 
 NoC link
 --------
 
-The link adds exactly two clk_core cycles in each direction. ``noc_e_data``
-follows ``noc_w_data`` and ``noc_w_credit`` follows ``noc_e_credit``, each by
-two cycles, with no handshake, so the fabric must count these two cycles in
-its credit loop. The link flops have no reset and keep passing flits and
-credits through every reset of the engine.
+The link adds exactly two clk_core cycles in each direction.
+``noc_e_data`` follows ``noc_w_data`` and ``noc_w_credit`` follows
+``noc_e_credit``, each by two cycles, with no handshake, so the fabric must
+count these two cycles in its credit loop. The link flops have no reset and
+keep passing flits and credits through every reset of the engine. After
+power-up both outputs are unknown until two clk_core edges have passed.
 
 The link flops are on the scan chains. While ``test_mode`` is high, the
 fabric on both sides must ignore ``noc_e_data`` and ``noc_w_credit``.
 
-Test mode sequence
-------------------
+Test
+----
 
-Both domains shift on ``clk_shift`` together, and each capture pulses one
-domain. Each pattern runs as follows:
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``. Fifteen are on the
+clk_core registers (877 or 878 cells) and chain 1 is on the clk_sw registers
+(860 cells). The scan cells pass on their inverted output, so each cell holds
+the complement of the bit before it, and ``scan_chains.txt`` gives the
+inversion at every cell and at each ``scan_out``. Both domains shift on
+``clk_shift`` together, and each capture pulses one domain. Each pattern runs
+as follows:
 
-1. Hold ``test_mode`` high and set ``scan_en`` high while ``clk_shift`` is low.
-   Both clock controllers then select ``clk_shift``.
-2. Shift 878 cycles of ``clk_shift``, the length of the longest
-   chain. The tester's ``scan_in`` and ``scan_out`` timing may use 4 ns
-   outside the block.
+1. Hold both resets high and ``test_mode`` high, and set ``scan_en`` high
+   while ``clk_shift`` is low. Both clock controllers then select
+   ``clk_shift``.
+2. Shift 878 cycles of ``clk_shift``, the length of the longest chain. The
+   tester's ``scan_in`` and ``scan_out`` timing may use 4 ns outside the
+   block.
 3. Stop ``clk_shift`` low. Set exactly one of ``test_capture_core`` and
    ``test_capture_sw`` high, then lower ``scan_en``.
 4. Wait. The controller of the chosen domain sees the fall through its
@@ -135,58 +337,6 @@ domain. Each pattern runs as follows:
 
 ``scan_en`` must reach every scan flop within four functional cycles of its
 fall. The block's constraints bound it to that, counting its 4 ns outside the
-block.
-
-Pin placement
--------------
-
-The top must connect to these pins where they are. Signals use M1 to M7 and
-no top-level signal may cross the block, which keeps M8 and M9 for power.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-     - Layer
-     - Placement
-   * - north, west half
-     - ``s_axis_*``
-     - M5
-     - grouped in name order, over the ingress FIFO
-   * - north, east half
-     - ``m_axis_*``
-     - M5
-     - grouped in name order, over the egress FIFO
-   * - west
-     - ``noc_w_data[575:0]``, ``noc_w_credit[15:0]``
-     - M4
-     - one track apart (48 nm) from 2.27 um above the lower die edge, data
-       bit 0 lowest, credits after data
-   * - east
-     - ``noc_e_data[575:0]``, ``noc_e_credit[15:0]``
-     - M4
-     - at the same heights as the west pins of the same index
-   * - south, centre
-     - clocks, resets, test and scan pins
-     - M5
-     - within the central 40 um
-
-Because every link pin lines up with its partner on the other edge, the
-fabric's 592 wires can run straight through on M4 tracks with no jog.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``. Its pins are its M9
-straps, 1.6 um wide and 21.6 um apart, and the top must drop its grid or
-bumps onto them. The block's grid runs from these straps down to the M1 and
-M2 rails.
-
-The block's own static drop, from its M9 pins to every cell and macro pin,
-is 2% of the supply at most (14 mV at TT, 0.70 V), with the macros at 4.0 mW
-for each 256x128, 2.5 mW for each 256x64 and 1.5 mW for each two-clock
-64x64 macro. We design it to stay under 12.6 mV, which is 2% of the slow
-corner's 0.63 V. Since the top's drop to the M9 pins adds to it, the chip's
-IR budget must give this block 2%, and the top's grid must hold its own drop
-to these pins within the chip's limit less that share.
+block. After the last pattern, lower ``test_mode`` and then reset both
+domains before functional traffic starts, because scan leaves every register
+in an arbitrary state.

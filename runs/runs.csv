@@ -11,3 +11,4 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 006s,2026-12-25,00e915d9,whole sign-off of 005,49.7,0.0,,7.9,0,0,30695.0,64675,26 checks pass; gatesim (testbench judged outputs before reset) and ir (VDD 7.58%, VSS 4.49%) fail
 007,2026-12-25,00e915d9,power grid trial to ECO,31.2,0.0,303.0,9.3,0,0,30695.0,,M5/M6 at 5.4 um, M7 at 10.8 um, mesh at 5.4 um; sign-off drop VDD 1.56%, VSS 1.41% (--only power,ir)
 008s,2026-12-25,00e915d9,whole sign-off from a clean checkout,40.4,0.0,,8.2,0,0,30695.0,64207,SIGNOFF PASS (28 checks); own checks pass; drop VDD 1.56% VSS 1.41%
+009,2026-12-25,ac21dc5,release: whole sign-off with release bars from a clean checkout,40.4,0.0,,8.2,0,0,30695.0,64207,SIGNOFF PASS --release (29 checks incl. lock and record); nine own checks pass; every own check fails its bad case; same layout as 008

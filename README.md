@@ -9,79 +9,123 @@ pipeline stages. The block is one flat level in ASAP7 at a 1.0 GHz core clock,
 with nine SRAM macros, two clock controllers and three modes (func, shift,
 capture).
 
-![Placed layout: link band along the south edge, banks at the east end](doc/images/placement.png)
+![Routed layout: link band along the south edge, banks at the east end](doc/images/layout.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the floorplan and budgets
 (`floorplan.rst`), the review table (`design_review.rst`) and the integration
-notes (`integration.rst`). Run records are in `runs/`.
+notes (`integration.rst`). Run records are in `runs/`, with excerpts of the
+sign-off's worst paths in `runs/reports/`.
+
+## Release 1.0
+
+Release 1.0 is commit `ac21dc5`, with the RTL frozen at `19c8ea6`. A clean
+checkout of it ran `make signoff SIGNOFF_ARGS=--release` (synthesis, the flow
+to GDS, the views, the whole sign-off with the release bars compared with
+`runs/signoff.csv`, then the own checks) and `make check-cases`. The result
+is run 009 (`runs/009-release.rst`): SIGNOFF PASS with the release bars (29
+checks passed, the lock and the record among them; frozen, antenna, rebuilt,
+levels and faults not applicable), all nine own checks passed on the same
+layout and views, and every own check failed its bad case. The pending list
+is empty. Since run 008 the layout has not changed (`final.def` md5
+`a667f6e1`); the testbench, the own checks and the views have.
+
+`make views` delivers the hand-off views into `build/views/`: the GDS, the
+LEF, a Liberty timing model for each mode (func, shift, capture) and corner
+(slow, typical, fast), the SDC of each mode, the routed netlist, its SPEF and
+the scan chain description. `make check-views` reads every one of them back
+against the routed layout. `doc/integration.rst` tells the SoC top how to
+place, power, connect, time and test the block.
 
 ## Targets and results
 
-Figures come from a clean checkout of commit `0f1fe50` (RTL frozen at
-`19c8ea6`, netlist md5 `00e915d9`): `make gds views`, then sign-off run 008
-(`signoff run signoff/mirandela_pre.toml --record`), then `make own-checks`
-on that layout (run record `runs/008-signoff-pass.rst`). Timing through the SRAMs rests on their typical-only models
-with a 10% derate, so those paths and the macro power are estimates.
+Figures come from run 009 on a clean checkout of `ac21dc5`, unless a row
+names another source. Timing through the SRAMs rests on their typical-only
+models with a 10% derate, so those paths and the macro power are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +40.4 ps func and capture, +723.8 ps shift | sign-off 008, slack |
-| Hold, SS and FF, all modes | slack >= 0 | +28.6 ps at SS, +8.2 ps at FF, every mode | sign-off 008, slack |
-| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off 008, sdc |
-| Clock insertion, controller included, every mode | <= 350 ps | clk_core 257.6 ps, clk_sw 220.0 ps (SS, late, func) | own clock report |
-| Skew within a domain | <= 80 ps | clk_core 18.7 ps, clk_sw 12.5 ps | own clock report |
-| Insertion, func against capture | <= 20 ps | 0.0 ps | own clock report |
-| Pulses per capture window | exactly 2 | 2 from the selected controller, 0 from the other, 7 windows | own two-pulse simulation of the routed netlist |
+| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +40.4 ps func and capture, +723.8 ps shift | sign-off, slack |
+| Hold, SS and FF, all modes | slack >= 0 | +28.6 ps at SS, +8.2 ps at FF, every mode | sign-off, slack |
+| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off, sdc |
+| Clock insertion, controller included, every mode | <= 350 ps | 257.6 ps clk_core, 220.0 ps clk_sw (SS, late); per mode below | own clock report |
+| Skew within a domain | <= 80 ps | 18.7 ps clk_core, 12.5 ps clk_sw | own clock report |
+| Insertion, func against capture | <= 20 ps | 0.0 ps at every register | own clock report |
+| Clock-gating checks of both controllers, all modes, SS and FF | slack >= 0 | select at the mux: setup 4,594.0 ps, hold 27.7 ps (FF); gate enable: setup 820.0 ps, hold 46.5 ps (FF), held open in func | own clock report |
+| Pulses per capture window | exactly 2 | 2 from the selected controller and 0 from the other in 7 windows, at zero delay and with the routed SS and FF delays | own two-pulse simulation |
+| PDU route, FIFO read to container write, uncontended | <= 12 cycles | 11 (one-beat PDU), 12 (252-byte PDU spanning two FIFO beats); a signal rule reaches its reservation in 11 | own latency check on the RTL |
 | SLVT share | <= 25% of cells | 0.80% (515 of 64,207) | own SLVT check |
 | Starting utilization | 48% | 47.96% | own utilization check |
-| Static IR drop per rail | <= 2% | VDD 1.56%, VSS 1.41% | sign-off 008, ir |
+| Outline | 227.232 x 142.020 um | 32,271.5 um2 | sign-off, goals |
+| Static IR drop per rail | <= 2% | VDD 1.56%, VSS 1.41% | sign-off, ir |
 | Scan chains | 16, one domain each, within 10% | 15 x 877 to 878 on clk_core, 1 x 860 on clk_sw | own chain and shift checks |
 | Ingress rate, workload | >= 80 Gb/s | 80.0 Gb/s in, 80.0 Gb/s out | bench, `+test=workload` |
 | Per-cycle rates at equal clock periods | 1 beat and 1 rule per cycle | 1.000 beats, 0.998 rules (4,320 in 4,330 cycles) | bench, `+test=stress` |
-| PDU route, FIFO read to container write | <= 12 cycles | 11 cycles by the pipeline table (not measured by a test) | specification |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off 008 |
-| Placed instances | about 48,000 (estimate) | 64,207 at 24 containers, the lowest count accepted | sign-off 008, placement |
+| Testbench | 12 runs | 12 pass; 99.74% of lines, 99.23% of branches; 29 of 30 and 18 of 20 control mutants caught (27 and 15 before) | sign-off, bench, coverage, mutants |
+| Hand-off views against the layout | as the views check states | 93 items pass: 1,520 LEF pins within 5 nm of the DEF, M1 to M8 obstructed over the die and M9 clear of the supply straps, 1,522 GDS pin shapes and labels, 3 SDCs with no empty query, 9 models within 6.5 ps of the flat design at every budgeted port and 0.2 ps of its insertion | own views check |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off |
+| Placed instances | about 48,000 (estimate) | 64,207 at 24 containers, the lowest count accepted | sign-off, placement |
 
-## Status
+Clock insertion and skew at SS with the late derate, from the own clock
+report of run 009:
 
-The design is **signed off**: sign-off run 008 gave SIGNOFF PASS with 28
-checks passed (frozen, antenna, rebuilt, levels, faults and record not
-applicable), and every own check passed on the same layout. The pending list
-is empty. The first whole run (006) had failed the static drop, which led to
-the denser power grid of run 007. Still open or weak:
+| Mode | Clock at the registers | Insertion | Skew |
+|---|---|---|---|
+| func | clk_core | 257.6 ps | 18.7 ps |
+| func | clk_sw | 220.0 ps | 12.5 ps |
+| capture | clk_core | 257.6 ps | 18.7 ps |
+| capture | clk_sw | 220.0 ps | 12.5 ps |
+| shift | clk_shift at the clk_core registers | 243.6 ps | 18.7 ps |
+| shift | clk_shift at the clk_sw registers | 205.3 ps | 12.5 ps |
+
+## Still open or weak
 
 - The placed design has 64,207 instances against the planned 48,000, at the
   lowest container count accepted (24). The per-slot state (tail rows, frame
   records, block lists) is what costs the size.
-- Eight mutants survive within the bars: five in the clock controllers (the
-  testbench stays in functional mode), two in block allocation and one in the
-  unpacker's end-of-frame offset.
-- The PDU route latency (11 cycles) follows from the pipeline table and is
-  not measured by a test. A timeout changed in the middle of a frame is only
-  checked for its earliest expiry. The stress run's rule rate (0.998 per
-  cycle) passes inside the testbench's four-beat allowance for the FIFO
-  crossing.
-- The hand-off views (`make views`: LEF, Liberty per mode and corner, SDC,
-  netlist, SPEF, GDS, chain description) are written but not judged by the
-  sign-off command.
-- The capture-pulse check is a zero-delay simulation, so a short pulse from
-  the mux with real delays would not show there.
-
-Closed in this state: the specification, the reference model and the
-testbench (12 runs, 99.4% of lines and 98.1% of branches, 27 of 30 and 15 of
-20 control mutants caught), the full RTL at 24 containers, constraints for
-the three modes, the flow from synthesis to GDS and the hand-off views, the
-placement gate, equivalence of the synthesized and placed netlists, and the
-project's own checks.
+- Three mutants survive within the bars. Mutant 10 (the core mux's clk_shift
+  term stuck on) changes the clock only if the select rises while the gated
+  functional clock is high, which no legal tester sequence does at zero
+  delay. Mutants 99 (the unpacker's end-of-frame offset) and 108 (a
+  pipeline flag in the container manager during reset) are believed to
+  change no output, by reading the RTL, but no proof finished. Six hand-made
+  mutants of the FIFO reset logic, among them an egress pointer reset one
+  cycle after the reset instead of three and an egress fetch during reset,
+  passed the resets run before its last case was added. They were not tried
+  again, and whether they only remove margin is not proven.
+- The route latency limit is counted with the FIFO handing over one beat per
+  core cycle. At the 1.6 ns switch clock a 252-byte PDU at the start of a
+  frame shows 13 cycles from its first read, because its second beat has not
+  arrived yet (review row R21). A signal route writes its first row 14
+  cycles after its read; the limit applies to PDU routes.
+- The stress run's rule rate (0.998 per cycle) passes inside the testbench's
+  four-beat allowance for the FIFO crossing.
+- The reference model can misassign a frame after a switch reset that leaves
+  PDUs uncertain, when an uncertain PDU has the same bytes as a later one.
+  It was seen at seed 15 of an earlier form of the reset runs, with the
+  design's frames right. The present resets run passed seeds 2 to 25 before
+  its last case was added, but the weakness remains: a fix needs the model to
+  backtrack across frames.
+- For a timeout written within about 30 ns of the old expiry, the reference
+  model accepts either outcome; the timeout run's sweep checks that the
+  outcome switches exactly once across that window.
+- The delayed two-pulse simulation has inertial delays, so a glitch shorter
+  than a cell's delay cannot show there; the gating checks cover the timing
+  that keeps such glitches out. Entering test mode from functional mode,
+  asynchronously, is neither timed nor simulated. The select's hold at the
+  mux has 27.7 ps at FF.
+- In capture mode the timing model does not see the path from the select
+  latch to the clock mux, so a `scan_en` arriving more than about 9.6 ns
+  after a rising clk_shift edge would pass the model and miss at the mux by
+  up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
 ## RTL freeze
 
 The RTL is frozen at `19c8ea6` with 24 containers: 54,239 synthesized cells
-(14,067 registers), 64,207 placed instances (run 008), and an outline of
-227.232 x 142.020 um (32,271 um2) with a core of 222.912 x 137.700 um at
-47.96% utilization. The outline is fixed in `flow/settings.tcl`. The
-specification gives the derivation.
+(14,067 registers), 64,207 placed instances, and an outline of 227.232 x
+142.020 um (32,271 um2) with a core of 222.912 x 137.700 um at 47.96%
+utilization. The outline is fixed in `flow/settings.tcl` and is a goal of the
+locked limits. The specification gives the derivation.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 No SDC limits the slew on clock paths, so no own clock-slew check runs; the
@@ -96,12 +140,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sources, testbench, coverage and mutants through the sign-off
 command, synthesis, the flow through global placement with its gate,
 equivalence of the stitched netlist, the early sign-off on the placed DEF,
-the floorplan check and every own check on its bad case (about 20 minutes).
+the floorplan check and every own check on its bad case except the views
+check, whose bad case needs the routed views (about 25 minutes).
 
     make gds views      # netlist to routed GDS and the hand-off views in build/views
-    make signoff        # the same, then the whole sign-off and the own checks
-                        # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-    make own-checks     # scan shift, reset, clocks, pulses, SLVT, chains, utilization
+    make signoff        # the same, then the whole sign-off, compared with runs/signoff.csv,
+                        # and the own checks (SIGNOFF_ARGS=--release for the release bars,
+                        # SIGNOFF_ARGS=--record to renew runs/signoff.csv)
+    make own-checks     # the project's own checks on the newest layout and views
+    make check-cases    # every own check on its bad case
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
 the committed files. A stage runs again only when the content of its inputs
@@ -118,11 +165,11 @@ runs each step.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `models/` | the RTL, one module per file, and simulation models of the three macro types |
-| `tb/` | the reference model and the self-checking testbench |
+| `tb/` | the reference model, the self-checking testbench and the route latency bench with its probe |
 | `constraints/` | one SDC per mode and the flow's SDC, built from files by clock and interface |
-| `flow/` | one script per layout stage, with settings by stage |
-| `tools/` | the tool-specific make include, synthesis script and equivalence job |
-| `scripts/` | the floorplan check, the own sign-off checks and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `flow/` | one script per layout stage, with settings by stage, and the view scripts |
+| `tools/` | the tool-specific make include, synthesis script, equivalence job and simulator runs |
+| `scripts/` | the floorplan check, the own sign-off checks, the report excerpts and the layout picture |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
 | `doc/`, `runs/` | documents and run records |
