@@ -111,7 +111,7 @@ supply, and the release run measured VDD 1.56% and VSS 1.41%. That figure
 assumes:
 
 - the workload's power, 89.5 mW at TT over the workload run (80 Gb/s in and
-  out);
+  out), about 128 mA from the 0.7 V supply;
 - the specification's macro powers: 4.0 mW for each 256x128 bank, 2.5 mW for
   each 256x64 route table way and 1.5 mW for each 64x64 FIFO macro;
 - the supply fed at all 41 M9 straps of each net along their length, as the
