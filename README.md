@@ -119,6 +119,13 @@ report of run 009:
   after a rising clk_shift edge would pass the model and miss at the mux by
   up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
+Closed in this state: the specification, the reference model and the
+testbench (12 runs, test mode and every reset crossing cycle included), the
+full RTL at 24 containers, constraints for the three modes, the flow from
+synthesis to GDS with the hand-off views and their check, the placement gate,
+equivalence of the synthesized and placed netlists, the nine own checks with
+their bad cases, the integration notes, and the release run.
+
 ## RTL freeze
 
 The RTL is frozen at `19c8ea6` with 24 containers: 54,239 synthesized cells
