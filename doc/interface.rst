@@ -486,7 +486,7 @@ split as follows.
    * - ID bits
      - Field
    * - 23:20
-     - opcode: 1 write, 2 read
+     - opcode: 1 write, 2 read, 4 read and clear (counters only)
    * - 19:16
      - table: 0 route way 0, 1 route way 1, 2 rule store, 3 container
        registers, 4 counters
@@ -496,11 +496,16 @@ split as follows.
      - index
 
 A write has a payload of exactly 8 bytes, which is the word written. A read
-has no payload and produces one status frame. A command is ignored and counts
-once in counter 7 when it has any other opcode or table, a write with a length
-other than 8, a read with a length other than 0, non-zero bits 15:8, a write
-to the counters, or a container index of CONTAINERS or more. Its payload is
-skipped by its declared length.
+has no payload and produces one status frame. A read and clear (opcode 4,
+release 1.1) has no payload, is accepted only on table 4 with an index of 0
+to 7, returns the count exactly as a read does, and restarts the counter from
+zero. A command is ignored and counts once in counter 7 when it has any other
+opcode or table, a write with a length other than 8, a read or read and clear
+with a length other than 0, non-zero bits 15:8, a write to the counters, a
+read and clear of any table but the counters, a counter index of 8 or more,
+or a container index of CONTAINERS or more. Its payload is skipped by its
+declared length. Opcode 3 stays malformed, because it is the reply opcode of
+status frames, so a status frame fed back into the ingress stream never acts.
 
 For example, the write of the route entry above into way 0 at index 0x77 is
 this single-beat frame::
@@ -512,13 +517,17 @@ whose status frame is::
 
   FE FF FF 00  05 00 34 08  c0 c1 c2 c3 00 00 00 00
 
-where ``c0`` to ``c3`` are the count, least significant byte first.
+where ``c0`` to ``c3`` are the count, least significant byte first. The read
+and clear of counter 5 is ``FF FF FF 00 05 00 44 00``, and its status frame
+is the same as the read's.
 
 Commands take effect in stream order. A command acts after every PDU ahead of
 it in the ingress stream has passed the stage that owns its table, and before
 any PDU behind it reaches that stage. A read returns the word as it stands at
 that point. A counter read returns the count once every item ahead of it has
-left the pipeline.
+left the pipeline. A read and clear takes the count at the same point and
+restarts the counter in that cycle. An event in that cycle is the first of
+the new count.
 
 Where requests meet
 -------------------
@@ -579,6 +588,24 @@ outcome could still be in doubt.
    * - PDU behind a multi-destination PDU
      - It follows the last copy. It is read again from the FIFO, never dropped
        or duplicated.
+   * - read and clear of a stream counter (0 to 4, 7) and the items next to it
+     - The item directly ahead of the command is in the returned count, the
+       item directly behind it in the new count. The engine sends nothing
+       behind the command until its reply is taken, so no other order occurs.
+   * - read and clear of counter 5 or 6 and an event of that counter
+     - An event in the cycle before the clear is in the returned count. An
+       event in the cycle of the clear or later is in the new count, so the
+       counter reads 1 after a clear that met an event.
+   * - two read and clear commands of one counter back to back
+     - The second returns the events between the two clears. A read between
+       them returns the count since the first and clears nothing.
+   * - read and clear and a core reset before its status frame is accepted
+     - The reset clears the counters, so every count since the last clear is
+       gone. A status beat already offered on ``m_axis`` stays offered.
+   * - read and clear and a switch reset before its status frame is accepted
+     - A frame still queued in the engine survives. A frame already taken for
+       the egress FIFO (in the FIFO, its port queue or offered on ``m_axis``)
+       is dropped with its count, and nothing tells the engine.
    * - counter event and core reset in one cycle
      - The reset wins, the counter reads 0.
    * - counter at 0xFFFFFFFF and one more event
@@ -692,6 +719,13 @@ Edge cases
      - malformed (counter 7), no status frame
    * - upper 32 bits of a counter read
      - zero
+   * - read and clear on tables 0 to 3 or 5 to 15, with a length other than
+       0, with non-zero bits 15:8, or with an index of 8 or more
+     - malformed (counter 7), no status frame, no counter cleared
+   * - read and clear whose header is cut by ``tlast``
+     - malformed like any cut command, nothing cleared
+   * - opcode 3 on ingress
+     - malformed (counter 7), since 3 is the reply opcode
    * - a command whose payload is cut by ``tlast``
      - discarded and counted as malformed
    * - ``tkeep`` on ingress

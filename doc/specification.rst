@@ -289,12 +289,17 @@ holds the opcode in bits 23:20, the table in bits 19:16 and the index in bits
    * - 2 (read)
      - 0
      - returns the entry in a status frame
+   * - 4 (read and clear)
+     - 0
+     - counters only: returns the count in a status frame, and the counter
+       starts again from zero
 
 Tables: 0 route way 0, 1 route way 1, 2 rule store, 3 container registers,
 4 counters (read only, index 0 to 7, the count in bits 31:0 and zero above).
 Any other opcode, table, length, non-zero bits 15:8, a write to the counters,
-a counter index of 8 or more, or a container index of CONTAINERS or more is
-ignored and counted as malformed, and gives no status frame. Its payload is
+a read and clear of any table but the counters, a counter index of 8 or more,
+or a container index of CONTAINERS or more is ignored and counted as
+malformed, and gives no status frame. Its payload is
 skipped by its declared length. A command whose payload is cut by ``tlast`` is
 discarded and counted as malformed.
 
@@ -303,6 +308,51 @@ it in the ingress stream has passed the stage that owns the table, and before
 every PDU behind it reaches that stage. Read data is taken at that stage, and a
 counter read returns the count once every item ahead of it has left the
 pipeline. Status frames leave in command order.
+
+Read and clear
+~~~~~~~~~~~~~~
+
+Software that polls the counters can clear them in service with opcode 4,
+which came with ECO 1 (release 1.1). It is a counter read in every respect
+but one: in the cycle in which the command's reply reaches ``u_config`` and
+the count is taken for the status frame, the counter restarts. An event of
+that counter in the same cycle is the first event of the new count, so the
+counter reads 1 afterwards. No event is lost or counted twice: over any run
+of commands without a reset, the counts returned by read and clear commands
+plus a final read add up to the events counted, modulo 2^32.
+
+The read point is the same as for a read. Counters 0 to 4 and 7 follow the
+stream. Their events are counted in ``u_lookup`` (cycle 6) and ``u_packer``,
+which every item ahead of the command has passed before the command reaches
+``u_config``, and the unpacker sends nothing behind a counter read or a read
+and clear until its reply has reached ``u_config``. The item directly ahead
+of the command is therefore always in the returned count, and the item
+directly behind it always in the new count. No other timing can occur.
+Counters 5 and 6 count retirements and abandonments, which do not follow the
+stream. An event in the cycle before the clear is in the returned count, and
+an event in the cycle of the clear or after it is in the new count.
+
+Two read and clear commands of one counter back to back are served one after
+the other, since the second waits in the unpacker for the first's reply. The
+second returns the events between the two clears. A read between two read
+and clear commands returns the count since the first and clears nothing.
+
+Opcode 3 is the reply opcode of status frames, and it stays malformed on the
+ingress stream, so a status frame sent back into the engine is counted as
+malformed and clears nothing. Opcode 4 never appears on the egress stream:
+the reply to a read and clear carries opcode 3 like any other reply, and the
+two are told apart only by command order, as every status frame is. A read
+and clear with a cut header (``tlast`` within its four header bytes) is
+malformed like any cut command and clears nothing. It has no payload to cut.
+
+A status frame that a reset drops takes its count with it, and no handshake
+from the switch side tells the engine. A core reset clears every counter, so
+all counts since the last clear go, whether or not they had been read. A
+switch reset alone keeps the status frames still queued in ``u_config``, but
+drops a status beat that ``u_egress`` has taken and the switch has not yet
+accepted (in the egress FIFO, in its port queue or offered on ``m_axis``). A
+read and clear whose frame is in that window at a switch reset is lost with
+its count.
 
 Pipeline
 --------
