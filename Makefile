@@ -246,3 +246,6 @@ check-floorplan-cases:
 	@echo "check_floorplan rejected the bad case under every heading"
 
 FORCE:
+
+# ECO 1 on the release 1.0 routed database
+include eco/eco1.mk
