@@ -1,0 +1,9 @@
+# Timers of the own checks, included by scripts/checks.mk
+
+# Clock report and the placement of the bad-case layout
+CHECK_TIMER ?= laypnr
+
+# OpenROAD stays for the capture-pulse SDF and the views check, where laypnr gave
+# other figures (Tools, Timers of the own checks)
+CAPTURE_TIMER ?= openroad
+VIEWS_TIMER ?= openroad
