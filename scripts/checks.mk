@@ -1,11 +1,11 @@
 # The project's own checks, beside the sign-off command. Included by the Makefile.
 
 include tools/sim.mk
+include tools/timer.mk
 
 CHECKS_DIR := build/checks
 CHECK_SCRIPTS := scripts/checks
 CHECK_CASES := tests/cases/checks
-CHECK_TIMER ?= openroad
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains utilization
 OWN_CHECKS += pdu_latency
@@ -26,7 +26,7 @@ check-reset-x: $(CHECK_CELLS)
 check-clock-report:
 	python3 $(CHECK_SCRIPTS)/clock_report.py --timer "$(CHECK_TIMER)"
 check-capture-pulses: $(CHECK_CELLS)
-	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM) --timer "$(CHECK_TIMER)"
+	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM) --timer "$(CAPTURE_TIMER)"
 check-slvt-share:
 	python3 $(CHECK_SCRIPTS)/slvt_share.py
 check-chains:
@@ -36,7 +36,7 @@ check-utilization:
 check-pdu-latency: $(CHECK_CELLS)
 	python3 $(CHECK_SCRIPTS)/pdu_latency.py --sim $(SIM) --cells $(CHECK_CELLS) --work $(CHECKS_DIR)/pdu_latency
 check-views:
-	python3 $(CHECK_SCRIPTS)/views.py --timer "$(CHECK_TIMER)" --views $(VIEWS_DIR) --flow $(FLOW_DIR) \
+	python3 $(CHECK_SCRIPTS)/views.py --timer "$(VIEWS_TIMER)" --views $(VIEWS_DIR) --flow $(FLOW_DIR) \
 	  --work $(CHECKS_DIR)/views
 
 # Every own check, each run to its end whatever the others give
@@ -55,7 +55,7 @@ own-checks: $(CHECK_CELLS)
 # Bad cases
 # The layout cases are placed at run time from the small netlist.
 CASES_DIR := $(CHECKS_DIR)/cases
-$(CASES_DIR)/bad_block.def: $(CHECK_CASES)/bad_block.v $(CHECK_SCRIPTS)/case_layout.tcl
+$(CASES_DIR)/bad_block.def: $(CHECK_CASES)/bad_block.v $(CHECK_SCRIPTS)/case_layout.tcl tools/timer.mk
 	@mkdir -p $(@D)
 	CASE_NETLIST=$< CASE_DEF=$@ $(CHECK_TIMER) -exit -no_splash -threads 1 $(CHECK_SCRIPTS)/case_layout.tcl \
 	  > $(CASES_DIR)/case_layout.log 2>&1 || { tail -n 20 $(CASES_DIR)/case_layout.log; rm -f $@; exit 1; }
@@ -74,7 +74,7 @@ EXPECT_clock_report := "FAIL clock_report insertion capture clk_core:" "FAIL clo
   "FAIL clock_report gating capture SS u_occ_core select setup:" "PASS clock_report gating capture SS u_occ_core select hold:" \
   "FAIL clock_report gating capture FF u_occ_core enable setup:" "PASS clock_report gating func FF u_occ_sw enable hold:"
 CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --work $(CASES_DIR)/capture_pulses \
-  --timer "$(CHECK_TIMER)" --def $(CASES_DIR)/bad_block.def --estimate --sdc $(CHECK_CASES)/bad_block_sdc/clocks.tcl
+  --timer "$(CAPTURE_TIMER)" --def $(CASES_DIR)/bad_block.def --estimate --sdc $(CHECK_CASES)/bad_block_sdc/clocks.tcl
 EXPECT_capture_pulses := "FAIL capture_pulses window 0 u_occ_core:" "FAIL capture_pulses window 1 u_occ_sw:" \
   "FAIL capture_pulses SS window 0 u_occ_core:" "FAIL capture_pulses FF window 1 u_occ_sw:" "PASS capture_pulses SS delays:"
 CASE_slvt_share := --def $(CASES_DIR)/bad_block.def
@@ -107,7 +107,7 @@ views-case:
 # CI has no routed views, so it runs the cases of the other checks alone (CASE_CHECKS)
 CASE_CHECKS ?= $(OWN_CHECKS)
 check-cases: $(if $(filter views,$(CASE_CHECKS)),views-case)
-CASE_views := --timer "$(CHECK_TIMER)" --views $(VIEWS_CASE) --modes func --corners slow --work $(CASES_DIR)/views_work
+CASE_views := --timer "$(VIEWS_TIMER)" --views $(VIEWS_CASE) --modes func --corners slow --work $(CASES_DIR)/views_work
 EXPECT_views := "FAIL views lef pin places:" "FAIL views gds pins:" "FAIL views sdc func reads:" \
   "FAIL views sdc func sources:" "FAIL views timing func slow setup budgets:" "FAIL views timing func slow hold budgets:" \
   "FAIL views lef supply pin access M9:" "FAIL views timing func slow bounds:" \

@@ -143,8 +143,9 @@ foreach controller $controllers {
 }
 
 # Mux selects
-# The timer infers gating checks on simple AND and OR gates only, and the mux is an AO22, so
-# we write the arrivals at its pins and clock_report.py forms the check. Every mode holds the
+# Timers differ on gating checks at an AND-OR cell such as this AO22, and none knows that the
+# gated clock stays low while the select moves. So we write the arrivals at the mux pins and
+# clock_report.py forms the check from the clk_shift term alone. Every mode holds the
 # latch outputs at their steady value, so that register paths see one clock. The select only
 # moves when the mode changes, so that case is lifted here and the mode's port constants stay.
 # The latch's CLK to Q (and a D to Q that borrows) then reaches the mux.
