@@ -5,6 +5,9 @@ EQCHECK ?= eqcheck
 # Layout: eight threads, pinned so that runs repeat
 PNR_THREADS ?= 8
 PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
+# Procedures of the layout tool that the ECO stages call (repair_hold)
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # Synthesis inputs
 SYNTH_DIR ?= build/synth
