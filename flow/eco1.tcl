@@ -1,0 +1,185 @@
+# ECO 1 on the release 1.0 routed database: the logic patch of read-and-clear,
+# timing repair, incremental routing of what changed, fill
+
+source [file join [file dirname [info script]] common.tcl]
+
+# The tool set may give its own hold repair
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+if {[info procs repair_hold] eq ""} {
+  proc repair_hold {margin} { repair_timing -hold -hold_margin $margin }
+}
+
+set eco_dir $::env(ECO_DIR)
+set start_dir $::env(ECO_START_DIR)
+set ::clock_tree_built 1
+load_stage $start_dir/final.odb {slow fast}
+read_spef -corner slow $start_dir/final.spef
+read_spef -corner fast $start_dir/final.spef
+read_sdc $::env(FLOW_SDC)
+set flow_dir $eco_dir
+stage_timing_report eco1_before {slow fast}
+
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Patch edits
+# Each new cell starts on the spot of the register that it serves, so the
+# legalizer puts it in the nearest free sites of its unit.
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master_name x y pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "ECO: no master $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  foreach {pin net_name} $pins {
+    eco_connect $name $pin $net_name
+  }
+}
+
+proc eco_connect {inst_name pin net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "ECO: no instance $inst_name" }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "ECO: no net $net_name" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "ECO: no pin $inst_name/$pin" }
+  if {[$iterm getNet] ne "NULL"} {
+    dict set ::eco_changed_nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::eco_changed_nets $net_name 1
+}
+
+# An added register joins the clock net of a register of its own bus, so it
+# hangs on the same leaf of the tree.
+proc eco_clock_like {inst_name neighbour_name} {
+  set block [ord::get_db_block]
+  set neighbour [$block findInst $neighbour_name]
+  set clock [[$neighbour findITerm CLK] getNet]
+  [[$block findInst $inst_name] findITerm CLK] connect $clock
+}
+
+proc eco_sweep {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "ECO: no instance $inst_name to sweep" }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+    } else {
+      dict set ::eco_changed_nets [$net getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  }
+}
+
+set ::eco_changed_nets {}
+source $::env(ECO_PATCH)
+global_connect
+puts "ECO patch applied: [llength [$block getInsts]] instances"
+stage_timing_report eco1_patched {slow fast}
+
+# Timing repair with the release flow's margins. The old cells are untouchable,
+# so the repair sizes only new cells and adds buffers, moves no cell, and
+# the clock tree is left alone.
+set old_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} { lappend old_insts [$inst getName] }
+}
+set_dont_touch [get_cells $old_insts]
+repair_timing -setup -setup_margin $setup_margin -sequence "size,buffer" -skip_last_gasp
+repair_hold $eco_hold_margin
+unset_dont_touch [get_cells $old_insts]
+
+# What the new cells and buffers leave is taken by threshold swaps of old cells,
+# which keep their footprint and place.
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+stage_timing_report eco1_repaired {slow fast}
+
+# Legalize the new cells, with every old one locked
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells [$inst getName]]} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+adopt_fenced_cells
+detailed_placement
+set touched {}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $old_cells $name]} {
+    set before [dict get $old_cells $name]
+    if {$before eq $now} { continue }
+    if {[lindex $before 0] ne [lindex $now 0]} { incr resized }
+    if {[lrange $before 1 2] ne [lrange $now 1 2]} { incr moved }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+  }
+}
+set removed 0
+dict for {name entry} $old_cells {
+  if {[$block findInst $name] eq "NULL" && ![string match *FILLER* [lindex $entry 0]]} { incr removed }
+}
+
+# Nets whose pins changed in the patch, besides those of new and moved cells
+foreach name [dict keys $::eco_changed_nets] {
+  if {[$block findNet $name] ne "NULL"} { dict set touched $name 1 }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+set report [open $eco_dir/eco1_changes.txt w]
+puts $report "cells added $added"
+puts $report "cells removed $removed"
+puts $report "cells resized $resized"
+puts $report "cells moved $moved"
+puts $report "nets rerouted [dict size $touched]"
+close $report
+puts [exec cat $eco_dir/eco1_changes.txt]
+
+# Route and fill
+detailed_route -output_drc $eco_dir/eco1_drc.rpt -droute_end_iter $route_iterations -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage final {odb def v}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/final.spef
+read_spef $eco_dir/final.spef
+read_sdc $::env(FLOW_SDC)
+stage_timing_report final {slow fast}
+report_design_area

@@ -1,0 +1,726 @@
+#!/usr/bin/env python3
+"""Logic patch of a functional ECO, written as odb edits for the ECO stage.
+
+Both netlists are simulated together, 64 bits at a time over many passes,
+from the same register, macro and port values (registers and macros pair by
+instance name). Register inputs whose values differ are the endpoints that the
+change reaches.
+
+The patch is made in three ways, smallest first. Where one new net, put in
+place of one old net, gives every endpoint of a unit its new function, only
+that net's cone is added (rectify): the new logic then sits where the change
+enters, and the old logic behind it keeps its timing. The event counters get
+their clear as a term at each D input (counter_clear_terms). Any endpoint left
+takes its cone from the new netlist. In every cone, a net whose values a net
+of the layout already shows (or shows inverted, behind a new inverter) is
+reused, if that net is no deeper in logic than one more gate, and the nearest
+copy of a buffered net is taken. Registers of the new netlist that the layout
+lacks are added, and gates that lose every load are swept.
+
+The values are drawn so that rare decodes occur: buses are often all zeros or
+all ones, half the vectors put a command header at the unpacker's parse
+position with the pipeline ready to take it, and the bytes of the FIFO macros
+are often header bytes. Equal values prove nothing: the equivalence check of
+the patched netlist against the new RTL is what shows that the patch is right.
+"""
+
+import json
+import argparse
+import os
+import random
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_logic import Netlist, Simulator, read_liberty_functions  # noqa: E402
+
+COUNTER_FLOP = re.compile(r"^u_config/counters\[(\d+)\]\[(\d+)\]")
+QUEUE_BIT = re.compile(r"^u_unpacker/slot\[(\d+)\]\[(\d+)\]")
+MACRO_OUTPUT_BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\](\$.*)?$")
+HEADER_BYTES = [0x00, 0x04, 0x08, 0x14, 0x24, 0x34, 0x44, 0x54, 0x42, 0x40, 0x20, 0x10, 0xFF, 0xFE]
+WORD = 64
+PASSES = 32
+
+
+# A command header at the unpacker's parse position, with the pipeline ready
+# to take it, for half of the values: register (without its bus index) and value.
+COMMAND_SCENE = {
+    "u_unpacker/mode": 1,
+    "u_unpacker/remaining": 0,
+    "u_unpacker/config_frame": 1,
+    "u_unpacker/counter_wait": 0,
+    "u_unpacker/stage2_valid": 0,
+    "u_unpacker/stage3_valid": 0,
+    "u_unpacker/slot_count": 2,
+    "u_unpacker/checkpoint_head": 0,
+    "u_unpacker/checkpoint_tail": 0,
+    "u_unpacker/cut_pending": 0,
+    "u_unpacker/drop_pending": 0,
+    "u_unpacker/landing": 0,
+    "u_unpacker/skip": 0,
+    "u_unpacker/sw_reset_q": 0,
+    "u_config/outstanding": 0,
+    "u_rst_core_sync/stage2_q": 1,
+    "u_rst_sw_to_core/stage2_q": 1,
+}
+OPCODE_BYTES = [0x44, 0x44, 0x44, 0x44, 0x24, 0x24, 0x14, 0x34, 0x04, 0x40, 0x42, 0x45, 0x43, 0x54, 0x64, 0xC4]
+
+
+class Values:
+    """Source words shared by both netlists, drawn per pass."""
+
+    def __init__(self, seed):
+        self.seed = seed
+        self.ones = (1 << WORD) - 1
+        generator = self.rng("scene")
+        self.scene = [generator.random() < 0.5 for position in range(WORD)]
+        self.head = [generator.randrange(4) for position in range(WORD)]
+        self.offset = [generator.randrange(13) for position in range(WORD)]
+        self.header = []
+        for position in range(WORD):
+            self.header.append([
+                generator.choice([0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0x17, generator.randrange(256)]),
+                0x00 if generator.random() < 0.8 else generator.choice([0x01, 0x80, generator.randrange(256)]),
+                generator.choice(OPCODE_BYTES + [generator.randrange(256)]),
+                0x00 if generator.random() < 0.8 else generator.choice([0x08, 0x01, generator.randrange(256)]),
+            ])
+
+    def rng(self, *parts):
+        return random.Random("%d/%s" % (self.seed, "/".join(str(part) for part in parts)))
+
+    def queue_word(self, entry, byte, bit):
+        """Bit of a byte of the beat queue, holding the command header where
+        the scene puts the parse position."""
+        generator = self.rng("queue", entry, byte)
+        word = 0
+        for position in range(WORD):
+            value = generator.choice(HEADER_BYTES) if generator.random() < 0.6 else generator.randrange(256)
+            if self.scene[position]:
+                distance = (16 * entry + byte - 16 * self.head[position] - self.offset[position]) % 64
+                if distance < 4:
+                    value = self.header[position][distance]
+            word |= (value >> bit & 1) << position
+        return word
+
+    def scene_word(self, register, bit, value):
+        """Bit of a register that takes value in the scene and is free elsewhere."""
+        word = self.bus_word("reg:" + register, bit)
+        for position in range(WORD):
+            if self.scene[position]:
+                word = word & ~(1 << position) | (value >> bit & 1) << position
+        return word
+
+    def byte_word(self, group, bit):
+        """Bit of a byte that is often a command header byte."""
+        word = 0
+        generator = self.rng("byte", group)
+        for position in range(WORD):
+            if generator.random() < 0.6:
+                byte = generator.choice(HEADER_BYTES)
+            else:
+                byte = generator.randrange(256)
+            word |= (byte >> bit & 1) << position
+        return word
+
+    def bus_word(self, bus, bit):
+        """Bit of a bus that is often all zeros or all ones."""
+        word = 0
+        shape = self.rng("bus", bus)
+        free = self.rng("bit", bus, bit)
+        for position in range(WORD):
+            draw = shape.random()
+            value = free.getrandbits(1)
+            if draw < 0.3:
+                value = 0
+            elif draw < 0.4:
+                value = 1
+            word |= value << position
+        return word
+
+    def __call__(self, kind, name, pin):
+        if kind == "port":
+            if name == "scan_en":
+                return 0
+            match = BUS_BIT.match(name)
+            return self.bus_word("port:" + (match.group(1) if match else name), match.group(2) if match else 0)
+        if kind == "undriven":
+            return 0
+        # Registers give QN, the inverse of the stored bit
+        queue = QUEUE_BIT.match(name)
+        if queue:
+            entry, offset = int(queue.group(1)), int(queue.group(2))
+            if offset >= 7:
+                byte, within = divmod(offset - 7, 8)
+                return self.ones ^ self.queue_word(entry, byte, within)
+            if offset >= 2:
+                return self.ones ^ self.scene_word("end_position%d" % entry, offset - 2, 16)
+            return self.ones ^ self.scene_word("flags%d" % entry, offset, 0)
+        match = BUS_BIT.match(name)
+        register = match.group(1) if match else name.split("$")[0]
+        bit = int(match.group(2)) if match else 0
+        if register in COMMAND_SCENE:
+            return self.ones ^ self.scene_word(register, bit, COMMAND_SCENE[register])
+        if register == "u_unpacker/slot_head":
+            word = self.bus_word("reg:" + register, bit)
+            for position in range(WORD):
+                if self.scene[position]:
+                    word = word & ~(1 << position) | (self.head[position] >> bit & 1) << position
+            return self.ones ^ word
+        if register == "u_unpacker/offset":
+            word = self.bus_word("reg:" + register, bit)
+            for position in range(WORD):
+                if self.scene[position]:
+                    word = word & ~(1 << position) | (self.offset[position] >> bit & 1) << position
+            return self.ones ^ word
+        macro_bit = MACRO_OUTPUT_BIT.match(pin or "")
+        if macro_bit and macro_bit.group(1).startswith("rd"):
+            byte, within = divmod(int(macro_bit.group(2)), 8)
+            return self.byte_word(("macro", name, macro_bit.group(1), byte), within)
+        return self.bus_word("reg:" + register, bit)
+
+
+class Patch:
+    def __init__(self, db, new, cells, db_values, new_values, locations, db_depth, new_depth):
+        self.db_depth = db_depth
+        self.new_depth = new_depth
+        self.db = db
+        self.new = new
+        self.cells = cells
+        self.db_values = db_values
+        self.new_values = new_values
+        self.locations = locations
+        self.target = (0, 0)
+        self.nets_of_value = {}
+        self.added = []          # (name, master, {pin: net}, unit, location)
+        self.new_nets = []
+        self.rewired = []        # (instance, pin, old net, new net)
+        self.resolved = {}
+        self.count = 0
+        self.mask = (1 << (WORD * PASSES)) - 1
+        self.net_place = {}
+        for net in db_values:
+            self.nets_of_value.setdefault(db_values[net], []).append(net)
+            driver = db.driver.get(net)
+            if driver and driver[0] != "=" and driver[0] in locations:
+                self.net_place[net] = locations[driver[0]]
+
+    def fresh(self, unit, kind):
+        self.count += 1
+        return "%s/eco1_%s_%d" % (unit, kind, self.count)
+
+    def net(self, unit):
+        name = self.fresh(unit, "net")
+        self.new_nets.append(name)
+        return name
+
+    def add(self, master, pins, unit, output_pin):
+        """A new cell at the current target, driving a new net."""
+        name = self.fresh(unit, "cell")
+        output = self.net(unit)
+        pins = dict(pins)
+        pins[output_pin] = output
+        self.added.append((name, master, pins, unit, self.target))
+        self.net_place[output] = self.target
+        return output
+
+    def nearest(self, nets):
+        """Of nets that carry one value, the one whose driver is nearest the
+        target, so that new loads join a local branch of a buffered net."""
+        def distance(net):
+            place = self.net_place.get(net)
+            if place is None:
+                return float("inf")
+            return abs(place[0] - self.target[0]) + abs(place[1] - self.target[1])
+        return min(sorted(nets), key=distance)
+
+    def layout_net(self, value, unit, depth=None):
+        """A net of the layout, or one already added, that shows value. With a
+        depth, only nets that are no deeper in the layout than one more gate."""
+        def usable(nets):
+            if depth is None:
+                return nets
+            return [net for net in nets if self.db_depth.get(net, 0.0) <= depth + 1.0]
+
+        candidates = usable(self.nets_of_value.get(value, []))
+        if candidates:
+            return self.nearest(candidates)
+        candidates = usable(self.nets_of_value.get(value ^ self.mask, []))
+        if candidates:
+            net = self.add("INVx1_ASAP7_75t_R", {"A": self.nearest(candidates)}, unit, "Y")
+            self.nets_of_value.setdefault(value, []).append(net)
+            self.db_depth[net] = self.db_depth.get(candidates[0], 0.0) + 0.5
+            return net
+        return None
+
+    def resolve(self, new_net, unit):
+        """A net of the layout that carries the new netlist's new_net."""
+        if new_net in self.resolved:
+            return self.resolved[new_net]
+        value = self.new_values[new_net]
+        net = self.layout_net(value, unit, self.new_depth.get(new_net, 0.0))
+        if net is None:
+            driver = self.new.driver.get(new_net)
+            if driver is None or new_net in self.new.inputs:
+                raise RuntimeError("no source for %s in the layout" % new_net)
+            name, pin = driver
+            if name == "=":
+                net = self.resolve(pin, unit)
+            else:
+                master, pins = self.new.instances[name]
+                info = self.cells[master]
+                if info["sequential"]:
+                    raise RuntimeError("register %s of the new netlist is not in the layout" % name)
+                inputs = {input_pin: self.resolve(pins[input_pin], unit) for input_pin in info["inputs"] if input_pin in pins}
+                net = self.add(master, inputs, unit, pin)
+                self.nets_of_value.setdefault(value, []).append(net)
+                self.db_depth[net] = 1.0 + max([self.db_depth.get(item, 0.0) for item in inputs.values()] or [0.0])
+        self.resolved[new_net] = net
+        return net
+
+
+def logic_depth(netlist, cells):
+    """Gates between each net and the registers, ports and macros; buffers and
+    inverters count half."""
+    depth = {}
+
+    def visit(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depth:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                depth[current] = 0.0
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "=":
+                if pin in depth:
+                    depth[current] = depth[pin]
+                    stack.pop()
+                else:
+                    stack.append(pin)
+                continue
+            master, pins = netlist.instances[name]
+            info = cells.get(master)
+            if info is None or info["sequential"] or info["outputs"].get(pin) is None:
+                depth[current] = 0.0
+                stack.pop()
+                continue
+            inputs = [pins[input_pin] for input_pin in info["inputs"] if input_pin in pins]
+            missing = [item for item in inputs if item not in depth]
+            if missing:
+                stack.extend(missing)
+                continue
+            step = 0.5 if master.startswith(("BUF", "INV")) else 1.0
+            depth[current] = step + max([depth[item] for item in inputs] or [0.0])
+            stack.pop()
+
+    for net in list(netlist.driver):
+        visit(net)
+    return depth
+
+
+def fanin_nets(netlist, cells, nets):
+    """Nets of the combinational fan-in of nets, up to registers and ports."""
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            continue
+        name, pin = driver
+        if name == "=":
+            stack.append(pin)
+            continue
+        master, pins = netlist.instances[name]
+        info = cells.get(master)
+        if info is None or info["sequential"]:
+            continue
+        stack.extend(pins[input_pin] for input_pin in info["inputs"] if input_pin in pins)
+    return seen
+
+
+def rectify(patch, endpoints, all_inputs, simulator):
+    """Points of the layout where one new net, put in place of an old one,
+    gives every endpoint its new function. The new logic then sits where the
+    change enters, ahead of the old logic, rather than after it. Tried from
+    the shallowest new net, each point only if it breaks no other register
+    input. Returns (old net, new net, inverted) and the endpoints left over."""
+    db, new = patch.db, patch.new
+    active = 0
+    for name, pin, new_net in endpoints:
+        active |= patch.db_values[db.instances[name][1][pin]] ^ patch.new_values[new_net]
+    quiet = patch.mask ^ active
+    new_cone = fanin_nets(new, patch.cells, [net for name, pin, net in endpoints])
+    old_cone = fanin_nets(db, patch.cells, [db.instances[name][1][pin] for name, pin, net in endpoints])
+    by_quiet = {}
+    for net in old_cone:
+        driver = db.driver.get(net)
+        if driver is None or driver[0] == "=":
+            continue
+        by_quiet.setdefault(patch.db_values[net] & quiet, []).append(net)
+    fresh = [net for net in new_cone
+             if patch.new_values[net] not in patch.nets_of_value
+             and patch.new_values[net] ^ patch.mask not in patch.nets_of_value]
+    fresh.sort(key=lambda net: (patch.new_depth.get(net, 0.0), net))
+    checks = {}
+    for name, pin, net in all_inputs:
+        if name not in db.instances:
+            continue
+        checks.setdefault(db.instances[name][1][pin], []).append(patch.new_values[net])
+    points = []
+    values = patch.db_values
+    left = list(endpoints)
+    for new_net in fresh[:400]:
+        if not left:
+            break
+        target = patch.new_values[new_net]
+        for inverted in (False, True):
+            wanted = target ^ patch.mask if inverted else target
+            for old_net in sorted(by_quiet.get(wanted & quiet, [])):
+                if values[old_net] == wanted:
+                    continue
+                after = simulator.update(values, {old_net: wanted}, patch.mask)
+                broken = False
+                for net, expected in checks.items():
+                    if net in after and after[net] != values[net] and any(after[net] != value for value in expected):
+                        broken = True
+                        break
+                if broken:
+                    continue
+                still = [item for item in left
+                         if after[db.instances[item[0]][1][item[1]]] != patch.new_values[item[2]]]
+                if len(still) < len(left):
+                    points.append((old_net, new_net, inverted))
+                    values = after
+                    left = still
+                    break
+            if points and points[-1][1] == new_net:
+                break
+    return points, left
+
+
+def read_locations(path):
+    """Instance -> lower left corner in microns, from a DEF."""
+    locations = {}
+    scale = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            match = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", line)
+            if match and not match.group(1).startswith("FILLER"):
+                name = match.group(1).replace("\\", "")
+                locations[name] = (int(match.group(2)) / scale, int(match.group(3)) / scale)
+    return locations
+
+
+def unit_of(name):
+    return name.split("/")[0] if "/" in name else "top"
+
+
+def simulate(netlist, cells, seed_base):
+    simulator = Simulator(netlist, cells, WORD)
+    combined = {}
+    for index in range(PASSES):
+        values = simulator.run(Values(seed_base + index))
+        for net, word in values.items():
+            combined[net] = combined.get(net, 0) | word << (WORD * index)
+    return combined
+
+
+def register_inputs(netlist, cells):
+    """(instance, pin, net) of every register and macro input but clocks and scan."""
+    result = []
+    for name, (master, pins) in netlist.instances.items():
+        info = cells.get(master)
+        if info is None or not (info["sequential"] or master.startswith("fake")):
+            continue
+        for pin, net in pins.items():
+            if pin in info["outputs"] or pin.split("[")[0] in info["outputs"]:
+                continue
+            if pin in ("CLK", "SE", "SI", "clk", "wclk", "rclk") or pin.startswith("clk"):
+                continue
+            result.append((name, pin, net))
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--layout", required=True, help="netlist of the routed database")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed database, for cell places")
+    parser.add_argument("--new", required=True, help="resynthesized netlist")
+    parser.add_argument("--libs", required=True, nargs="+", help="Liberty files, for cell functions")
+    parser.add_argument("--tcl", required=True, help="odb edits, sourced by the ECO stage")
+    parser.add_argument("--report", required=True, help="what the patch adds, rewires and sweeps (JSON)")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    cells = read_liberty_functions(args.libs)
+    db = Netlist(args.layout)
+    db.connect(cells)
+    new = Netlist(args.new)
+    new.connect(cells)
+    db_values = simulate(db, cells, args.seed * 1000)
+    new_values = simulate(new, cells, args.seed * 1000)
+    locations = read_locations(args.def_file)
+    patch = Patch(db, new, cells, db_values, new_values, locations, logic_depth(db, cells), logic_depth(new, cells))
+
+    # Registers that only the new netlist has
+    added_registers = []
+    for name, (master, pins) in sorted(new.instances.items()):
+        if cells.get(master, {}).get("sequential") and name not in db.instances:
+            added_registers.append(name)
+    for name in added_registers:
+        master, pins = new.instances[name]
+        unit = unit_of(name)
+        output = patch.net(unit)
+        for pin in cells[master]["outputs"]:
+            if pin in pins:
+                patch.nets_of_value.setdefault(new_values[pins[pin]], []).append(output)
+                patch.resolved[pins[pin]] = output
+        place = locations[clock_neighbour(patch, name)]
+        patch.added.append((name, master, {"QN": output}, unit, place))
+        patch.net_place[output] = place
+
+    # Endpoints whose values differ
+    endpoints = []
+    for name, pin, net in register_inputs(new, cells):
+        if name in added_registers:
+            endpoints.append((name, pin, net))
+            continue
+        old_net = db.instances[name][1].get(pin)
+        if old_net is None:
+            raise RuntimeError("%s/%s is not connected in the layout" % (name, pin))
+        if db_values[old_net] != new_values[net]:
+            endpoints.append((name, pin, net))
+    for port in sorted(new.outputs):
+        if port.startswith("scan_out"):
+            continue
+        if port in db_values and db_values[port] != new_values.get(port):
+            raise RuntimeError("output %s changes, which this patch does not handle" % port)
+
+    # Once the change reaches one counter, every bit of every counter takes
+    # the clear term: the drawn values need not select each index.
+    reached = any(COUNTER_FLOP.match(name) for name, pin, net in endpoints)
+    counters = sorted(name for name in db.instances if COUNTER_FLOP.match(name)) if reached else []
+    # Units with more endpoints first, so that logic that several units'
+    # endpoints share is built where most of its loads are
+    share = {}
+    for name, pin, new_net in endpoints:
+        if name not in counters:
+            share[unit_of(name)] = share.get(unit_of(name), 0) + 1
+    endpoints.sort(key=lambda item: (-share.get(unit_of(item[0]), 0), item[0], item[1]))
+    generic = [item for item in endpoints if item[0] not in counters and item[0] not in added_registers]
+    points, left = rectify(patch, generic, register_inputs(new, cells), Simulator(db, cells, WORD))
+    for old_net, new_net, inverted in points:
+        loads = [load for load in db.loads.get(old_net, [])]
+        unit = unit_of(old_net) if "/" in old_net else max(share, key=share.get)
+        patch.target = patch.locations.get(loads[0][0], (0, 0)) if loads else (0, 0)
+        net = patch.resolve(new_net, unit)
+        if inverted:
+            net = patch.add("INVx1_ASAP7_75t_R", {"A": net}, unit, "Y")
+        for load, pin in loads:
+            patch.rewired.append((load, pin, old_net, net))
+    fixed = set((name, pin) for name, pin, net in generic) - set((name, pin) for name, pin, net in left)
+    patch.points = points
+    for name, pin, new_net in endpoints:
+        if name in counters or (name, pin) in fixed:
+            continue
+        unit = unit_of(name)
+        if name in added_registers:
+            patch.target = [entry[4] for entry in patch.added if entry[0] == name][0]
+        else:
+            patch.target = locations[name]
+        layout_net = patch.resolve(new_net, unit)
+        if name in added_registers:
+            for entry in patch.added:
+                if entry[0] == name:
+                    entry[2][pin] = layout_net
+            continue
+        old_net = db.instances[name][1][pin]
+        if old_net != layout_net:
+            patch.rewired.append((name, pin, old_net, layout_net))
+
+    counter_clear_terms(patch, counters)
+
+    swept = sweep(patch)
+    write_tcl(patch, swept, added_registers, args.tcl)
+    report = {
+        "endpoints": ["%s/%s" % (name, pin) for name, pin, net in endpoints],
+        "registers_added": added_registers,
+        "cells_added": len(patch.added),
+        "cells_by_unit": {},
+        "cells_by_master": {},
+        "rectified_at": [list(item) for item in patch.points],
+        "endpoints_by_cone": ["%s/%s" % (name, pin) for name, pin, net in left],
+        "rewired_pins": [list(item) for item in patch.rewired],
+        "cells_swept": swept,
+    }
+    for name, master, pins, unit, place in patch.added:
+        report["cells_by_unit"][unit] = report["cells_by_unit"].get(unit, 0) + 1
+        report["cells_by_master"][master] = report["cells_by_master"].get(master, 0) + 1
+    with open(args.report, "w") as handle:
+        json.dump(report, handle, indent=1)
+    print("ECO patch: %d endpoints (%d counter bits), %d cells added, %d pins rewired, %d cells swept, registers added: %s" % (
+        len(endpoints), len(counters), len(patch.added), len(patch.rewired), len(swept), " ".join(added_registers) or "none"))
+
+
+COUNTER_EVENTS = [
+    "u_lookup/count_miss",
+    "u_lookup/count_drop",
+    "u_lookup/count_oversize",
+    "u_lookup/count_padded",
+    "u_packer/count_skipped_q",
+    "u_containers/p10_commit_q",
+    "u_containers/count_abandoned_q",
+    "u_lookup/count_malformed",
+]
+CORE_RESET_SYNC = "u_rst_core_sync/stage2_q"
+
+
+def counter_clear_terms(patch, counters):
+    """Clear of each counter as a term at each D input.
+
+    Synthesis spreads a counter bit's reset and enable over one or two gates
+    in front of D, in forms that differ from bit to bit, so the clear goes in
+    after them: an AND with the counter's inverted clear at each D of bits 1
+    to 31, and at bit 0 an AO22 that takes the enable (event and no reset)
+    while the clear is on, so that an event in the cycle of the clear starts
+    the new count. The carry cells and the existing D gates stay as they are.
+    The AND takes the late carry on its faster input (A).
+    """
+    if not counters:
+        return
+    db = patch.db
+    by_counter = {}
+    for name in counters:
+        index, bit = map(int, COUNTER_FLOP.match(name).groups())
+        by_counter.setdefault(index, {})[bit] = name
+
+    # Decode of a read-and-clear reply (opcode bit 22) for counter index 2:0.
+    # Flop outputs are QN, the inverse of the stored bit.
+    reply_valid = flop_output(db, "u_containers/p10_reply_q")
+    table = {bit: flop_output(db, "u_containers/p10_command_q[%d]" % bit) for bit in (16, 17, 18, 19)}
+    index_bits = [flop_output(db, "u_containers/p10_command_q[%d]" % bit) for bit in (0, 1, 2)]
+    opcode_bit = [entry for entry in patch.added if entry[0].startswith("u_containers/p10_command_q[22]")]
+    if len(opcode_bit) != 1:
+        raise RuntimeError("the opcode register u_containers/p10_command_q[22] is not among the added registers")
+    opcode_q = opcode_bit[0][2]["QN"]
+    unit = "u_config"
+    patch.target = patch.locations[by_counter[min(by_counter)][0]]
+    reply = patch.add("NOR2x1_ASAP7_75t_R", {"A": reply_valid, "B": opcode_q}, unit, "Y")
+    low_bits = patch.add("AND3x1_ASAP7_75t_R", {"A": table[16], "B": table[17], "C": table[19]}, unit, "Y")
+    base = patch.add("AND3x1_ASAP7_75t_R", {"A": reply, "B": low_bits, "C": inverse(patch, table[18], unit)}, unit, "Y")
+    true_bits = [inverse(patch, net, unit) for net in index_bits]
+    running = inverse(patch, flop_output(db, CORE_RESET_SYNC), unit)
+
+    for index in sorted(by_counter):
+        bits = by_counter[index]
+        if sorted(bits) != list(range(32)):
+            raise RuntimeError("counter %d: the layout lacks bits %s" % (index, sorted(set(range(32)) - set(bits))))
+        select = [true_bits[position] if index >> position & 1 else index_bits[position] for position in range(3)]
+        patch.target = patch.locations[bits[0]]
+        clear = patch.add("AND4x1_ASAP7_75t_R", {"A": base, "B": select[0], "C": select[1], "D": select[2]}, unit, "Y")
+        keep = patch.add("INVx1_ASAP7_75t_R", {"A": clear}, unit, "Y")
+        event = inverse(patch, flop_output(db, COUNTER_EVENTS[index]), unit)
+        enable = patch.add("AND2x2_ASAP7_75t_R", {"A": event, "B": running}, unit, "Y")
+        for bit in range(32):
+            flop = bits[bit]
+            patch.target = patch.locations[flop]
+            old = db.instances[flop][1]["D"]
+            if bit == 0:
+                term = patch.add("AO22x1_ASAP7_75t_R", {"A1": old, "A2": keep, "B1": clear, "B2": enable}, unit, "Y")
+            else:
+                term = patch.add("AND2x2_ASAP7_75t_R", {"A": old, "B": keep}, unit, "Y")
+            patch.rewired.append((flop, "D", old, term))
+
+
+def flop_output(db, register):
+    for name, (master, pins) in db.instances.items():
+        if name.startswith(register + "$") or name == register:
+            return pins["QN"]
+    raise RuntimeError("register %s is not in the layout" % register)
+
+
+def inverse(patch, net, unit):
+    found = patch.layout_net(patch.db_values[net] ^ patch.mask, unit)
+    return found if found is not None else patch.add("INVx1_ASAP7_75t_R", {"A": net}, unit, "Y")
+
+
+def sweep(patch):
+    """Gates of the layout whose outputs lose every load, repeatedly."""
+    db = patch.db
+    loads = {net: list(items) for net, items in db.loads.items()}
+    for name, pin, old_net, new_net in patch.rewired:
+        if old_net in loads:
+            loads[old_net] = [item for item in loads[old_net] if item != (name, pin)]
+    for name, master, pins, unit, place in patch.added:
+        for pin, net in pins.items():
+            if pin not in patch.cells[master]["outputs"]:
+                loads.setdefault(net, []).append((name, pin))
+    swept = []
+    candidates = [old_net for name, pin, old_net, new_net in patch.rewired]
+    outputs = db.outputs
+    while candidates:
+        net = candidates.pop()
+        if net is None or loads.get(net) or net in outputs:
+            continue
+        driver = db.driver.get(net)
+        if driver is None or driver[0] == "=":
+            continue
+        name = driver[0]
+        master, pins = db.instances[name]
+        info = patch.cells.get(master)
+        if info is None or info["sequential"] or name in swept:
+            continue
+        if any(loads.get(pins[pin]) for pin in info["outputs"] if pin in pins):
+            continue
+        swept.append(name)
+        for pin, input_net in pins.items():
+            if pin in info["outputs"]:
+                continue
+            loads[input_net] = [item for item in loads.get(input_net, []) if item != (name, pin)]
+            candidates.append(input_net)
+    return swept
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def write_tcl(patch, swept, added_registers, path):
+    with open(path, "w") as handle:
+        handle.write("# Generated by flow/eco_patch.py from the layout and the resynthesized netlist\n")
+        for net in patch.new_nets:
+            handle.write("eco_net %s\n" % tcl_word(net))
+        for name, master, pins, unit, place in patch.added:
+            pin_list = " ".join("%s %s" % (pin, tcl_word(net)) for pin, net in sorted(pins.items()))
+            handle.write("eco_cell %s %s %.3f %.3f {%s}\n" % (tcl_word(name), master, place[0], place[1], pin_list))
+        for name, pin, old_net, new_net in patch.rewired:
+            handle.write("eco_connect %s %s %s\n" % (tcl_word(name), pin, tcl_word(new_net)))
+        for name in added_registers:
+            handle.write("eco_clock_like %s %s\n" % (tcl_word(name), tcl_word(clock_neighbour(patch, name))))
+        for name in swept:
+            handle.write("eco_sweep %s\n" % tcl_word(name))
+
+
+def clock_neighbour(patch, name):
+    """A register of the same bus, whose clock net the added register joins."""
+    base = name.split("[")[0]
+    for other in sorted(patch.db.instances):
+        if other.startswith(base + "[") and patch.cells.get(patch.db.instances[other][0], {}).get("sequential"):
+            return other
+    raise RuntimeError("no register beside %s to take its clock from" % name)
+
+
+if __name__ == "__main__":
+    main()
