@@ -405,7 +405,7 @@ value, little-endian, with unused high bits zero. A signal PDU is 5 to 12
 bytes long.
 
 A rule appends nothing, counts once in counter 4, and the route goes on with
-the next rule, in two cases:
+the next rule, in three cases:
 
 - ``offset + length`` is over 8 times the declared payload length.
 - Its offset is lower than the highest offset of the rules before it in the
@@ -449,7 +449,7 @@ Counters
 --------
 
 Table 4 holds eight 32-bit counters. They wrap at 2^32, are cleared by a core
-reset and cannot be written.
+reset and cannot be written, and a read and clear restarts one.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +504,10 @@ opcode or table, a write with a length other than 8, a read or read and clear
 with a length other than 0, non-zero bits 15:8, a write to the counters, a
 read and clear of any table but the counters, a counter index of 8 or more,
 or a container index of CONTAINERS or more. Its payload is skipped by its
-declared length. Opcode 3 stays malformed, because it is the reply opcode of
-status frames, so a status frame fed back into the ingress stream never acts.
+declared length. Opcode 3, the reply opcode of status frames, is malformed in a
+configuration frame. A status frame fed back into the ingress stream carries
+container ID 0xFFFFFE, so it is a data frame whose reply header is looked up
+as a PDU, and it never acts as a command.
 
 For example, the write of the route entry above into way 0 at index 0x77 is
 this single-beat frame::
@@ -519,7 +521,7 @@ whose status frame is::
 
 where ``c0`` to ``c3`` are the count, least significant byte first. The read
 and clear of counter 5 is ``FF FF FF 00 05 00 44 00``, and its status frame
-is the same as the read's.
+has the read's layout, ``FE FF FF 00 05 00 34 08`` and the count.
 
 Commands take effect in stream order. A command acts after every PDU ahead of
 it in the ingress stream has passed the stage that owns its table, and before
@@ -528,6 +530,12 @@ that point. A counter read returns the count once every item ahead of it has
 left the pipeline. A read and clear takes the count at the same point and
 restarts the counter in that cycle. An event in that cycle is the first of
 the new count.
+
+Over any run of commands without a reset, the counts returned by read and
+clear commands plus a final read equal the events counted, modulo 2^32, for
+every counter: no event is lost or counted twice. Across a switch reset the
+sum is at most the events counted, and equal when every read and clear got
+its status frame.
 
 Where requests meet
 -------------------
@@ -592,20 +600,28 @@ outcome could still be in doubt.
      - The item directly ahead of the command is in the returned count, the
        item directly behind it in the new count. The engine sends nothing
        behind the command until its reply is taken, so no other order occurs.
-   * - read and clear of counter 5 or 6 and an event of that counter
+   * - read and clear of counter 6 and an abandonment
      - An event in the cycle before the clear is in the returned count. An
        event in the cycle of the clear or later is in the new count, so the
        counter reads 1 after a clear that met an event.
+   * - read and clear of counter 5 and a retirement
+     - They never fall in one cycle, because both come from the stage 9
+       registers of one item. A retirement ahead of the command at stage 9
+       is in the returned count, one behind it in the new count.
    * - two read and clear commands of one counter back to back
      - The second returns the events between the two clears. A read between
        them returns the count since the first and clears nothing.
    * - read and clear and a core reset before its status frame is accepted
-     - The reset clears the counters, so every count since the last clear is
-       gone. A status beat already offered on ``m_axis`` stays offered.
+     - The reset clears the counters. The status frame is dropped unless its
+       beat is already offered on ``m_axis``, and its count goes with it. A
+       command still in the engine gives no frame.
    * - read and clear and a switch reset before its status frame is accepted
-     - A frame still queued in the engine survives. A frame already taken for
-       the egress FIFO (in the FIFO, its port queue or offered on ``m_axis``)
-       is dropped with its count, and nothing tells the engine.
+     - A command still in the ingress FIFO is dropped, nothing is cleared and
+       no frame comes. A frame still queued in the engine survives. A frame
+       already taken for the egress FIFO (in the FIFO, its port queue or
+       offered on ``m_axis``) is dropped with its count although the counter
+       was cleared, and nothing tells the engine. The first and the last look
+       the same at the ports.
    * - counter event and core reset in one cycle
      - The reset wins, the counter reads 0.
    * - counter at 0xFFFFFFFF and one more event
@@ -724,8 +740,11 @@ Edge cases
      - malformed (counter 7), no status frame, no counter cleared
    * - read and clear whose header is cut by ``tlast``
      - malformed like any cut command, nothing cleared
-   * - opcode 3 on ingress
+   * - opcode 3 in a configuration frame
      - malformed (counter 7), since 3 is the reply opcode
+   * - a status frame fed back on ingress
+     - a data frame (container ID 0xFFFFFE): its reply header is looked up as
+       a PDU, and it never acts as a command
    * - a command whose payload is cut by ``tlast``
      - discarded and counted as malformed
    * - ``tkeep`` on ingress

@@ -295,7 +295,8 @@ holds the opcode in bits 23:20, the table in bits 19:16 and the index in bits
        starts again from zero
 
 Tables: 0 route way 0, 1 route way 1, 2 rule store, 3 container registers,
-4 counters (read only, index 0 to 7, the count in bits 31:0 and zero above).
+4 counters (not writable, index 0 to 7, the count in bits 31:0 and zero above;
+a read and clear restarts one).
 Any other opcode, table, length, non-zero bits 15:8, a write to the counters,
 a read and clear of any table but the counters, a counter index of 8 or more,
 or a container index of CONTAINERS or more is ignored and counted as
@@ -317,9 +318,8 @@ which came with ECO 1 (release 1.1). It is a counter read in every respect
 but one: in the cycle in which the command's reply reaches ``u_config`` and
 the count is taken for the status frame, the counter restarts. An event of
 that counter in the same cycle is the first event of the new count, so the
-counter reads 1 afterwards. No event is lost or counted twice: over any run
-of commands without a reset, the counts returned by read and clear commands
-plus a final read add up to the events counted, modulo 2^32.
+counter reads 1 afterwards. No event is lost or counted twice, and the
+interface description gives the sum rule that verification checks.
 
 The read point is the same as for a read. Counters 0 to 4 and 7 follow the
 stream. Their events are counted in ``u_lookup`` (cycle 6) and ``u_packer``,
@@ -329,30 +329,40 @@ and clear until its reply has reached ``u_config``. The item directly ahead
 of the command is therefore always in the returned count, and the item
 directly behind it always in the new count. No other timing can occur.
 Counters 5 and 6 count retirements and abandonments, which do not follow the
-stream. An event in the cycle before the clear is in the returned count, and
-an event in the cycle of the clear or after it is in the new count.
+stream. For counter 6, an event in the cycle before the clear is in the
+returned count, and an event in the cycle of the clear or after it is in the
+new count. Counter 5 never counts in the cycle of a clear, because
+``count_retired`` and the reply both come from the stage 9 registers of one
+item, and a command never retires a container. A retirement that passes
+stage 9 ahead of the command is in the returned count, one behind it in the
+new count.
 
 Two read and clear commands of one counter back to back are served one after
 the other, since the second waits in the unpacker for the first's reply. The
 second returns the events between the two clears. A read between two read
 and clear commands returns the count since the first and clears nothing.
 
-Opcode 3 is the reply opcode of status frames, and it stays malformed on the
-ingress stream, so a status frame sent back into the engine is counted as
-malformed and clears nothing. Opcode 4 never appears on the egress stream:
-the reply to a read and clear carries opcode 3 like any other reply, and the
-two are told apart only by command order, as every status frame is. A read
+Opcode 3 is the reply opcode of status frames, and inside a configuration
+frame it stays malformed. A status frame sent back into the engine carries
+container ID 0xFFFFFE, so it is a data frame: its reply header is looked up as
+a PDU like any other, and it never acts as a command. Opcode 4 never appears
+on the egress stream: the reply to a read and clear carries opcode 3 like any
+other reply, and the two are told apart only by command order, as every
+status frame is. A read
 and clear with a cut header (``tlast`` within its four header bytes) is
 malformed like any cut command and clears nothing. It has no payload to cut.
 
 A status frame that a reset drops takes its count with it, and no handshake
-from the switch side tells the engine. A core reset clears every counter, so
-all counts since the last clear go, whether or not they had been read. A
-switch reset alone keeps the status frames still queued in ``u_config``, but
-drops a status beat that ``u_egress`` has taken and the switch has not yet
-accepted (in the egress FIFO, in its port queue or offered on ``m_axis``). A
-read and clear whose frame is in that window at a switch reset is lost with
-its count.
+from the switch side tells the engine. A core reset clears every counter and
+drops every status frame whose beat is not yet offered on ``m_axis``, and a
+command still in the engine gives no frame. A switch reset alone has three
+outcomes for a read and clear. A command still in the ingress FIFO is dropped
+with the FIFO, so nothing is cleared and no frame comes. A status frame still
+queued in ``u_config`` survives. A status beat that ``u_egress`` has taken and
+the switch has not yet accepted (in the egress FIFO, in its port queue or
+offered on ``m_axis``) is dropped, and the count it returned is lost although
+the counter was cleared. The first and the last cannot be told apart at the
+ports.
 
 Pipeline
 --------
