@@ -11,6 +11,7 @@ FLOW_SDC := constraints/flow.sdc
 # Tool set: synthesis, equivalence, and PNR (the command that runs a layout script)
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -38,7 +39,8 @@ global-route: $(FLOW_DIR)/9_global_route.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases
+ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases \
+  ci-eco1
 equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
@@ -148,33 +150,44 @@ $(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
 # Hand-off views
 # Each mode's constraints are written as the final layout resolves them, and the timing
 # models are written from a copy without set_driving_cell and with the model's own
-# exceptions (flow/views_sdc.tcl), one session a corner.
+# exceptions (flow/views_sdc.tcl), one session a corner. They come from the newest
+# release, ECO 1 (make views-1.0 writes release 1.0's into build/views_1.0).
 VIEWS_DIR ?= build/views
+VIEW_FLOW ?= $(ECO1_FLOW)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 export VIEWS_DIR
-views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl
+.PHONY: views-1.0
+views-1.0:
+	$(MAKE) --no-print-directory views VIEW_FLOW=$(FLOW_DIR) VIEWS_DIR=build/views_1.0
+views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
-	@echo "== views"
+	@echo "== views from $(VIEW_FLOW)"
 	@for mode in $(VIEW_MODES); do \
-	  VIEW_MODE=$$mode $(PNR) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 \
+	  FLOW_DIR=$(VIEW_FLOW) VIEW_MODE=$$mode $(PNR) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
 	  for corner in $(VIEW_CORNERS); do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/model_$${mode}_$$corner.log 2>&1 \
-	      || { tail -n 20 $(VIEWS_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	    FLOW_DIR=$(VIEW_FLOW) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
+	      > $(VIEWS_DIR)/model_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(VIEWS_DIR)/
+	cp $(VIEW_FLOW)/final.gds $(VIEW_FLOW)/final.v $(VIEW_FLOW)/final.spef $(VIEW_FLOW)/scan_chains.txt $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR) | grep -v '\.log$$'
 
 # Sign-off of the routed layout: timing alone between layouts, the whole run at the end
 SIGNOFF_CONFIG := signoff/mirandela_pre.toml
+ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 
-# Everything from the checkout to GDS, then the whole sign-off and our own checks
+# Everything from the checkout to GDS for release 1.0 and for ECO 1, then the whole
+# sign-off of each and our own checks on each layout and its views
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds views
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds
+	$(MAKE) --no-print-directory views-1.0
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_eco1
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco1
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow
 # through global placement with its gate, equivalence of the stitched netlist,
@@ -182,6 +195,14 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds views
 CI_DIR := build/ci
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+
+# ECO 1: the patched sources against the lock and the bench, then the release layout
+# through the ECO stage and equivalence of its netlist with the patched RTL
+.PHONY: ci-eco1
+ci-eco1: eco1-sources
+	signoff run $(ECO1_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_eco1
+	$(MAKE) --no-print-directory eco1-gds
+	$(MAKE) --no-print-directory eco1-equivalence
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
 
@@ -246,6 +267,3 @@ check-floorplan-cases:
 	@echo "check_floorplan rejected the bad case under every heading"
 
 FORCE:
-
-# ECO 1 on the release 1.0 routed database
-include eco/eco1.mk

@@ -10,7 +10,7 @@ ECO1_FROZEN := $(wildcard rtl/*.sv rtl/cells/*.sv rtl/mem/*.sv tb/*.sv tb/*.svh)
 
 # Patched copy of the frozen RTL and testbench
 eco1-sources: $(ECO1_SRC)/applied
-$(ECO1_DIR)/sources.sum: $(ECO1_FROZEN) $(ECO1_PATCHES) eco/eco1.mk FORCE
+$(ECO1_DIR)/sources.sum: $(ECO1_FROZEN) $(ECO1_PATCHES) FORCE
 	$(content_sum)
 $(ECO1_SRC)/applied: $(ECO1_DIR)/sources.sum
 	@rm -rf $(ECO1_SRC)
@@ -54,6 +54,7 @@ $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/stage.sum $(ECO1_DIR)/patch.tcl $(FLOW_DIR)/
 	ECO_DIR=$(ECO1_FLOW) ECO_START_DIR=$(FLOW_DIR) ECO_PATCH=$(ECO1_DIR)/patch.tcl \
 	  $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 || { tail -n 40 $(ECO1_FLOW)/eco1.log; exit 1; }; \
 	echo "eco1 $$(( $$(date +%s) - start )) s" | tee $(ECO1_FLOW)/eco1.time
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
 $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/gds_merge.py

@@ -88,3 +88,15 @@ scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 reason = "scan_out is read by the tester only in shift mode, when every chain runs on clk_shift; in the other modes the last cell of a chain on a functional clock drives it with no meaning"
+
+# The ECO starts from the routed release 1.0 database
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # gates of the old decode that the patch left without loads, swept
+  "_8164_", "u_containers._43793_", "u_containers._47600_", "u_unpacker._4311_", "u_unpacker._4325_",
+  # bit 22 of the reply's command, which synthesis dropped while nothing read it; a read-and-clear reply is told apart by it
+  "u_containers.p10_command_q[22]$_DFFE_PP_",
+]
+reason = "the patch sweeps the five gates of the old reply and decode logic that lose every load, and adds the one register that the clear reads (flow/eco_patch.py, runs/010-eco1.rst)"
