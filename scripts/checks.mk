@@ -11,46 +11,81 @@ OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains u
 OWN_CHECKS += pdu_latency
 OWN_CHECKS += views
 
-.PHONY: own-checks check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+.PHONY: own-checks own-checks-eco1 check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+
+# Layout under check, release 1.0 unless a target or the command line sets these
+CHECK_FLOW = $(FLOW_DIR)
+CHECK_CHAINS = $(CHECK_FLOW)/scan_chains.txt
+CHECK_FLOORPLAN = $(CHECK_FLOW)/1_floorplan.def
+CHECK_DESIGN = design.json
+CHECK_SIGNOFF = build/signoff build/signoff_timing build/signoff_full
+CHECK_VIEWS = build/views_1.0
+CLOCK_SPEF =
 
 # Cell models for gate-level runs, written from the kit at run time
 $(CHECK_CELLS): $(CHECK_SCRIPTS)/cell_models.py
 	python3 $< --out $@
 
 # Real build
-# Each script reads the newest layout outputs by default and exits non-zero on any FAIL.
+# Each script exits non-zero on any FAIL.
 check-scan-shift: $(CHECK_CELLS)
-	python3 $(CHECK_SCRIPTS)/scan_shift.py --sim $(SIM)
+	python3 $(CHECK_SCRIPTS)/scan_shift.py --sim $(SIM) --netlist $(CHECK_FLOW)/final.v --chains $(CHECK_CHAINS) \
+	  --cells $(CHECK_CELLS) --work $(CHECKS_DIR)/scan_shift
 check-reset-x: $(CHECK_CELLS)
-	python3 $(CHECK_SCRIPTS)/reset_x.py --sim $(SIM)
+	python3 $(CHECK_SCRIPTS)/reset_x.py --sim $(SIM) --design $(CHECK_DESIGN) --cells $(CHECK_CELLS) \
+	  --work $(CHECKS_DIR)/reset_x
 check-clock-report:
-	python3 $(CHECK_SCRIPTS)/clock_report.py --timer "$(CHECK_TIMER)"
+	python3 $(CHECK_SCRIPTS)/clock_report.py --timer "$(CHECK_TIMER)" --def $(CHECK_FLOW)/final.def \
+	  $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF),--signoff $(CHECK_SIGNOFF)) --work $(CHECKS_DIR)/clock_report
 check-capture-pulses: $(CHECK_CELLS)
-	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM) --timer "$(CAPTURE_TIMER)"
+	python3 $(CHECK_SCRIPTS)/capture_pulses.py --sim $(SIM) --timer "$(CAPTURE_TIMER)" --netlist $(CHECK_FLOW)/final.v \
+	  --def $(CHECK_FLOW)/final.def --spef $(CHECK_FLOW)/final.spef --cells $(CHECK_CELLS) \
+	  --work $(CHECKS_DIR)/capture_pulses
 check-slvt-share:
-	python3 $(CHECK_SCRIPTS)/slvt_share.py
+	python3 $(CHECK_SCRIPTS)/slvt_share.py --def $(CHECK_FLOW)/final.def
 check-chains:
-	python3 $(CHECK_SCRIPTS)/chains.py
+	python3 $(CHECK_SCRIPTS)/chains.py --netlist $(CHECK_FLOW)/final.v --chains $(CHECK_CHAINS)
 check-utilization:
-	python3 $(CHECK_SCRIPTS)/utilization.py
+	python3 $(CHECK_SCRIPTS)/utilization.py --def $(CHECK_FLOORPLAN)
 check-pdu-latency: $(CHECK_CELLS)
-	python3 $(CHECK_SCRIPTS)/pdu_latency.py --sim $(SIM) --cells $(CHECK_CELLS) --work $(CHECKS_DIR)/pdu_latency
+	python3 $(CHECK_SCRIPTS)/pdu_latency.py --sim $(SIM) --design $(CHECK_DESIGN) --cells $(CHECK_CELLS) \
+	  --work $(CHECKS_DIR)/pdu_latency
 check-views:
-	python3 $(CHECK_SCRIPTS)/views.py --timer "$(VIEWS_TIMER)" --views $(VIEWS_DIR) --flow $(FLOW_DIR) \
+	python3 $(CHECK_SCRIPTS)/views.py --timer "$(VIEWS_TIMER)" --views $(CHECK_VIEWS) --flow $(CHECK_FLOW) \
 	  --work $(CHECKS_DIR)/views
 
-# Every own check, each run to its end whatever the others give
-own-checks: $(CHECK_CELLS)
+# Every own check, each run to its end whatever the others give. The settings are passed
+# on, so each check-NAME sees the layout of the target that runs it.
+CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR) CHECK_FLOW=$(CHECK_FLOW) CHECK_CHAINS=$(CHECK_CHAINS) \
+  CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SIGNOFF="$(CHECK_SIGNOFF)" \
+  CHECK_VIEWS=$(CHECK_VIEWS) CLOCK_SPEF=$(CLOCK_SPEF)
+define run_own_checks
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	for check in $(subst _,-,$(OWN_CHECKS)); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_DIR)/$$check.log 2>&1 \
-	    || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check $(CHECK_SETTINGS) \
+	    > $(CHECKS_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  cat $(CHECKS_DIR)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+endef
+
+# Release 1.0
+own-checks: $(CHECK_CELLS)
+	$(run_own_checks)
+
+# ECO 1. The ECO keeps the release floorplan and scan chains, so utilization reads the
+# release floorplan DEF. Its views are the ones that make views writes.
+own-checks-eco1: CHECKS_DIR = build/checks_eco1
+own-checks-eco1: CHECK_FLOW = build/eco1/flow
+own-checks-eco1: CHECK_FLOORPLAN = $(FLOW_DIR)/1_floorplan.def
+own-checks-eco1: CHECK_DESIGN = eco/eco1_design.json
+own-checks-eco1: CHECK_SIGNOFF = build/signoff_eco1
+own-checks-eco1: CHECK_VIEWS = $(VIEWS_DIR)
+own-checks-eco1:
+	$(run_own_checks)
 
 # Bad cases
 # The layout cases are placed at run time from the small netlist.
@@ -63,9 +98,9 @@ $(CASES_DIR)/bad_block.def: $(CHECK_CASES)/bad_block.v $(CHECK_SCRIPTS)/case_lay
 # Each script must exit non-zero on its case with the named items failing and without a
 # crash, so a check that cannot run does not count as one that caught the fault.
 CASE_scan_shift := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --chains $(CHECK_CASES)/bad_block_chains.txt \
-  --work $(CASES_DIR)/scan_shift
+  --cells $(CHECK_CELLS) --work $(CASES_DIR)/scan_shift
 EXPECT_scan_shift := "FAIL scan_shift chain 1:" "PASS scan_shift chain 0:"
-CASE_reset_x := --sim $(SIM) --files $(CHECK_CASES)/reset_x_bad.sv --work $(CASES_DIR)/reset_x
+CASE_reset_x := --sim $(SIM) --files $(CHECK_CASES)/reset_x_bad.sv --cells $(CHECK_CELLS) --work $(CASES_DIR)/reset_x
 EXPECT_reset_x := "FAIL reset_x m_axis_tvalid:" "PASS reset_x s_axis_tready:"
 CASE_clock_report := --timer "$(CHECK_TIMER)" --def $(CASES_DIR)/bad_block.def --sdc-dir $(CHECK_CASES)/bad_block_sdc \
   --estimate --work $(CASES_DIR)/clock_report
@@ -73,7 +108,7 @@ EXPECT_clock_report := "FAIL clock_report insertion capture clk_core:" "FAIL clo
   "FAIL clock_report func against capture clk_core:" "FAIL clock_report clock slew shift SS:" \
   "FAIL clock_report gating capture SS u_occ_core select setup:" "PASS clock_report gating capture SS u_occ_core select hold:" \
   "FAIL clock_report gating capture FF u_occ_core enable setup:" "PASS clock_report gating func FF u_occ_sw enable hold:"
-CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --work $(CASES_DIR)/capture_pulses \
+CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --cells $(CHECK_CELLS) --work $(CASES_DIR)/capture_pulses \
   --timer "$(CAPTURE_TIMER)" --def $(CASES_DIR)/bad_block.def --estimate --sdc $(CHECK_CASES)/bad_block_sdc/clocks.tcl
 EXPECT_capture_pulses := "FAIL capture_pulses window 0 u_occ_core:" "FAIL capture_pulses window 1 u_occ_sw:" \
   "FAIL capture_pulses SS window 0 u_occ_core:" "FAIL capture_pulses FF window 1 u_occ_sw:" "PASS capture_pulses SS delays:"

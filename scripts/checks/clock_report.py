@@ -26,6 +26,9 @@ LIBRARY_DATES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120
                  "SEQ": "220123.lib", "SIMPLE": "211120.lib.gz"}
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"]
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
+# The release's sign-off folders are named rather than found as build/signoff*, because the ECO's
+# run in build/signoff_eco1 is newer than the release DEF and would be taken as its extraction.
+RELEASE_SIGNOFF = ["build/signoff", "build/signoff_timing", "build/signoff_full"]
 
 
 def arguments():
@@ -35,6 +38,9 @@ def arguments():
     parser.add_argument("--modes", nargs="*", default=["func", "capture", "shift"])
     parser.add_argument("--spef-dir", default=None,
                         help="folder with SS.spef, TT.spef and FF.spef; default the newest sign-off run's")
+    parser.add_argument("--signoff", nargs="*", default=RELEASE_SIGNOFF,
+                        help="sign-off output folders of this layout, relative to the checkout, searched for "
+                             "the newest extraction")
     parser.add_argument("--spef", default=None, help="one SPEF for every corner, in place of the sign-off run's")
     parser.add_argument("--estimate", action="store_true", help="estimate parasitics from placement")
     parser.add_argument("--work", default=os.path.join(checklib.ROOT, "build/checks/clock_report"))
@@ -114,11 +120,13 @@ def parasitics(args, verdict):
     folder = args.spef_dir
     if folder is None:
         # Only an extraction written after the layout can belong to it
-        runs = [path for path in glob.glob(os.path.join(checklib.ROOT, "build", "signoff*", "parasitics", "SS.spef"))
+        runs = [path for run in args.signoff
+                for path in glob.glob(os.path.join(checklib.ROOT, run, "parasitics", "SS.spef"))
                 if os.path.getmtime(path) >= os.path.getmtime(args.def_file)]
         folder = os.path.dirname(max(runs, key=os.path.getmtime)) if runs else None
     if folder is None:
-        verdict.note("no sign-off extraction newer than the layout, parasitics estimated from placement")
+        verdict.note(f"no sign-off extraction newer than the layout in {' '.join(args.signoff)}, parasitics "
+                     "estimated from placement")
         return {corner: "" for corner in CORNERS}
     files = {corner: os.path.join(folder, f"{corner}.spef") for corner in CORNERS}
     for corner, path in files.items():

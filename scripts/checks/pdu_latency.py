@@ -16,7 +16,7 @@ from checklib import CheckError  # noqa: E402
 
 LIMIT = 12
 CASES = {"one_beat": "pdu", "pdu_252": "pdu", "signal_rule": "signal"}
-BENCH = ["tb/pre_model_pkg.sv", "tb/latency_probe.sv", "tb/latency_tb.sv"]
+BENCH = ["pre_model_pkg.sv", "latency_probe.sv", "latency_tb.sv"]
 
 CASE_LINE = re.compile(r"^CASE (\w+) (pdu|signal) ([0-9a-f]{6})$")
 FIGURE_LINE = re.compile(r"^PROBE (pdu|signal) id ([0-9a-f]{6}) read (-?\d+) (row write|reservation) (\d+) "
@@ -26,17 +26,22 @@ OPEN_LINE = re.compile(r"^PROBE open id ([0-9a-f]{6}) read (-?\d+)$")
 DONE_LINE = re.compile(r"^PROBE done items (\d+) measured (\d+) over (\d+)$")
 
 
-def design():
-    path = os.path.join(checklib.ROOT, "design.json")
+def design(path):
+    """RTL files of a design file, and its copy of the latency bench beside the model package."""
     if not os.path.isfile(path):
-        return []
-    return json.load(open(path))["files"]
+        return [], []
+    description = json.load(open(path))
+    folder = os.path.dirname(description.get("model", "tb/pre_model_pkg.sv"))
+    return description["files"], [os.path.join(folder, name) for name in BENCH]
 
 
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--files", nargs="*", default=design(), help="RTL files, relative to the checkout")
-    parser.add_argument("--bench", nargs="*", default=BENCH)
+    parser.add_argument("--design", default=os.path.join(checklib.ROOT, "design.json"),
+                        help="design file whose RTL and testbench folder are read")
+    parser.add_argument("--files", nargs="*", default=None,
+                        help="RTL files, relative to the checkout, in place of the design file's")
+    parser.add_argument("--bench", nargs="*", default=None, help="testbench files, relative to the checkout")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL before the run")
     parser.add_argument("--sw-period", type=float, default=1.0, help="switch clock period of the judged run, in ns")
     parser.add_argument("--switch-clock", type=float, default=1.6, help="specified switch clock period, in ns")
@@ -44,7 +49,14 @@ def arguments():
     parser.add_argument("--work", default=os.path.join(checklib.ROOT, "build/checks/pdu_latency"))
     parser.add_argument("--sim", default=os.environ.get("SIM"))
     parser.add_argument("--timeout", type=int, default=600)
-    return parser.parse_args()
+    args = parser.parse_args()
+    files, bench = design(args.design)
+    args.given = args.files is not None
+    if not args.given:
+        args.files = files
+    if args.bench is None:
+        args.bench = bench
+    return args
 
 
 def design_copy(files, patch, work):
@@ -159,13 +171,18 @@ def body(verdict):
     if not args.sim:
         raise CheckError("no simulator given (--sim or SIM)")
     if not args.files:
-        raise CheckError("no RTL files given and no design.json")
+        raise CheckError(f"no RTL files given and no design file {args.design}")
+    if not args.bench:
+        raise CheckError(f"no testbench files given and no design file {args.design}")
     # The clock controllers instantiate kit cells
     checklib.need_file(args.cells, "cell models")
     bench = [checklib.need_file(os.path.join(checklib.ROOT, name), "testbench file") for name in args.bench]
     models = checklib.macro_models()
     for model in models:
         checklib.need_file(model, "macro model")
+
+    origin = "as given" if args.given else f"of {os.path.relpath(args.design, checklib.ROOT)}"
+    verdict.note(f"RTL {origin}, {len(args.files)} files, bench {', '.join(args.bench)}")
 
     os.makedirs(args.work, exist_ok=True)
     sources = design_copy(args.files, args.patch, args.work)

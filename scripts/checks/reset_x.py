@@ -20,8 +20,7 @@ RESET_NS = 16
 WATCH_NS = 600
 
 
-def design_files():
-    path = os.path.join(checklib.ROOT, "design.json")
+def design_files(path):
     if not os.path.isfile(path):
         return []
     design = json.load(open(path))
@@ -32,13 +31,19 @@ def design_files():
 
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--files", nargs="*", default=design_files())
+    parser.add_argument("--design", default=os.path.join(checklib.ROOT, "design.json"),
+                        help="design file whose RTL is simulated, with the macro models")
+    parser.add_argument("--files", nargs="*", default=None, help="RTL files in place of the design file's")
     parser.add_argument("--top", default="mirandela_pre")
     parser.add_argument("--cells", default=os.path.join(checklib.ROOT, "build/checks/cells/asap7_cells.v"))
     parser.add_argument("--work", default=os.path.join(checklib.ROOT, "build/checks/reset_x"))
     parser.add_argument("--sim", default=os.environ.get("SIM"))
     parser.add_argument("--timeout", type=int, default=900)
-    return parser.parse_args()
+    args = parser.parse_args()
+    args.given = args.files is not None
+    if not args.given:
+        args.files = design_files(args.design)
+    return args
 
 
 def testbench(top):
@@ -142,9 +147,11 @@ def body(verdict):
     if not args.sim:
         raise CheckError("no simulator given (--sim or SIM)")
     if not args.files:
-        raise CheckError("no RTL files given and no design.json")
+        raise CheckError(f"no RTL files given and no design file {args.design}")
     for path in args.files:
         checklib.need_file(path, "RTL file")
+    origin = "as given" if args.given else f"of {os.path.relpath(args.design, checklib.ROOT)} with the macro models"
+    verdict.note(f"RTL {origin}, {len(args.files)} files")
     # The clock controllers and their wrappers instantiate kit cells
     checklib.need_file(args.cells, "cell models")
 
