@@ -8,7 +8,10 @@ the design's own hazards. Each row below is a fault shown by such a case,
 with the fix now in the specification. R1 to R12 came from that review and
 R13 to R18 from a second reading of the plan, R19 was found by the
 testbench on the RTL, R20 by the first whole sign-off, and R21 by the route
-latency check.
+latency check. R22 to R27 came from a review of ECO 1 (read-and-clear of the
+counters), in which the requirements, the specification and the RTL patch
+alone were worked through, cycle by cycle and in a simulation of the patched
+RTL, by a reviewer who had no part in the change.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The former runs
 ``reset_core``, ``reset_sw`` and ``reset_both`` are parts of ``resets`` now. Flow steps are
@@ -203,3 +206,63 @@ named by stage or by the sign-off group that judges them.
        cycle.
      - ``make check-pdu-latency``: a one-beat PDU, a 252-byte PDU and a
        signal rule, asserted at 12 cycles
+   * - R22
+     - ECO 1 review: a status frame (``FE FF FF 00 05 00 34 08`` and a
+       count) sent back on ingress is a data frame, because its container ID
+       is 0xFFFFFE, so its reply header is looked up as PDU 0x340005 and
+       counted as a miss. The specification called it a malformed command.
+     - high (text only; the RTL was right)
+     - The specification and the interface say that it is a data frame that
+       never acts as a command, and that opcode 3 is malformed only inside a
+       configuration frame.
+     - ``+test=config``: a status frame sent back unchanged, predicted by the
+       reference model as a data frame that misses the route table
+   * - R23
+     - ECO 1 review: a read-and-clear accepted on ``s_axis`` with
+       ``rst_sw_n`` asserted within a core cycle is dropped with the ingress
+       FIFO, so nothing is cleared and no frame comes, an outcome that the
+       interface did not list.
+     - medium
+     - The interface lists three outcomes of a switch reset, says that two of
+       them look the same at the ports, and gives the sum rule across a switch
+       reset as at most the events counted.
+     - ``+test=resets``: ``rst_sw_n`` with the frame on the port (lost) and
+       queued behind a stuck drain (kept), judged by the reference model's
+       loss prediction. The command dropped with the ingress FIFO has no
+       directed case yet.
+   * - R24
+     - ECO 1 review: with ``m_axis_tready`` low and a read-and-clear's frame
+       in the egress FIFO behind an offered one, ``rst_core_n`` drops the
+       second frame and its count, which the interface's core-reset row did
+       not say.
+     - medium
+     - The row says that the frame is dropped unless its beat is already
+       offered, and that a command still in the engine gives no frame.
+     - ``+test=resets``: ``rst_core_n`` with the frame on the port (held and
+       delivered) and queued (lost), and both resets with the frame on the
+       port
+   * - R25
+     - ECO 1 review: a retirement can never fall in the cycle of a
+       read-and-clear of counter 5, since both come from the stage 9
+       registers of one item, so the specified same-cycle outcome could not
+       be tested.
+     - medium
+     - The same-cycle rule is given for counter 6 alone. For counter 5 the
+       order at stage 9 decides.
+     - ``+test=timeout``: a clear of counter 5 swept across an expiry at five
+       clock phases; ``+test=resets``: a clear of counter 6 swept across an
+       abandonment. At every point no event is lost or counted twice, and the
+       outcome switches once.
+   * - R26
+     - ECO 1 review: the sum rule, the only rule that a testbench can check
+       for counters 5 and 6, stood only in the specification.
+     - medium
+     - It stands once, in the interface description.
+     - ``+test=workload``: the sum rule for all eight counters with
+       read-and-clears during traffic
+   * - R27
+     - ECO 1 review: table 4 was called read only, and the read-and-clear's
+       status frame "the same as the read's", although its count differs.
+     - low
+     - Reworded in both documents.
+     - none needed
