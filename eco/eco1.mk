@@ -36,12 +36,13 @@ $(ECO1_NETLIST): $(ECO1_DIR)/synth.sum $(ECO1_DIR)/rtl.f
 
 # Logic patch on the release netlist
 ECO1_LIBS := $(SYNTH_LIBS)
-$(ECO1_DIR)/patch.sum: $(ECO1_DIR)/synth.sum $(FLOW_DIR)/eco.sum flow/eco_patch.py flow/netlist_logic.py FORCE
+$(ECO1_DIR)/patch.sum: $(ECO1_DIR)/synth.sum $(FLOW_DIR)/eco.sum $(FLOW_DIR)/stitch.sum eco/eco1_endpoints.txt flow/eco_patch.py flow/netlist_logic.py FORCE
 	$(content_sum)
 $(ECO1_DIR)/patch.tcl: $(ECO1_DIR)/patch.sum $(ECO1_NETLIST) $(FLOW_DIR)/final.v
 	@echo "== eco1 patch"
 	python3 flow/eco_patch.py --layout $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --new $(ECO1_NETLIST) \
-	  --libs $(ECO1_LIBS) --tcl $@ --report $(ECO1_DIR)/patch.json
+	  --libs $(ECO1_LIBS) --tcl $@ --report $(ECO1_DIR)/patch.json \
+	  --chains $(FLOW_DIR)/scan_chains.txt --chains-out $(ECO1_DIR)/scan_chains.txt --endpoints eco/eco1_endpoints.txt
 
 # The ECO stage on the routed release database
 ECO1_FLOW := $(ECO1_DIR)/flow
@@ -54,7 +55,7 @@ $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/stage.sum $(ECO1_DIR)/patch.tcl $(FLOW_DIR)/
 	ECO_DIR=$(ECO1_FLOW) ECO_START_DIR=$(FLOW_DIR) ECO_PATCH=$(ECO1_DIR)/patch.tcl \
 	  $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 || { tail -n 40 $(ECO1_FLOW)/eco1.log; exit 1; }; \
 	echo "eco1 $$(( $$(date +%s) - start )) s" | tee $(ECO1_FLOW)/eco1.time
-	cp $(FLOW_DIR)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
+	cp -p $(ECO1_DIR)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
 $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/gds_merge.py
@@ -70,8 +71,12 @@ eco1-patch: $(ECO1_DIR)/patch.tcl
 eco1: $(ECO1_FLOW)/final.odb
 eco1-gds: $(ECO1_FLOW)/final.gds
 
-# Equivalence of the ECO's routed netlist with the patched RTL, scan held off
+# Equivalence of the ECO's routed netlist with the patched RTL, in two proofs: the
+# resynthesized netlist against the patched RTL, and the routed netlist against the
+# resynthesized one register by register, scan held off
 .PHONY: eco1-equivalence
-eco1-equivalence: $(ECO1_FLOW)/final.v $(ECO1_DIR)/rtl.f
-	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed PLACED_NETLIST=$(ECO1_FLOW)/final.v \
-	  SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(ECO1_SYNTH) EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+eco1-equivalence: $(ECO1_FLOW)/final.v $(ECO1_NETLIST) $(ECO1_DIR)/rtl.f
+	$(MAKE) --no-print-directory -f tools/tools.mk equivalence SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(ECO1_SYNTH) \
+	  EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-paired PAIRED_GOLDEN=$(ECO1_NETLIST) \
+	  PAIRED_CANDIDATE=$(ECO1_FLOW)/final.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck

@@ -4,24 +4,26 @@
 Both netlists are simulated together, 64 bits at a time over many passes,
 from the same register, macro and port values (registers and macros pair by
 instance name). Register inputs whose values differ are the endpoints that the
-change reaches.
-
-The patch is made in three ways, smallest first. Where one new net, put in
-place of one old net, gives every endpoint of a unit its new function, only
-that net's cone is added (rectify): the new logic then sits where the change
-enters, and the old logic behind it keeps its timing. The event counters get
-their clear as a term at each D input (counter_clear_terms). Any endpoint left
-takes its cone from the new netlist. In every cone, a net whose values a net
-of the layout already shows (or shows inverted, behind a new inverter) is
-reused, if that net is no deeper in logic than one more gate, and the nearest
-copy of a buffered net is taken. Registers of the new netlist that the layout
-lacks are added, and gates that lose every load are swept.
+change reaches, and a file lists those that the values miss (the equivalence
+check names them). Each endpoint's cone is then taken from the new netlist.
+A net of it is not copied where the layout already has a net with the same
+structural key (the same gates over the same registers and ports, or their
+inverse behind a new inverter), which proves equal logic, nor, outside the
+listed endpoints' cones, a net with the same busy values (each level in at
+least a sixth of the vectors). The nearest copy of a buffered net is taken.
+The event counters get their clear as a term at each D input instead
+(counter_clear_terms). Registers of the new netlist that the layout lacks are
+added as scan cells and stitched into the chain of their neighbour, and gates
+that lose every load are swept.
 
 The values are drawn so that rare decodes occur: buses are often all zeros or
-all ones, half the vectors put a command header at the unpacker's parse
-position with the pipeline ready to take it, and the bytes of the FIFO macros
-are often header bytes. Equal values prove nothing: the equivalence check of
-the patched netlist against the new RTL is what shows that the patch is right.
+all ones, three quarters of the vectors put a command header at the
+unpacker's parse position (a third of them right behind the container header
+of a configuration frame) with the pipeline mostly ready to take it, and the
+bytes of the FIFO macros are often header bytes. Rare values, such as a
+decode's, are never reused by value, since two of them can agree on every
+drawn vector and still differ. The equivalence check of the patched netlist
+against the resynthesized one is what shows that the patch is right.
 """
 
 import json
@@ -32,7 +34,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_logic import Netlist, Simulator, read_liberty_functions  # noqa: E402
+from netlist_logic import Keys, Netlist, Simulator, read_liberty_functions  # noqa: E402
 
 COUNTER_FLOP = re.compile(r"^u_config/counters\[(\d+)\]\[(\d+)\]")
 QUEUE_BIT = re.compile(r"^u_unpacker/slot\[(\d+)\]\[(\d+)\]")
@@ -40,11 +42,12 @@ MACRO_OUTPUT_BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 BUS_BIT = re.compile(r"^(.*)\[(\d+)\](\$.*)?$")
 HEADER_BYTES = [0x00, 0x04, 0x08, 0x14, 0x24, 0x34, 0x44, 0x54, 0x42, 0x40, 0x20, 0x10, 0xFF, 0xFE]
 WORD = 64
-PASSES = 32
+PASSES = 64
 
 
 # A command header at the unpacker's parse position, with the pipeline ready
-# to take it, for half of the values: register (without its bus index) and value.
+# to take it, for three quarters of the values: register (without its bus
+# index) and value.
 COMMAND_SCENE = {
     "u_unpacker/mode": 1,
     "u_unpacker/remaining": 0,
@@ -64,7 +67,8 @@ COMMAND_SCENE = {
     "u_rst_core_sync/stage2_q": 1,
     "u_rst_sw_to_core/stage2_q": 1,
 }
-OPCODE_BYTES = [0x44, 0x44, 0x44, 0x44, 0x24, 0x24, 0x14, 0x34, 0x04, 0x40, 0x42, 0x45, 0x43, 0x54, 0x64, 0xC4]
+OPCODE_BYTES = [0x44, 0x44, 0x44, 0x44, 0x24, 0x24, 0x14, 0x34, 0x04, 0x40, 0x42, 0x45, 0x43, 0x54, 0x64, 0xC4,
+                0x10, 0x11, 0x12, 0x13, 0x20, 0x21, 0x22, 0x23, 0x41, 0x03, 0x30]
 
 
 class Values:
@@ -74,16 +78,22 @@ class Values:
         self.seed = seed
         self.ones = (1 << WORD) - 1
         generator = self.rng("scene")
-        self.scene = [generator.random() < 0.5 for position in range(WORD)]
+        self.scene = [generator.random() < 0.75 for position in range(WORD)]
         self.head = [generator.randrange(4) for position in range(WORD)]
-        self.offset = [generator.randrange(13) for position in range(WORD)]
+        self.offset = [generator.randrange(16) for position in range(WORD)]
+        # A third of the scenes open a configuration frame: the container header
+        # (FF FF FF) at the head of the queue and the command right behind it
+        self.opening = [self.scene[position] and generator.random() < 0.33 for position in range(WORD)]
+        for position in range(WORD):
+            if self.opening[position]:
+                self.offset[position] = 4
         self.header = []
         for position in range(WORD):
             self.header.append([
                 generator.choice([0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0x17, generator.randrange(256)]),
                 0x00 if generator.random() < 0.8 else generator.choice([0x01, 0x80, generator.randrange(256)]),
                 generator.choice(OPCODE_BYTES + [generator.randrange(256)]),
-                0x00 if generator.random() < 0.8 else generator.choice([0x08, 0x01, generator.randrange(256)]),
+                generator.choice([0x00, 0x00, 0x00, 0x08, 0x08, 0x01, 0x0C, 0x0D, generator.randrange(256)]),
             ])
 
     def rng(self, *parts):
@@ -100,14 +110,19 @@ class Values:
                 distance = (16 * entry + byte - 16 * self.head[position] - self.offset[position]) % 64
                 if distance < 4:
                     value = self.header[position][distance]
+                elif self.opening[position] and entry == self.head[position] and byte < 3:
+                    value = 0xFF
             word |= (value >> bit & 1) << position
         return word
 
     def scene_word(self, register, bit, value):
-        """Bit of a register that takes value in the scene and is free elsewhere."""
+        """Bit of a register that mostly takes value in the scene and is free
+        elsewhere. Each register leaves the scene in a third of its vectors,
+        so that the decisions next to the decode are seen both ways."""
         word = self.bus_word("reg:" + register, bit)
+        keep = self.rng("keep", register)
         for position in range(WORD):
-            if self.scene[position]:
+            if self.scene[position] and keep.random() < 0.65:
                 word = word & ~(1 << position) | (value >> bit & 1) << position
         return word
 
@@ -155,12 +170,22 @@ class Values:
                 return self.ones ^ self.queue_word(entry, byte, within)
             if offset >= 2:
                 return self.ones ^ self.scene_word("end_position%d" % entry, offset - 2, 16)
-            return self.ones ^ self.scene_word("flags%d" % entry, offset, 0)
+            word = self.scene_word("flags%d" % entry, offset, 0)
+            if offset == 0:
+                for position in range(WORD):
+                    if self.opening[position] and entry == self.head[position]:
+                        word |= 1 << position
+            return self.ones ^ word
         match = BUS_BIT.match(name)
         register = match.group(1) if match else name.split("$")[0]
         bit = int(match.group(2)) if match else 0
         if register in COMMAND_SCENE:
-            return self.ones ^ self.scene_word(register, bit, COMMAND_SCENE[register])
+            word = self.scene_word(register, bit, COMMAND_SCENE[register])
+            if register == "u_unpacker/mode":
+                for position in range(WORD):
+                    if self.opening[position]:
+                        word &= ~(1 << position)
+            return self.ones ^ word
         if register == "u_unpacker/slot_head":
             word = self.bus_word("reg:" + register, bit)
             for position in range(WORD):
@@ -181,9 +206,7 @@ class Values:
 
 
 class Patch:
-    def __init__(self, db, new, cells, db_values, new_values, locations, db_depth, new_depth):
-        self.db_depth = db_depth
-        self.new_depth = new_depth
+    def __init__(self, db, new, cells, db_values, new_values, locations):
         self.db = db
         self.new = new
         self.cells = cells
@@ -191,7 +214,12 @@ class Patch:
         self.new_values = new_values
         self.locations = locations
         self.target = (0, 0)
+        self.keys_table = {}
+        self.db_keys = Keys(db, cells, self.keys_table, constants={"scan_en": 0})
+        self.new_keys = Keys(new, cells, self.keys_table)
+        self.nets_of_key = {}
         self.nets_of_value = {}
+        self.exact = False
         self.added = []          # (name, master, {pin: net}, unit, location)
         self.new_nets = []
         self.rewired = []        # (instance, pin, old net, new net)
@@ -200,8 +228,11 @@ class Patch:
         self.mask = (1 << (WORD * PASSES)) - 1
         self.net_place = {}
         for net in db_values:
-            self.nets_of_value.setdefault(db_values[net], []).append(net)
             driver = db.driver.get(net)
+            if driver is None and net not in db.inputs:
+                continue
+            self.nets_of_key.setdefault(self.db_keys.key(net), []).append(net)
+            self.nets_of_value.setdefault(db_values[net], []).append(net)
             if driver and driver[0] != "=" and driver[0] in locations:
                 self.net_place[net] = locations[driver[0]]
 
@@ -234,22 +265,34 @@ class Patch:
             return abs(place[0] - self.target[0]) + abs(place[1] - self.target[1])
         return min(sorted(nets), key=distance)
 
-    def layout_net(self, value, unit, depth=None):
-        """A net of the layout, or one already added, that shows value. With a
-        depth, only nets that are no deeper in the layout than one more gate."""
-        def usable(nets):
-            if depth is None:
-                return nets
-            return [net for net in nets if self.db_depth.get(net, 0.0) <= depth + 1.0]
+    def layout_net(self, key, unit):
+        """A net of the layout, or one already added, with this structural key,
+        or behind a new inverter one with the inverse key."""
+        if key in self.nets_of_key:
+            return self.nearest(self.nets_of_key[key])
+        inverse = self.keys_table.get(("not", key))
+        if inverse is not None and inverse in self.nets_of_key:
+            net = self.add("INVx1_ASAP7_75t_R", {"A": self.nearest(self.nets_of_key[inverse])}, unit, "Y")
+            self.nets_of_key.setdefault(key, []).append(net)
+            return net
+        return None
 
-        candidates = usable(self.nets_of_value.get(value, []))
-        if candidates:
-            return self.nearest(candidates)
-        candidates = usable(self.nets_of_value.get(value ^ self.mask, []))
-        if candidates:
-            net = self.add("INVx1_ASAP7_75t_R", {"A": self.nearest(candidates)}, unit, "Y")
+    def busy_net(self, value, unit):
+        """A net of the layout with the same values, where those values are
+        busy (each level in at least a sixth of the vectors). Values alone
+        prove nothing, but two busy nets that agree on every vector differ
+        nowhere the drawn values reach; rare values, such as a decode, are
+        left to the structural keys, since those are where the change sits."""
+        ones = bin(value).count("1")
+        total = WORD * PASSES
+        if min(ones, total - ones) < total // 6:
+            return None
+        if value in self.nets_of_value:
+            return self.nearest(self.nets_of_value[value])
+        inverse = value ^ self.mask
+        if inverse in self.nets_of_value:
+            net = self.add("INVx1_ASAP7_75t_R", {"A": self.nearest(self.nets_of_value[inverse])}, unit, "Y")
             self.nets_of_value.setdefault(value, []).append(net)
-            self.db_depth[net] = self.db_depth.get(candidates[0], 0.0) + 0.5
             return net
         return None
 
@@ -257,8 +300,10 @@ class Patch:
         """A net of the layout that carries the new netlist's new_net."""
         if new_net in self.resolved:
             return self.resolved[new_net]
-        value = self.new_values[new_net]
-        net = self.layout_net(value, unit, self.new_depth.get(new_net, 0.0))
+        key = self.new_keys.key(new_net)
+        net = self.layout_net(key, unit)
+        if net is None and not self.exact:
+            net = self.busy_net(self.new_values[new_net], unit)
         if net is None:
             driver = self.new.driver.get(new_net)
             if driver is None or new_net in self.new.inputs:
@@ -273,139 +318,9 @@ class Patch:
                     raise RuntimeError("register %s of the new netlist is not in the layout" % name)
                 inputs = {input_pin: self.resolve(pins[input_pin], unit) for input_pin in info["inputs"] if input_pin in pins}
                 net = self.add(master, inputs, unit, pin)
-                self.nets_of_value.setdefault(value, []).append(net)
-                self.db_depth[net] = 1.0 + max([self.db_depth.get(item, 0.0) for item in inputs.values()] or [0.0])
+                self.nets_of_key.setdefault(key, []).append(net)
         self.resolved[new_net] = net
         return net
-
-
-def logic_depth(netlist, cells):
-    """Gates between each net and the registers, ports and macros; buffers and
-    inverters count half."""
-    depth = {}
-
-    def visit(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in depth:
-                stack.pop()
-                continue
-            driver = netlist.driver.get(current)
-            if driver is None:
-                depth[current] = 0.0
-                stack.pop()
-                continue
-            name, pin = driver
-            if name == "=":
-                if pin in depth:
-                    depth[current] = depth[pin]
-                    stack.pop()
-                else:
-                    stack.append(pin)
-                continue
-            master, pins = netlist.instances[name]
-            info = cells.get(master)
-            if info is None or info["sequential"] or info["outputs"].get(pin) is None:
-                depth[current] = 0.0
-                stack.pop()
-                continue
-            inputs = [pins[input_pin] for input_pin in info["inputs"] if input_pin in pins]
-            missing = [item for item in inputs if item not in depth]
-            if missing:
-                stack.extend(missing)
-                continue
-            step = 0.5 if master.startswith(("BUF", "INV")) else 1.0
-            depth[current] = step + max([depth[item] for item in inputs] or [0.0])
-            stack.pop()
-
-    for net in list(netlist.driver):
-        visit(net)
-    return depth
-
-
-def fanin_nets(netlist, cells, nets):
-    """Nets of the combinational fan-in of nets, up to registers and ports."""
-    seen = set()
-    stack = list(nets)
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = netlist.driver.get(net)
-        if driver is None:
-            continue
-        name, pin = driver
-        if name == "=":
-            stack.append(pin)
-            continue
-        master, pins = netlist.instances[name]
-        info = cells.get(master)
-        if info is None or info["sequential"]:
-            continue
-        stack.extend(pins[input_pin] for input_pin in info["inputs"] if input_pin in pins)
-    return seen
-
-
-def rectify(patch, endpoints, all_inputs, simulator):
-    """Points of the layout where one new net, put in place of an old one,
-    gives every endpoint its new function. The new logic then sits where the
-    change enters, ahead of the old logic, rather than after it. Tried from
-    the shallowest new net, each point only if it breaks no other register
-    input. Returns (old net, new net, inverted) and the endpoints left over."""
-    db, new = patch.db, patch.new
-    active = 0
-    for name, pin, new_net in endpoints:
-        active |= patch.db_values[db.instances[name][1][pin]] ^ patch.new_values[new_net]
-    quiet = patch.mask ^ active
-    new_cone = fanin_nets(new, patch.cells, [net for name, pin, net in endpoints])
-    old_cone = fanin_nets(db, patch.cells, [db.instances[name][1][pin] for name, pin, net in endpoints])
-    by_quiet = {}
-    for net in old_cone:
-        driver = db.driver.get(net)
-        if driver is None or driver[0] == "=":
-            continue
-        by_quiet.setdefault(patch.db_values[net] & quiet, []).append(net)
-    fresh = [net for net in new_cone
-             if patch.new_values[net] not in patch.nets_of_value
-             and patch.new_values[net] ^ patch.mask not in patch.nets_of_value]
-    fresh.sort(key=lambda net: (patch.new_depth.get(net, 0.0), net))
-    checks = {}
-    for name, pin, net in all_inputs:
-        if name not in db.instances:
-            continue
-        checks.setdefault(db.instances[name][1][pin], []).append(patch.new_values[net])
-    points = []
-    values = patch.db_values
-    left = list(endpoints)
-    for new_net in fresh[:400]:
-        if not left:
-            break
-        target = patch.new_values[new_net]
-        for inverted in (False, True):
-            wanted = target ^ patch.mask if inverted else target
-            for old_net in sorted(by_quiet.get(wanted & quiet, [])):
-                if values[old_net] == wanted:
-                    continue
-                after = simulator.update(values, {old_net: wanted}, patch.mask)
-                broken = False
-                for net, expected in checks.items():
-                    if net in after and after[net] != values[net] and any(after[net] != value for value in expected):
-                        broken = True
-                        break
-                if broken:
-                    continue
-                still = [item for item in left
-                         if after[db.instances[item[0]][1][item[1]]] != patch.new_values[item[2]]]
-                if len(still) < len(left):
-                    points.append((old_net, new_net, inverted))
-                    values = after
-                    left = still
-                    break
-            if points and points[-1][1] == new_net:
-                break
-    return points, left
 
 
 def read_locations(path):
@@ -461,6 +376,9 @@ def main():
     parser.add_argument("--libs", required=True, nargs="+", help="Liberty files, for cell functions")
     parser.add_argument("--tcl", required=True, help="odb edits, sourced by the ECO stage")
     parser.add_argument("--report", required=True, help="what the patch adds, rewires and sweeps (JSON)")
+    parser.add_argument("--chains", required=True, help="scan chain description of the routed database")
+    parser.add_argument("--chains-out", required=True, help="the description with the added registers stitched in")
+    parser.add_argument("--endpoints", help="register inputs to patch besides those the simulation finds: INSTANCE PIN a line")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -472,7 +390,7 @@ def main():
     db_values = simulate(db, cells, args.seed * 1000)
     new_values = simulate(new, cells, args.seed * 1000)
     locations = read_locations(args.def_file)
-    patch = Patch(db, new, cells, db_values, new_values, locations, logic_depth(db, cells), logic_depth(new, cells))
+    patch = Patch(db, new, cells, db_values, new_values, locations)
 
     # Registers that only the new netlist has
     added_registers = []
@@ -485,10 +403,12 @@ def main():
         output = patch.net(unit)
         for pin in cells[master]["outputs"]:
             if pin in pins:
-                patch.nets_of_value.setdefault(new_values[pins[pin]], []).append(output)
+                patch.nets_of_key.setdefault(patch.new_keys.key(pins[pin]), []).append(output)
                 patch.resolved[pins[pin]] = output
         place = locations[clock_neighbour(patch, name)]
-        patch.added.append((name, master, {"QN": output}, unit, place))
+        # the scan twin, as the flow's scan step gives every register
+        scan_master = re.sub(r"^DFFHQN", "SDFH", master)
+        patch.added.append((name, scan_master, {"QN": output}, unit, place))
         patch.net_place[output] = place
 
     # Endpoints whose values differ
@@ -502,6 +422,19 @@ def main():
             raise RuntimeError("%s/%s is not connected in the layout" % (name, pin))
         if db_values[old_net] != new_values[net]:
             endpoints.append((name, pin, net))
+    listed = set()
+    if args.endpoints:
+        found = set((name, pin) for name, pin, net in endpoints)
+        with open(args.endpoints) as handle:
+            for line in handle:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                name, pin = line.split()
+                if name not in new.instances or pin not in new.instances[name][1]:
+                    raise RuntimeError("endpoint %s/%s is not in the new netlist" % (name, pin))
+                listed.add((name, pin))
+                if (name, pin) not in found:
+                    endpoints.append((name, pin, new.instances[name][1][pin]))
     for port in sorted(new.outputs):
         if port.startswith("scan_out"):
             continue
@@ -519,28 +452,27 @@ def main():
         if name not in counters:
             share[unit_of(name)] = share.get(unit_of(name), 0) + 1
     endpoints.sort(key=lambda item: (-share.get(unit_of(item[0]), 0), item[0], item[1]))
-    generic = [item for item in endpoints if item[0] not in counters and item[0] not in added_registers]
-    points, left = rectify(patch, generic, register_inputs(new, cells), Simulator(db, cells, WORD))
-    for old_net, new_net, inverted in points:
-        loads = [load for load in db.loads.get(old_net, [])]
-        unit = unit_of(old_net) if "/" in old_net else max(share, key=share.get)
-        patch.target = patch.locations.get(loads[0][0], (0, 0)) if loads else (0, 0)
-        net = patch.resolve(new_net, unit)
-        if inverted:
-            net = patch.add("INVx1_ASAP7_75t_R", {"A": net}, unit, "Y")
-        for load, pin in loads:
-            patch.rewired.append((load, pin, old_net, net))
-    fixed = set((name, pin) for name, pin, net in generic) - set((name, pin) for name, pin, net in left)
-    patch.points = points
+
+    # Endpoints whose values already match need nothing, unless listed
+    after = db_values
+    settled = set()
     for name, pin, new_net in endpoints:
-        if name in counters or (name, pin) in fixed:
+        if (name, pin) not in listed and name in db.instances and after[db.instances[name][1][pin]] == new_values[new_net]:
+            settled.add((name, pin))
+
+    for name, pin, new_net in endpoints:
+        if name in counters or (name, pin) in settled:
             continue
         unit = unit_of(name)
         if name in added_registers:
             patch.target = [entry[4] for entry in patch.added if entry[0] == name][0]
         else:
             patch.target = locations[name]
+        # The values cannot tell a listed endpoint's cone from the old one, so
+        # only structural keys may stand for its nets.
+        patch.exact = (name, pin) in listed
         layout_net = patch.resolve(new_net, unit)
+        patch.exact = False
         if name in added_registers:
             for entry in patch.added:
                 if entry[0] == name:
@@ -552,16 +484,17 @@ def main():
 
     counter_clear_terms(patch, counters)
 
+    stitch(patch, added_registers, args.chains, args.chains_out)
     swept = sweep(patch)
     write_tcl(patch, swept, added_registers, args.tcl)
     report = {
         "endpoints": ["%s/%s" % (name, pin) for name, pin, net in endpoints],
         "registers_added": added_registers,
+        "endpoints_by_cone": ["%s/%s" % (name, pin) for name, pin, net in endpoints
+                              if name not in counters and (name, pin) not in settled],
         "cells_added": len(patch.added),
         "cells_by_unit": {},
         "cells_by_master": {},
-        "rectified_at": [list(item) for item in patch.points],
-        "endpoints_by_cone": ["%s/%s" % (name, pin) for name, pin, net in left],
         "rewired_pins": [list(item) for item in patch.rewired],
         "cells_swept": swept,
     }
@@ -652,7 +585,7 @@ def flop_output(db, register):
 
 
 def inverse(patch, net, unit):
-    found = patch.layout_net(patch.db_values[net] ^ patch.mask, unit)
+    found = patch.layout_net(patch.db_keys.invert(patch.db_keys.key(net)), unit)
     return found if found is not None else patch.add("INVx1_ASAP7_75t_R", {"A": net}, unit, "Y")
 
 
@@ -714,12 +647,78 @@ def write_tcl(patch, swept, added_registers, path):
 
 
 def clock_neighbour(patch, name):
-    """A register of the same bus, whose clock net the added register joins."""
+    """The register of the same bus with the nearest index, whose clock net
+    and scan chain the added register joins."""
     base = name.split("[")[0]
+    index = int(re.search(r"\[(\d+)\]", name).group(1))
+    best = None
     for other in sorted(patch.db.instances):
-        if other.startswith(base + "[") and patch.cells.get(patch.db.instances[other][0], {}).get("sequential"):
-            return other
-    raise RuntimeError("no register beside %s to take its clock from" % name)
+        match = re.match(re.escape(base) + r"\[(\d+)\]", other)
+        if match and patch.cells.get(patch.db.instances[other][0], {}).get("sequential"):
+            distance = abs(int(match.group(1)) - index)
+            if best is None or distance < best[0]:
+                best = (distance, other)
+    if best is None:
+        raise RuntimeError("no register beside %s to take its clock from" % name)
+    return best[1]
+
+
+def stitch(patch, added_registers, chains_in, chains_out):
+    """Each added register becomes a scan cell right behind its neighbour on
+    the neighbour's chain. The cells behind it on that chain then hold the
+    other polarity, since every SDFH passes on its QN."""
+    db = patch.db
+    rows = []
+    preamble = []
+    chain_lines = {}
+    chain_order = []
+    with open(chains_in) as handle:
+        for line in handle:
+            match = re.match(r"# chain (\d+) ", line)
+            if match:
+                chain_lines[int(match.group(1))] = line
+                chain_order.append(int(match.group(1)))
+            elif line.startswith("#"):
+                preamble.append(line)
+            else:
+                chain, order, cell, inversion = line.split()
+                rows.append([int(chain), int(order), cell, int(inversion)])
+    edits = []
+    for name in added_registers:
+        neighbour = clock_neighbour(patch, name)
+        here = [row for row in rows if row[2] == neighbour]
+        if len(here) != 1:
+            raise RuntimeError("%s is not on one chain" % neighbour)
+        chain, order, cell, inversion = here[0]
+        behind = [row for row in rows if row[0] == chain and row[1] == order + 1]
+        entry = [item for item in patch.added if item[0] == name][0]
+        entry[2]["SE"] = db.instances[neighbour][1]["SE"]
+        if behind:
+            follower = behind[0][2]
+            entry[2]["SI"] = db.instances[follower][1]["SI"]
+            patch.rewired.append((follower, "SI", db.instances[follower][1]["SI"], entry[2]["QN"]))
+        else:
+            raise RuntimeError("%s ends its chain; an added register there is not handled" % neighbour)
+        for row in rows:
+            if row[0] == chain and row[1] > order:
+                row[1] += 1
+                row[3] ^= 1
+        rows.append([chain, order + 1, name, inversion ^ 1])
+        edits.append((name, chain))
+    rows.sort(key=lambda row: (row[0], row[1]))
+    with open(chains_out, "w") as handle:
+        handle.writelines(preamble)
+        for chain in chain_order:
+            line = chain_lines[chain]
+            added = sum(1 for name, other in edits if other == chain)
+            if added:
+                match = re.match(r"# chain (\d+) (\S+) cells (\d+) scan_out_inversion (\d)", line)
+                line = "# chain %d %s cells %d scan_out_inversion %d\n" % (
+                    chain, match.group(2), int(match.group(3)) + added, (int(match.group(4)) + added) % 2)
+            handle.write(line)
+            for row in rows:
+                if row[0] == chain:
+                    handle.write("%d %d %s %d\n" % tuple(row))
 
 
 if __name__ == "__main__":

@@ -224,3 +224,102 @@ class Simulator:
             words = [changed[pins[input_pin]] if input_pin in pins else 0 for input_pin in inputs]
             changed[net] = function(words, ones)
         return changed
+
+
+class Keys:
+    """Structural keys of nets, numbered from a table that several netlists
+    share: equal numbers mean the same gates over the same sources, with
+    buffers passed through and inverter pairs cancelled, so equal numbers
+    prove equal logic. Sources are registers, macros and ports by name."""
+
+    def __init__(self, netlist, cells, table, constants=None):
+        self.netlist = netlist
+        self.cells = cells
+        self.table = table
+        self.constants = constants or {}
+        self.keys = {}
+
+    def number(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def invert(self, number):
+        inverse = self.table.get(("not", number))
+        if inverse is None:
+            inverse = self.number(("inverse", number))
+            self.table[("not", number)] = inverse
+            self.table[("not", inverse)] = number
+        return inverse
+
+    def key(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.keys:
+                stack.pop()
+                continue
+            source = self._source(current)
+            if source is not None:
+                self.keys[current] = self.number(source)
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            if name == "=":
+                inputs = [pin]
+            else:
+                master, pins = self.netlist.instances[name]
+                inputs = [pins[item] for item in self.cells[master]["inputs"] if item in pins]
+            missing = [item for item in inputs if item not in self.keys]
+            if missing:
+                stack.extend(missing)
+                continue
+            if name == "=":
+                self.keys[current] = self.keys[pin]
+            else:
+                master, pins = self.netlist.instances[name]
+                self.keys[current] = self._gate(master, pin, pins)
+            stack.pop()
+        return self.keys[net]
+
+    def _source(self, net):
+        if net in self.constants:
+            return ("const", self.constants[net])
+        if net in self.netlist.inputs:
+            return ("port", net)
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("undriven", net)
+        name, pin = driver
+        if name == "=":
+            return None
+        info = self.cells.get(self.netlist.instances[name][0])
+        if info is None or info["sequential"] or info["outputs"].get(pin) is None:
+            return ("state", name, pin)
+        return None
+
+    def _gate(self, master, pin, pins):
+        info = self.cells[master]
+        function = info["outputs"][pin]
+        inputs = [item for item in info["inputs"] if item in pins]
+        keys = [self.keys[pins[item]] for item in inputs]
+        if function.strip() in ("1", "0"):
+            return self.number(("const", int(function.strip())))
+        compiled = compile_function(function, info["inputs"])
+        values = []
+        for combination in range(1 << len(inputs)):
+            words = [(combination >> inputs.index(item) & 1) if item in inputs else 0 for item in info["inputs"]]
+            values.append(compiled(words, 1))
+        if len(inputs) == 1 and values == [0, 1]:
+            return keys[0]
+        if len(inputs) == 1 and values == [1, 0]:
+            return self.invert(keys[0])
+        # canonical order: inputs sorted by key, the table permuted to match
+        order = sorted(range(len(inputs)), key=lambda index: keys[index])
+        table = 0
+        for combination in range(1 << len(inputs)):
+            original = 0
+            for position, index in enumerate(order):
+                if combination >> position & 1:
+                    original |= 1 << index
+            if values[original]:
+                table |= 1 << combination
+        return self.number(("gate", table, tuple(keys[index] for index in order)))
