@@ -32,7 +32,7 @@ SYNTH_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeregfile_64x64.lib)
 
-.PHONY: synth equivalence equivalence-placed equivalence-bad-case
+.PHONY: synth equivalence equivalence-placed equivalence-paired equivalence-bad-case
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -103,6 +103,28 @@ equivalence: $(SYNTH_DIR)/$(SYNTH_TOP).v
 equivalence-placed:
 	@test -f $(PLACED_NETLIST) || { echo "no placed netlist $(PLACED_NETLIST)"; exit 1; }
 	$(call eqcheck_job,placed,$(PLACED_NETLIST),scan_out,constants: {scan_en: 0}$(if $(wildcard $(SYNTH_DIR)/stages),\nhints: ['in/stages']),$(wildcard $(SYNTH_DIR)/stages))
+
+# A netlist against another that has the same registers, register by register from the
+# first frame, scan held off and scan outputs taken off both. An ECO netlist is proved
+# against the resynthesized one so, and that one against the RTL by equivalence.
+PAIRED_GOLDEN ?=
+PAIRED_CANDIDATE ?=
+equivalence-paired:
+	@test -f "$(PAIRED_GOLDEN)" || { echo "no golden netlist $(PAIRED_GOLDEN)"; exit 1; }
+	@test -f "$(PAIRED_CANDIDATE)" || { echo "no candidate netlist $(PAIRED_CANDIDATE)"; exit 1; }
+	@rm -rf $(EQCHECK_DIR)/paired
+	@mkdir -p $(EQCHECK_DIR)/paired/in
+	@echo "== eqcheck paired"
+	@job=$$(realpath $(EQCHECK_DIR)/paired); \
+	python3 tools/netlist_without_ports.py $(PAIRED_GOLDEN) $$job/in/golden.v scan_out || exit 1; \
+	python3 tools/netlist_without_ports.py $(PAIRED_CANDIDATE) $$job/in/candidate.v scan_out || exit 1; \
+	sed -e "s|TOP|$(SYNTH_TOP)|" -e "s|LIBERTY|$(EQCHECK_LIBERTY)|" -e "s|THREADS|$(EQCHECK_THREADS)|" \
+	  -e "s|WALL|$(EQCHECK_WALL)|" tools/eqcheck_paired.yaml > $$job/job.yaml; \
+	cd $$job && start=$$(date +%s); \
+	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	echo "eqcheck paired $$(( $$(date +%s) - start )) s, exit $$status" | tee eqcheck.time; \
+	grep -h 'Verdict' eqcheck.out; \
+	exit $$status
 
 # The check must reject a netlist with one gate inverted (the first XOR2 made
 # an XNOR2). Exit 1, not equivalent, is the only good end here.
