@@ -14,8 +14,18 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the routed
-database, after the flow has reached the routed GDS, and ``make check-views``
-reads each one back against the routed layout.
+database of the newest release, release 1.1 (release 1.0 with ECO 1), and
+``make check-views`` reads each one back against that layout. ``make
+views-1.0`` writes release 1.0's views into ``build/views_1.0/``.
+
+Release 1.1 changes the logic and the views behind it, not the block's
+outline or pins. The LEF and the pin map are those of release 1.0, and so
+are the power grid, the clock tree and every placed cell of release 1.0 but
+the swept ones. The GDS, the netlist, the SPEF and the timing models come
+from the ECO's layout. One scan chain gains a cell (the added register
+``u_containers/p10_command_q[22]``), so the scan chain description changes
+with it: that chain is one cell longer, and the cells behind the new one
+hold the other polarity.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +350,20 @@ fall. The block's constraints bound it to that, counting its 4 ns outside the
 block. After the last pattern, lower ``test_mode`` and then reset both
 domains before functional traffic starts, because scan leaves every register
 in an arbitrary state.
+
+Read-and-clear of the counters
+------------------------------
+
+Release 1.1 adds opcode 4, read and clear, on table 4 (counters). It is sent
+like a counter read, as a command of length 0 in a configuration frame, and
+returns the count in a status frame of the read's layout. The counter then
+counts from zero, and an event in the cycle of the clear is the first of the
+new count, so software that adds the counts of its read-and-clears and a
+final read loses no event and counts none twice. The engine keeps the count
+of a read-and-clear only in its status frame: a reset of either domain that
+drops the frame before the switch takes it loses that count, and nothing
+tells the engine. Software that must not lose a count should read first and
+clear only while no reset can come. The interface description gives every
+outcome, resets included. Opcode 4 on any other table, with a payload, with
+non-zero ID bits 15:8 or with an index of 8 or more is malformed, as any
+other bad command.
