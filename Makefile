@@ -197,7 +197,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # ECO 1: the patched sources against the lock and the bench, then the release layout
-# through the ECO stage and equivalence of its netlist with the patched RTL
+# through the ECO stage and equivalence of the ECO's routed netlist with the patched RTL
 .PHONY: ci-eco1
 ci-eco1: eco1-sources
 	signoff run $(ECO1_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_eco1

@@ -42,7 +42,8 @@ $(ECO1_DIR)/patch.tcl: $(ECO1_DIR)/patch.sum $(ECO1_NETLIST) $(FLOW_DIR)/final.v
 	@echo "== eco1 patch"
 	python3 flow/eco_patch.py --layout $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --new $(ECO1_NETLIST) \
 	  --libs $(ECO1_LIBS) --tcl $@ --report $(ECO1_DIR)/patch.json \
-	  --chains $(FLOW_DIR)/scan_chains.txt --chains-out $(ECO1_DIR)/scan_chains.txt --endpoints eco/eco1_endpoints.txt
+	  --chains $(FLOW_DIR)/scan_chains.txt --chains-out $(ECO1_DIR)/scan_chains.txt --endpoints eco/eco1_endpoints.txt \
+	  --netlist-out $(ECO1_DIR)/patched.v
 
 # The ECO stage on the routed release database
 ECO1_FLOW := $(ECO1_DIR)/flow
@@ -57,6 +58,7 @@ $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/stage.sum $(ECO1_DIR)/patch.tcl $(FLOW_DIR)/
 	echo "eco1 $$(( $$(date +%s) - start )) s" | tee $(ECO1_FLOW)/eco1.time
 	cp -p $(ECO1_DIR)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
 $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb
+$(ECO1_DIR)/patched.v: $(ECO1_DIR)/patch.tcl
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/gds_merge.py
 	@echo "== eco1 gds"
@@ -80,3 +82,12 @@ eco1-equivalence: $(ECO1_FLOW)/final.v $(ECO1_NETLIST) $(ECO1_DIR)/rtl.f
 	  EQCHECK_DIR=$(ECO1_DIR)/eqcheck
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-paired PAIRED_GOLDEN=$(ECO1_NETLIST) \
 	  PAIRED_CANDIDATE=$(ECO1_FLOW)/final.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+
+# The same two proofs for the patched netlist that the patch script writes,
+# ahead of the layout stage
+.PHONY: eco1-equivalence-patch
+eco1-equivalence-patch: $(ECO1_DIR)/patched.v $(ECO1_NETLIST) $(ECO1_DIR)/rtl.f
+	$(MAKE) --no-print-directory -f tools/tools.mk equivalence SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(ECO1_SYNTH) \
+	  EQCHECK_DIR=$(ECO1_DIR)/eqcheck_patch
+	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-paired PAIRED_GOLDEN=$(ECO1_NETLIST) \
+	  PAIRED_CANDIDATE=$(ECO1_DIR)/patched.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck_patch

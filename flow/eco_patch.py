@@ -12,7 +12,8 @@ inverse behind a new inverter), which proves equal logic, nor, outside the
 listed endpoints' cones, a net with the same busy values (each level in at
 least a sixth of the vectors). The nearest copy of a buffered net is taken.
 The event counters get their clear as a term at each D input instead
-(counter_clear_terms). Registers of the new netlist that the layout lacks are
+(counter_clear_terms). Each new cell starts in the middle of the cells it
+connects to (spread), and the stage legalizes it there. Registers of the new netlist that the layout lacks are
 added as scan cells and stitched into the chain of their neighbour, and gates
 that lose every load are swept.
 
@@ -379,6 +380,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain description of the routed database")
     parser.add_argument("--chains-out", required=True, help="the description with the added registers stitched in")
     parser.add_argument("--endpoints", help="register inputs to patch besides those the simulation finds: INSTANCE PIN a line")
+    parser.add_argument("--netlist-out", help="the layout's netlist with the patch applied")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -485,8 +487,12 @@ def main():
     counter_clear_terms(patch, counters)
 
     stitch(patch, added_registers, args.chains, args.chains_out)
+    patch.registers = set(added_registers)
+    spread(patch)
     swept = sweep(patch)
     write_tcl(patch, swept, added_registers, args.tcl)
+    if args.netlist_out:
+        write_netlist(patch, swept, added_registers, args.layout, args.netlist_out)
     report = {
         "endpoints": ["%s/%s" % (name, pin) for name, pin, net in endpoints],
         "registers_added": added_registers,
@@ -624,6 +630,106 @@ def sweep(patch):
             loads[input_net] = [item for item in loads.get(input_net, []) if item != (name, pin)]
             candidates.append(input_net)
     return swept
+
+
+def spread(patch, rounds=4):
+    """Each new cell goes to the middle of what it connects to: the layout
+    cells that drive its inputs or take its output, and the new cells beside
+    it, so that a copied cone spreads along its paths instead of piling up
+    at its register."""
+    db = patch.db
+    new_loads = {}
+    for inst, pin, old_net, new_net in patch.rewired:
+        new_loads.setdefault(new_net, []).append(inst)
+    drivers = {}
+    readers = {}
+    for index, (name, master, pins, unit, place) in enumerate(patch.added):
+        for pin, net in pins.items():
+            if pin in patch.cells[master]["outputs"]:
+                drivers[net] = index
+            else:
+                readers.setdefault(net, []).append(index)
+    places = [entry[4] for entry in patch.added]
+    fixed = set(index for index, entry in enumerate(patch.added) if entry[0] in patch.registers)
+    for round_number in range(rounds):
+        moved = list(places)
+        for index, (name, master, pins, unit, place) in enumerate(patch.added):
+            if index in fixed:
+                continue
+            points = []
+            for pin, net in pins.items():
+                driver = db.driver.get(net)
+                if driver and driver[0] != "=" and driver[0] in patch.locations:
+                    points.append(patch.locations[driver[0]])
+                if net in drivers and drivers[net] != index:
+                    points.append(places[drivers[net]])
+                for reader in readers.get(net, []):
+                    if reader != index:
+                        points.append(places[reader])
+                for inst in new_loads.get(net, []):
+                    if inst in patch.locations:
+                        points.append(patch.locations[inst])
+            if points:
+                moved[index] = (sum(point[0] for point in points) / len(points),
+                                sum(point[1] for point in points) / len(points))
+        places = moved
+    for index, entry in enumerate(patch.added):
+        patch.added[index] = entry[:4] + (places[index],)
+
+
+def write_netlist(patch, swept, added_registers, source, path):
+    """The layout's netlist with the patch applied, for the equivalence
+    check ahead of the layout stage."""
+    db = patch.db
+    instances = {name: (master, dict(pins)) for name, (master, pins) in db.instances.items()}
+    for name, master, pins, unit, place in patch.added:
+        instances[name] = (master, dict(pins))
+    for name, pin, old_net, new_net in patch.rewired:
+        instances[name][1][pin] = new_net
+    for name in added_registers:
+        instances[name][1]["CLK"] = db.instances[clock_neighbour(patch, name)][1]["CLK"]
+    for name in swept:
+        del instances[name]
+    ports = db.inputs | db.outputs
+    buses = set(re.match(r"^(.*)\[\d+\]$", port).group(1) for port in ports if re.match(r"^(.*)\[\d+\]$", port))
+
+    def word(name):
+        return name if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name) else "\\" + name + " "
+
+    def net_word(name):
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match and match.group(1) in buses:
+            return word(match.group(1)) + "[" + match.group(2) + "]"
+        return word(name)
+
+    with open(source) as handle:
+        text = handle.read()
+    module = text[text.index("module"):]
+    declarations = re.findall(r"^\s*(?:input|output)\b[^;]*;", module, re.M)
+    nets = set()
+    for master, pins in instances.values():
+        nets.update(pins.values())
+    with open(path, "w") as handle:
+        handle.write(module[:module.index(";") + 1] + "\n")
+        for line in declarations:
+            handle.write(line.strip() + "\n")
+        for net in sorted(nets - ports):
+            handle.write(" wire %s;\n" % word(net))
+        for left, right in db.assigns:
+            handle.write(" assign %s = %s;\n" % (net_word(left), net_word(right)))
+        for name, (master, pins) in instances.items():
+            connections = []
+            bus_pins = {}
+            for pin, net in pins.items():
+                match = re.match(r"^(\w+)\[(\d+)\]$", pin)
+                if match:
+                    bus_pins.setdefault(match.group(1), {})[int(match.group(2))] = net
+                else:
+                    connections.append(".%s(%s)" % (pin, net_word(net)))
+            for bus, bits in bus_pins.items():
+                connections.append(".%s({%s})" % (bus, ", ".join(net_word(bits[bit]) for bit in sorted(bits, reverse=True))))
+            handle.write(" %s %s (%s);\n" % (master, word(name), ", ".join(connections)))
+        handle.write("endmodule\n")
 
 
 def tcl_word(text):

@@ -1,0 +1,129 @@
+Run 010: ECO 1, read-and-clear, on the release 1.0 routed database
+=====================================================================
+
+ECO 1 adds opcode 4 (read and clear of an event counter) to the frozen RTL by
+a patch (``eco/eco1_rtl.patch``), with its testbench and reference model
+change as a second patch (``eco/eco1_tb.patch``). This record covers the
+trials of the ECO stage on the release 1.0 routed database, the proofs of the
+patch, and what is still open. It is not a release run: release 1.1 was not
+built or signed off from a clean checkout.
+
+Release 1.0 itself was rebuilt by ``make gds`` in a new build folder and came
+out the same as run 009 (``final.def`` md5 ``a667f6e1``).
+
+The change
+----------
+
+The RTL patch touches three cones. The unpacker decodes opcode 4 on table 4
+as a counter read (``read_like``), so the command waits for status-frame
+room, counts in ``outstanding`` and holds the stream back until its reply.
+The container manager replies to opcode 4 as to a read. The configuration
+unit clears counter ``reply_command[2:0]`` when a reply carries opcode bit 22,
+with the event of that cycle as the first of the new count. Synthesis of the
+patched RTL with the release settings keeps one more register than release
+1.0: ``u_containers/p10_command_q[22]``, which nothing read before.
+
+The bench on the patched RTL (``signoff run signoff/mirandela_pre_eco1.toml
+--only design,bench,coverage,mutants``) passed its 12 runs with the bench
+figures unchanged (80.0 Gb/s in and out, 1.0000 beats and 0.9977 rules per
+cycle), 99.74% of lines and 99.23% of branches, and caught 29 of 30 and 18 of
+20 control mutants. No survivor is in the new logic. Seven of the 12 runs
+fail on the frozen RTL, all at their read-and-clear cases.
+
+The logic patch
+---------------
+
+No tool computes a functional patch, so ``flow/eco_patch.py`` makes one from
+the routed netlist and the resynthesized one. It simulates both from the same
+register values to find the register inputs that the change reaches, then
+brings the new netlist's cone of each into the layout, reusing layout nets
+with equal structural keys. Each counter bit gets its clear as one gate at D
+(an AND with the inverted clear for bits 1 to 31, an AO22 for bit 0 that
+takes the enable while the clear is on), with the carry cells and the old D
+gates left where they are. The added register is made a scan cell and
+stitched behind bit 21 on chain 4.
+
+Three forms of the patch were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cells added
+     - Equivalence with the resynthesized netlist
+     - Layout stage
+   * - reuse by simulated values, four patch points where the change enters
+     - 310
+     - not equivalent: ``outstanding`` and ``counter_wait`` wrong where the
+       values never reached
+     - routed, setup +10.2 ps and hold +9.3 ps (stage timing); sign-off
+       slack and electrical passed on that layout
+   * - exact cones (structural reuse only), eleven listed endpoints
+     - 1,220
+     - equivalent
+     - router left 4,430 violations; repaired setup -206 ps
+   * - structural reuse, busy values outside the listed cones
+     - 1,051
+     - equivalent (paired check, strict, register by register)
+     - see below
+
+The first form was fast and small because it reused any net whose simulated
+values matched, and that is what made it wrong: two decodes agreed on every
+drawn vector and differ in states that the draw never made. The paired
+equivalence check of the patched netlist against the resynthesized one
+(``make eco1-equivalence-patch``) found the three register inputs in seven
+seconds. The forms after it reuse a layout net only where its structural key
+proves equal logic, or where its values are busy, and copy exactly the cones
+of eleven register inputs that the values never showed changed (listed in
+``eco/eco1_endpoints.txt``, each named by the equivalence check).
+
+The cost is size. The unpacker's command decode is folded by synthesis into
+its realignment multiplexers, so no net of the release netlist carries
+``opcode == 2`` alone, and an exact patch of the parser's decisions copies
+much of that logic: 749 of the 1,051 cells are in the unpacker, 296 in the
+configuration unit (the counters' terms and the clear decode) and 6 in the
+container manager.
+
+The layout stage
+----------------
+
+``flow/eco1.tcl`` loads the release database, applies the edits, repairs
+timing at SS and FF with the release margins (setup 10 ps, hold 5 ps) while
+every old cell is untouchable, legalizes the new cells with every old cell
+locked, reroutes the touched nets and fills. With an empty patch the same
+stage adds no cell, resizes none, moves none and reroutes no net, so the
+bounds of the ECO's goals are the patch's own figures.
+
+Hold repair runs with the layout tool's padding off (``tools/pnr_hooks.tcl``).
+The release ECO stage inserted 208 hold buffers and resized 62 cells
+although it reported no hold violation: the tool pads endpoints that meet the
+margin but lie within an amount that grows with the unshared clock path
+(about 12 ps at 50 to 75 ps, 18 ps at 150 to 175 ps, at FF). Of the 207
+buffered endpoints, 141 were scan inputs, 58 macro write-data pins and 8 D
+pins; without the buffers their sign-off hold slack at FF would be 8.6 ps at
+least, and the sign-off's worst hold (8.2 ps, ``u_link/data_east_q[315]/SI``)
+was not among them. Run again on its own output, the stage pads another 47
+endpoints and resizes 181 cells, so it does not settle. With padding off the
+5 ps margin still applies to real misses.
+
+The first form routed clean and timed: flow setup +10.2 ps (clk_core, the
+counter carry with its new AND at D, from +31.2 ps), hold +9.3 ps at FF, and
+the sign-off's slack and electrical checks passed on it (54 and 19 items).
+The exact forms do not close yet. Their copied unpacker cones, legalized into
+the crowded area around the parser's registers, left the router with about
+4,000 violations that it did not clear, and timing repair with the old cells
+untouchable ended at -206 ps on the parser's offset and slot pointers.
+
+What is open
+------------
+
+- The ECO's layout stage does not route the equivalent patch, so there is no
+  ECO 1 layout to sign off, no ECO views, no own checks on an ECO layout and
+  no release 1.1. CI runs the ECO's lock, design and bench checks and proves
+  the patched netlist equal to the patched RTL, but leaves the layout stage
+  out.
+- The patch is large for the change. A smaller correct patch needs patch
+  points found and proved together (the simulated choice of points was
+  wrong), or a resynthesis that keeps the parser's decode apart.
+- ``cells_added`` and ``nets_rerouted`` goals are not in the ECO's sign-off
+  configuration yet, because no routed ECO gives the figures to derive them.
