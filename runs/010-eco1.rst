@@ -62,10 +62,13 @@ Three forms of the patch were tried:
      - 1,220
      - equivalent
      - router left 4,430 violations; repaired setup -206 ps
-   * - structural reuse, busy values outside the listed cones
-     - 1,051
-     - equivalent (paired check, strict, register by register)
-     - see below
+   * - structural reuse, busy values outside the listed cones, cells spread
+       along their paths
+     - 1,051 (1,299 with the repair's buffers)
+     - equivalent, the patched and the routed netlist (paired check, strict,
+       register by register)
+     - routed with 0 violations; setup -243.3 ps (clk_core), hold +9.3 ps
+       at FF, stage timing
 
 The first form was fast and small because it reused any net whose simulated
 values matched, and that is what made it wrong: two decodes agreed on every
@@ -109,19 +112,37 @@ endpoints and resizes 181 cells, so it does not settle. With padding off the
 The first form routed clean and timed: flow setup +10.2 ps (clk_core, the
 counter carry with its new AND at D, from +31.2 ps), hold +9.3 ps at FF, and
 the sign-off's slack and electrical checks passed on it (54 and 19 items).
-The exact forms do not close yet. Their copied unpacker cones, legalized into
-the crowded area around the parser's registers, left the router with about
-4,000 violations that it did not clear, and timing repair with the old cells
-untouchable ended at -206 ps on the parser's offset and slot pointers.
+The exact forms were harder. Started at their registers, the copied unpacker
+cones were legalized into the crowded area around the parser's registers and
+left the router with about 4,000 violations that it did not clear. Started
+in the middle of the cells they connect to, they routed clean, but timing
+did not close:
+
+::
+
+  eco1_patched   setup clk_core   WNS  -1217.0 ps  failing endpoints    345
+  eco1_repaired  setup clk_core   WNS    -50.3 ps  failing endpoints     34
+  final          setup clk_core   WNS   -243.3 ps  failing endpoints    105
+  final          hold  fast       WNS      9.3 ps
+
+The failing paths run from ``u_unpacker/slot_head`` through the copied
+realignment and decode logic to ``parse_pointer``, ``offset`` and the slot
+counters, about 25 cells deep, where the release paths had some 30 ps to
+spare. The repair, with the old cells untouchable, sizes only new cells and
+adds buffers, and the routed wires of the spread cells came out longer than
+its estimates. The counter carry itself is not among them. The stage added
+1,299 cells (1,051 of the patch and 248 repair buffers), removed the 150
+swept gates, resized and moved no old cell, and rerouted 2,717 nets.
 
 What is open
 ------------
 
-- The ECO's layout stage does not route the equivalent patch, so there is no
-  ECO 1 layout to sign off, no ECO views, no own checks on an ECO layout and
-  no release 1.1. CI runs the ECO's lock, design and bench checks and proves
-  the patched netlist equal to the patched RTL, but leaves the layout stage
-  out.
+- The ECO's routed layout misses setup by 243 ps (stage timing) in the
+  unpacker, so ECO 1 is not signed off, and release 1.1 was neither built
+  nor signed off from a clean checkout. No ECO views were written and the own
+  checks did not run on the routed ECO layout. CI runs the ECO's lock,
+  design and bench checks, builds the ECO stage and proves its routed
+  netlist equal to the patched RTL.
 - The patch is large for the change. A smaller correct patch needs patch
   points found and proved together (the simulated choice of points was
   wrong), or a resynthesis that keeps the parser's decode apart.

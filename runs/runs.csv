@@ -12,3 +12,6 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 007,2026-12-25,00e915d9,power grid trial to ECO,31.2,0.0,303.0,9.3,0,0,30695.0,,M5/M6 at 5.4 um, M7 at 10.8 um, mesh at 5.4 um; sign-off drop VDD 1.56%, VSS 1.41% (--only power,ir)
 008s,2026-12-25,00e915d9,whole sign-off from a clean checkout,40.4,0.0,,8.2,0,0,30695.0,64207,SIGNOFF PASS (28 checks); own checks pass; drop VDD 1.56% VSS 1.41%
 009,2026-12-25,ac21dc5,release: whole sign-off with release bars from a clean checkout,40.4,0.0,,8.2,0,0,30695.0,64207,SIGNOFF PASS --release (29 checks incl. lock and record); nine own checks pass; every own check fails its bad case; same layout as 008
+010a,2026-12-26,d8d3cb8 parent,ECO 1 stage (patch by simulated values),10.2,0.0,303.0,9.3,,0,30695.0,,310-cell patch; routed clean; sign-off slack and electrical passed; paired equivalence check: not equivalent (3 register inputs)
+010b,2026-12-26,d8d3cb8 parent,ECO 1 stage (exact cones started at their registers),-206.0,-4502.1,,9.3,,4430,30695.0,,equivalent 1220-cell patch; router did not clear its violations; WNS after repair before routing
+010c,2026-12-26,d8d3cb8,ECO 1 stage (exact cones spread along their paths),-243.3,-5478.7,302.8,9.3,,0,30695.0,,1051-cell patch; 1299 added 150 removed 0 resized 0 moved 2717 rerouted; routed netlist proved equal to the patched RTL; stage timing

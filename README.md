@@ -30,10 +30,37 @@ layout and views, and every own check failed its bad case. The pending list
 is empty. Since run 008 the layout has not changed (`final.def` md5
 `a667f6e1`); the testbench, the own checks and the views have.
 
-`make views` delivers the hand-off views into `build/views/`: the GDS, the
-LEF, a Liberty timing model for each mode (func, shift, capture) and corner
-(slow, typical, fast), the SDC of each mode, the routed netlist, its SPEF and
-the scan chain description. `make check-views` reads every one of them back
+## ECO 1 and release 1.1 (in progress)
+
+ECO 1 adds a read-and-clear command for the event counters (opcode 4 on
+table 4, specified in `doc/specification.rst` and `doc/interface.rst`). It
+is made on the release 1.0 routed database, with the frozen `rtl/` and `tb/`
+left as they are: `eco/eco1_rtl.patch` and `eco/eco1_tb.patch` are applied by
+make to a copy in `build/eco1/src`, `flow/eco_patch.py` makes the logic patch
+from the release netlist and the resynthesized one, `flow/eco1.tcl` applies
+it on the routed database, and `signoff/mirandela_pre_eco1.toml` signs it off
+with the same locked limits and a `[frozen]` table. Run 010
+(`runs/010-eco1.rst`) records the trials.
+
+Release 1.1 is not out. The ECO's patched testbench passes its 12 runs on the
+patched RTL with the bench figures of release 1.0, and the ECO's routed
+netlist is proved equal to the patched RTL. But the routed ECO layout misses
+setup by 243 ps in the unpacker (stage timing; the copied parser logic is
+about 25 cells deep), so it is not signed off, and neither the whole sign-off
+of the ECO nor a clean-checkout release run was made. The figures below are
+release 1.0's.
+
+Each release builds by make from this checkout: `make gds views-1.0` builds
+release 1.0 exactly (`final.def` md5 `a667f6e1`, rebuilt so at the start of
+the ECO work, with the release flow unchanged since), and `make eco1-gds views` builds the ECO on top of it.
+`make signoff` builds both and runs both sign-off configurations and the own
+checks on both layouts (`own-checks`, `own-checks-eco1`).
+
+`make views` delivers the hand-off views into `build/views/` from the newest
+database (the ECO's; `make views-1.0` writes release 1.0's into
+`build/views_1.0/`): the GDS, the LEF, a Liberty timing model for each mode
+(func, shift, capture) and corner (slow, typical, fast), the SDC of each
+mode, the routed netlist, its SPEF and the scan chain description. `make check-views` reads every one of them back
 against the routed layout. `doc/integration.rst` tells the SoC top how to
 place, power, connect, time and test the block.
 
@@ -80,6 +107,19 @@ report of run 009:
 
 ## Still open or weak
 
+- ECO 1: the routed layout misses setup by 243 ps (stage timing) on the
+  unpacker's parse pointer, offset and slot counters, through the copied
+  realignment and decode logic; the patch is 1,051 cells, large for the
+  change, because synthesis folds the command decode into the realignment
+  multiplexers. A smaller patch chosen by simulated values alone (310 cells,
+  timing met) was proved wrong by the equivalence check. No whole sign-off,
+  views, own checks or release run on the ECO; no `cells_added` and
+  `nets_rerouted` goals yet. The counter-clear terms add an AND at each
+  counter's D (flow setup on the carry path +31.2 to about +10 ps).
+- ECO 1 review rows R22 to R27 are in the review table; the switch-reset
+  outcome where the read-and-clear command is dropped with the ingress FIFO
+  has no directed test.
+
 - The placed design has 64,207 instances against the planned 48,000, at the
   lowest container count accepted (24). The per-slot state (tail rows, frame
   records, block lists) is what costs the size.
@@ -119,7 +159,14 @@ report of run 009:
   after a rising clk_shift edge would pass the model and miss at the mux by
   up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
-Closed in this state: the specification, the reference model and the
+Closed since release 1.0: the specification and interface of read-and-clear
+(reviewed, R22 to R27), the RTL and testbench patches with coverage and
+mutants on the patched RTL, the ECO's sign-off configuration, logic patch,
+layout stage and equivalence proofs, the own checks on either layout with
+the clock report timed by the layout tool, the hold-padding finding of the
+release ECO stage, and the measured floorplan document.
+
+Closed in release 1.0: the specification, the reference model and the
 testbench (12 runs, test mode and every reset crossing cycle included), the
 full RTL at 24 containers, constraints for the three modes, the flow from
 synthesis to GDS with the hand-off views and their check, the placement gate,
@@ -144,17 +191,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sources, testbench, coverage and mutants through the sign-off
-command, synthesis, the flow through global placement with its gate,
-equivalence of the stitched netlist, the early sign-off on the placed DEF,
-the floorplan check and every own check on its bad case except the views
-check, whose bad case needs the routed views (about 25 minutes).
+It runs, for release 1.0's configuration, the lock, sources, testbench,
+coverage and mutants checks of the sign-off command, synthesis, the flow
+through global placement with its gate, equivalence of the stitched netlist,
+the early sign-off on the placed DEF, the floorplan check and every own
+check on its bad case except the views check, whose bad case needs the
+routed views. For ECO 1's configuration it runs the lock, sources and
+testbench checks on the patched copy, builds the release layout through the
+ECO stage and proves the ECO's routed netlist equal to the patched RTL. A
+patch that no longer applies or an ECO that no longer builds fails it.
 
-    make gds views      # netlist to routed GDS and the hand-off views in build/views
+    make gds views-1.0  # release 1.0: netlist to routed GDS and its views in build/views_1.0
+    make eco1-gds views # ECO 1 on the routed release database, and its views in build/views
     make signoff        # the same, then the whole sign-off, compared with runs/signoff.csv,
                         # and the own checks (SIGNOFF_ARGS=--release for the release bars,
                         # SIGNOFF_ARGS=--record to renew runs/signoff.csv)
-    make own-checks     # the project's own checks on the newest layout and views
+    make own-checks     # the project's own checks on release 1.0's layout and views
+    make own-checks-eco1  # the same on the ECO's layout, its views and the patched RTL
     make check-cases    # every own check on its bad case
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
@@ -179,4 +232,5 @@ runs each step.
 | `scripts/` | the floorplan check, the own sign-off checks, the report excerpts and the layout picture |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
+| `eco/` | ECO 1: the RTL and testbench patches, its design file, the listed endpoints and its make rules |
 | `doc/`, `runs/` | documents and run records |
