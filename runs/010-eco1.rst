@@ -125,6 +125,20 @@ did not close:
   final          setup clk_core   WNS   -243.3 ps  failing endpoints    105
   final          hold  fast       WNS      9.3 ps
 
+The sign-off's frozen, slack and electrical checks and its goals on this
+layout (``--only frozen,slack,electrical`` and ``--only frozen,goals``)::
+
+  PASS  frozen       7 of 7 items passed
+        note: placement: frozen.except allows 150 changes
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        52 of 54 items passed
+        fail setup/func/SS: -0.21351 ns (at least 0), u_unpacker/slot_head[1]$_SDFF_PP0_/QN to
+             u_unpacker/parse_pointer[4]$_SDFFE_PP0P_/D; 40 of 28886 endpoints miss, by 4.098 ns in all
+        fail setup/capture/SS: -0.21351 ns (at least 0), the same path
+  figures: setup_slack_ns=-0.21351 hold_slack_ns=0.008231
+        fail cells_added: 1299 (at most 1051)
+        fail nets_rerouted: 2775 (at most 2002)
+
 The failing paths run from ``u_unpacker/slot_head`` through the copied
 realignment and decode logic to ``parse_pointer``, ``offset`` and the slot
 counters, about 25 cells deep, where the release paths had some 30 ps to
@@ -146,5 +160,9 @@ What is open
 - The patch is large for the change. A smaller correct patch needs patch
   points found and proved together (the simulated choice of points was
   wrong), or a resynthesis that keeps the parser's decode apart.
-- ``cells_added`` and ``nets_rerouted`` goals are not in the ECO's sign-off
-  configuration yet, because no routed ECO gives the figures to derive them.
+- The goals fail (1,299 cells and 2,775 nets against 1,051 and 2,002),
+  because the bound, as derived, leaves out the repair's 248 buffers on the
+  patch's own paths.
+- Two more trials of the stage did not help: legalizing the new cells before
+  the repair ended at -343.6 ps, and letting the repair resize old cells
+  (341 resized, 140 moved) at -213.8 ps, both by the stage's own timing.

@@ -45,9 +45,12 @@ with the same locked limits and a `[frozen]` table. Run 010
 Release 1.1 is not out. The ECO's patched testbench passes its 12 runs on the
 patched RTL with the bench figures of release 1.0, and the ECO's routed
 netlist is proved equal to the patched RTL. But the routed ECO layout misses
-setup by 243 ps in the unpacker (stage timing; the copied parser logic is
-about 25 cells deep), so it is not signed off, and neither the whole sign-off
-of the ECO nor a clean-checkout release run was made. The figures below are
+setup by 213.5 ps at SS in func and capture mode (the sign-off's slack check,
+run 010; 40 endpoints in the unpacker behind the copied parser logic, about
+25 cells deep), and its goals on added cells and rerouted nets fail, so it is
+not signed off. Its hold (8.2 ps at FF), electrical and frozen checks pass.
+Neither the whole sign-off of the ECO nor a clean-checkout release run was
+made. The figures below are
 release 1.0's.
 
 Each release builds by make from this checkout: `make gds views-1.0` builds
@@ -107,14 +110,16 @@ report of run 009:
 
 ## Still open or weak
 
-- ECO 1: the routed layout misses setup by 243 ps (stage timing) on the
-  unpacker's parse pointer, offset and slot counters, through the copied
+- ECO 1: the routed layout misses setup by 213.5 ps at sign-off (pending
+  rows in `tb/pending`) on the unpacker's parse pointer, offset and slot
+  counters, through the copied
   realignment and decode logic; the patch is 1,051 cells, large for the
   change, because synthesis folds the command decode into the realignment
   multiplexers. A smaller patch chosen by simulated values alone (310 cells,
   timing met) was proved wrong by the equivalence check. No whole sign-off,
-  views, own checks or release run on the ECO; no `cells_added` and
-  `nets_rerouted` goals yet. The counter-clear terms add an AND at each
+  views, own checks or release run on the ECO. The goals fail: 1,299 cells
+  added against 1,051 and 2,775 nets rerouted against 2,002, because the
+  repair adds 248 buffers on the patch's paths. The counter-clear terms add an AND at each
   counter's D (flow setup on the carry path +31.2 to about +10 ps).
 - ECO 1 review rows R22 to R27 are in the review table; the switch-reset
   outcome where the read-and-clear command is dropped with the ingress FIFO
