@@ -60,7 +60,7 @@ $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/stage.sum $(ECO1_DIR)/patch.tcl $(FLOW_DIR)/
 $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb
 $(ECO1_DIR)/patched.v: $(ECO1_DIR)/patch.tcl
 
-$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/gds_merge.py
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.odb flow/gds_merge.py
 	@echo "== eco1 gds"
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" \
 	  -rd def_file=$(ECO1_FLOW)/final.def -rd top_name=mirandela_pre -rd cell_gds="$(KIT_GDS)" \

@@ -30,15 +30,35 @@ global_route -start_incremental
 # Patch edits
 # Each new cell starts on the spot of the register that it serves, so the
 # legalizer puts it in the nearest free sites of its unit.
+# Flat names keep their hierarchy characters escaped, as the release
+# database's own names do, so that DEF, SPEF and netlist name them alike.
+proc eco_name {name} {
+  string map {/ \\/ [ \\[ ] \\]} $name
+}
+
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [eco_name $name]]
+  if {$inst eq "NULL"} { set inst [$block findInst $name] }
+  return $inst
+}
+
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [eco_name $name]]
+  if {$net eq "NULL"} { set net [$block findNet $name] }
+  return $net
+}
+
 proc eco_net {name} {
-  odb::dbNet_create [ord::get_db_block] $name
+  odb::dbNet_create [ord::get_db_block] [eco_name $name]
 }
 
 proc eco_cell {name master_name x y pins} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "ECO: no master $master_name" }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [eco_name $name]]
   $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
   $inst setPlacementStatus PLACED
   foreach {pin net_name} $pins {
@@ -47,10 +67,9 @@ proc eco_cell {name master_name x y pins} {
 }
 
 proc eco_connect {inst_name pin net_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
+  set inst [eco_find_inst $inst_name]
   if {$inst eq "NULL"} { error "ECO: no instance $inst_name" }
-  set net [$block findNet $net_name]
+  set net [eco_find_net $net_name]
   if {$net eq "NULL"} { error "ECO: no net $net_name" }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "ECO: no pin $inst_name/$pin" }
@@ -59,21 +78,19 @@ proc eco_connect {inst_name pin net_name} {
     $iterm disconnect
   }
   $iterm connect $net
-  dict set ::eco_changed_nets $net_name 1
+  dict set ::eco_changed_nets [$net getName] 1
 }
 
 # An added register joins the clock net of a register of its own bus, so it
 # hangs on the same leaf of the tree.
 proc eco_clock_like {inst_name neighbour_name} {
-  set block [ord::get_db_block]
-  set neighbour [$block findInst $neighbour_name]
+  set neighbour [eco_find_inst $neighbour_name]
   set clock [[$neighbour findITerm CLK] getNet]
-  [[$block findInst $inst_name] findITerm CLK] connect $clock
+  [[eco_find_inst $inst_name] findITerm CLK] connect $clock
 }
 
 proc eco_sweep {inst_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
+  set inst [eco_find_inst $inst_name]
   if {$inst eq "NULL"} { error "ECO: no instance $inst_name to sweep" }
   set outputs {}
   foreach iterm [$inst getITerms] {
