@@ -126,7 +126,10 @@ did not close:
   final          hold  fast       WNS      9.3 ps
 
 The sign-off's frozen, slack and electrical checks and its goals on this
-layout (``--only frozen,slack,electrical`` and ``--only frozen,goals``)::
+layout (``--only frozen,slack,electrical`` and ``--only frozen,goals``; frozen,
+slack and goals were run again, with the same figures, after the stage gave
+its new cells escaped flat names, which the power check needed; that layout
+is ``final.def`` md5 ``9aca4028``)::
 
   PASS  frozen       7 of 7 items passed
         note: placement: frozen.except allows 150 changes
@@ -147,6 +150,60 @@ adds buffers, and the routed wires of the spread cells came out longer than
 its estimates. The counter carry itself is not among them. The stage added
 1,299 cells (1,051 of the patch and 248 repair buffers), removed the 150
 swept gates, resized and moved no old cell, and rerouted 2,717 nets.
+
+Before and after
+----------------
+
+Release 1.0 from run 009; the ECO from the sign-off checks above, its
+``power`` and ``ir`` checks (both pass) and the own checks (``make own-checks-eco1``, the clock report on the sign-off's
+parasitics of this layout). The views check did not run, since no ECO views
+were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 009)
+     - ECO 1 layout
+   * - setup slack, SS, func and capture
+     - +40.4 ps
+     - -213.5 ps (40 endpoints in the unpacker)
+   * - setup slack, SS, shift
+     - +723.8 ps
+     - +723.8 ps
+   * - setup slack, TT and FF, func and capture
+     - met
+     - +121.4 ps (TT), +306.0 ps (FF)
+   * - hold slack, SS and TT, every mode
+     - +28.6 ps at SS
+     - +28.4 ps at SS, +15.9 ps at TT
+   * - hold slack, FF, every mode
+     - +8.2 ps
+     - +8.2 ps
+   * - insertion, func and capture, clk_core / clk_sw
+     - 257.6 / 220.0 ps
+     - 259.8 / 219.8 ps
+   * - insertion, shift, at clk_core / clk_sw registers
+     - 243.6 / 205.3 ps
+     - 245.9 / 205.2 ps
+   * - skew, clk_core / clk_sw
+     - 18.7 / 12.5 ps
+     - 19.8 / 12.5 ps
+   * - func against capture insertion
+     - 0.0 ps
+     - 0.0 ps
+   * - placed instances, SLVT share
+     - 64,207, 0.80%
+     - 65,356, 1.14%
+   * - scan chains
+     - 15 x 877 to 878, 1 x 860
+     - chain 4 one cell longer (878), every chain shifted clean
+   * - own checks (views check not run on the ECO)
+     - 9 pass
+     - 8 pass
+   * - static drop, power
+     - VDD 1.56%, VSS 1.41%, 89.5 mW
+     - VDD 1.56%, VSS 1.41%, 89.8 mW
 
 What is open
 ------------

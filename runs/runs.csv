@@ -15,4 +15,4 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 010a,2026-12-26,d8d3cb8 parent,ECO 1 stage (patch by simulated values),10.2,0.0,303.0,9.3,,0,30695.0,,310-cell patch; routed clean; sign-off slack and electrical passed; paired equivalence check: not equivalent (3 register inputs)
 010b,2026-12-26,d8d3cb8 parent,ECO 1 stage (exact cones started at their registers),-206.0,-4502.1,,9.3,,4430,30695.0,,equivalent 1220-cell patch; router did not clear its violations; WNS after repair before routing
 010c,2026-12-26,d8d3cb8,ECO 1 stage (exact cones spread along their paths),-243.3,-5478.7,302.8,9.3,,0,30695.0,,1051-cell patch; 1299 added 150 removed 0 resized 0 moved 2717 rerouted; routed netlist proved equal to the patched RTL; stage timing
-010s,2026-12-26,d8d3cb8,sign-off of 010c (frozen slack electrical goals),-213.5,-4098.0,,8.2,,0,30695.0,,frozen and electrical pass; setup fails in func and capture at SS (40 endpoints); goals fail: cells_added 1299 (max 1051) nets_rerouted 2775 (max 2002)
+010s,2026-12-26,4ddf197,sign-off of 010c (frozen slack electrical goals power ir),-213.5,-4098.0,,8.2,,0,30695.0,,frozen and electrical pass; setup fails in func and capture at SS (40 endpoints); goals fail: cells_added 1299 (max 1051) nets_rerouted 2775 (max 2002); power 89.8 mW; drop VDD 1.56% VSS 1.41%; eight own checks pass

@@ -48,7 +48,10 @@ netlist is proved equal to the patched RTL. But the routed ECO layout misses
 setup by 213.5 ps at SS in func and capture mode (the sign-off's slack check,
 run 010; 40 endpoints in the unpacker behind the copied parser logic, about
 25 cells deep), and its goals on added cells and rerouted nets fail, so it is
-not signed off. Its hold (8.2 ps at FF), electrical and frozen checks pass.
+not signed off. Its hold (8.2 ps at FF), electrical, frozen, power (89.8 mW)
+and static drop (VDD 1.56%, VSS 1.41%) checks pass, and so do the eight own
+checks that ran on it (clock insertion 259.8 ps and skew 19.8 ps on
+clk_core).
 Neither the whole sign-off of the ECO nor a clean-checkout release run was
 made. The figures below are
 release 1.0's.
