@@ -156,8 +156,9 @@ Before and after
 
 Release 1.0 from run 009; the ECO from the sign-off checks above, its
 ``power`` and ``ir`` checks (both pass) and the own checks (``make own-checks-eco1``, the clock report on the sign-off's
-parasitics of this layout). The views check did not run, since no ECO views
-were written.
+parasitics of this layout, on the layout before the name change, md5
+``ed8038ac``, whose cells and places are the same). The views check did not
+run, since no ECO views were written.
 
 .. list-table::
    :header-rows: 1
