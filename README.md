@@ -208,8 +208,8 @@ routed views. For ECO 1's configuration it runs the lock, sources and
 testbench checks on the patched copy, builds the release layout through the
 ECO stage and proves the ECO's routed netlist equal to the patched RTL. A
 patch that no longer applies or an ECO that no longer builds fails it. It
-took 31 minutes in a clean clone with an empty HOME (commit `d8d3cb8`), and
-built the same ECO layout (`final.def` md5 `ed8038ac`).
+took 30 minutes in a clean clone with an empty HOME (commit `4ddf197`), and
+built the same ECO layout as the working build (`final.def` md5 `9aca4028`).
 
     make gds views-1.0  # release 1.0: netlist to routed GDS and its views in build/views_1.0
     make eco1-gds views # ECO 1 on the routed release database, and its views in build/views
