@@ -226,10 +226,10 @@ named by stage or by the sign-off group that judges them.
      - The interface lists three outcomes of a switch reset, says that two of
        them look the same at the ports, and gives the sum rule across a switch
        reset as at most the events counted.
-     - ``+test=resets``: ``rst_sw_n`` with the frame on the port (lost) and
-       queued behind a stuck drain (kept), judged by the reference model's
-       loss prediction. The command dropped with the ingress FIFO has no
-       directed case yet.
+     - ``+test=resets``: ``rst_sw_n`` with the frame on the port (lost),
+       queued behind a stuck drain (kept), and with a read-and-clear of
+       counter 2 or 6 still in the ingress FIFO (dropped, nothing cleared),
+       judged by the reference model's loss prediction
    * - R24
      - ECO 1 review: with ``m_axis_tready`` low and a read-and-clear's frame
        in the egress FIFO behind an offered one, ``rst_core_n`` drops the
