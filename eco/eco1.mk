@@ -27,8 +27,12 @@ ECO1_SYNTH := $(ECO1_DIR)/synth
 ECO1_NETLIST := $(ECO1_SYNTH)/$(SYNTH_TOP).v
 $(ECO1_DIR)/rtl.f: $(ECO1_SRC)/applied eco/eco1_design.json
 	python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("models/")))' \
-	  eco/eco1_design.json > $@
-$(ECO1_DIR)/synth.sum: $(ECO1_DIR)/sources.sum eco/eco1_design.json tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc constraints/*.tcl) FORCE
+	  eco/eco1_design.json > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Synthesis reads only the patched RTL, so a bench change leaves it alone
+$(ECO1_DIR)/rtl_sources.sum: $(wildcard rtl/*.sv rtl/cells/*.sv rtl/mem/*.sv) $(wildcard eco/eco1_rtl.patch) FORCE
+	$(content_sum)
+$(ECO1_DIR)/synth.sum: $(ECO1_DIR)/rtl_sources.sum eco/eco1_design.json tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc constraints/*.tcl) FORCE
 	$(content_sum)
 $(ECO1_NETLIST): $(ECO1_DIR)/synth.sum $(ECO1_DIR)/rtl.f
 	$(MAKE) --no-print-directory -f tools/tools.mk synth SYNTH_DIR=$(ECO1_SYNTH) SYNTH_LIST=$(ECO1_DIR)/rtl.f
@@ -36,13 +40,13 @@ $(ECO1_NETLIST): $(ECO1_DIR)/synth.sum $(ECO1_DIR)/rtl.f
 
 # Logic patch on the release netlist
 ECO1_LIBS := $(SYNTH_LIBS)
-$(ECO1_DIR)/patch.sum: $(ECO1_DIR)/synth.sum $(FLOW_DIR)/eco.sum $(FLOW_DIR)/stitch.sum eco/eco1_endpoints.txt flow/eco_patch.py flow/netlist_logic.py FORCE
+$(ECO1_DIR)/patch.sum: $(ECO1_DIR)/synth.sum $(FLOW_DIR)/eco.sum $(FLOW_DIR)/stitch.sum flow/eco_patch.py flow/netlist_logic.py FORCE
 	$(content_sum)
 $(ECO1_DIR)/patch.tcl: $(ECO1_DIR)/patch.sum $(ECO1_NETLIST) $(FLOW_DIR)/final.v
 	@echo "== eco1 patch"
 	python3 flow/eco_patch.py --layout $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --new $(ECO1_NETLIST) \
 	  --libs $(ECO1_LIBS) --tcl $@ --report $(ECO1_DIR)/patch.json \
-	  --chains $(FLOW_DIR)/scan_chains.txt --chains-out $(ECO1_DIR)/scan_chains.txt --endpoints eco/eco1_endpoints.txt \
+	  --chains $(FLOW_DIR)/scan_chains.txt --chains-out $(ECO1_DIR)/scan_chains.txt \
 	  --netlist-out $(ECO1_DIR)/patched.v
 
 # The ECO stage on the routed release database

@@ -115,14 +115,15 @@ puts "ECO patch applied: [llength [$block getInsts]] instances"
 stage_timing_report eco1_patched {slow fast}
 
 # Timing repair with the release flow's margins. The old cells are untouchable,
-# so the repair sizes only new cells and adds buffers, moves no cell, and
-# the clock tree is left alone.
+# so the repair sizes only new cells, moves no cell, and the clock tree is
+# left alone. It adds no buffers: the patch's own gates are placed and sized
+# to meet timing, and a buffer here would be a cell outside the patch.
 set old_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $old_cells [$inst getName]]} { lappend old_insts [$inst getName] }
 }
 set_dont_touch [get_cells $old_insts]
-repair_timing -setup -setup_margin $setup_margin -sequence "size,buffer" -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -sequence "size" -skip_last_gasp
 repair_hold $eco_hold_margin
 unset_dont_touch [get_cells $old_insts]
 
@@ -144,16 +145,15 @@ set resized 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $old_cells $name]} {
     set before [dict get $old_cells $name]
     if {$before eq $now} { continue }
     if {[lindex $before 0] ne [lindex $now 0]} { incr resized }
-    if {[lrange $before 1 2] ne [lrange $now 1 2]} { incr moved }
+    # A threshold swap keeps the footprint and pins, so its wires stay
+    if {[lrange $before 1 2] eq [lrange $now 1 2]} { continue }
+    incr moved
   } else {
     incr added
   }

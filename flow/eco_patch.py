@@ -29,13 +29,14 @@ against the resynthesized one is what shows that the patch is right.
 
 import json
 import argparse
+import itertools
 import os
 import random
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_logic import Keys, Netlist, Simulator, read_liberty_functions  # noqa: E402
+from netlist_logic import Keys, Netlist, Simulator, compile_function, read_liberty_functions  # noqa: E402
 
 COUNTER_FLOP = re.compile(r"^u_config/counters\[(\d+)\]\[(\d+)\]")
 QUEUE_BIT = re.compile(r"^u_unpacker/slot\[(\d+)\]\[(\d+)\]")
@@ -455,8 +456,12 @@ def main():
             share[unit_of(name)] = share.get(unit_of(name), 0) + 1
     endpoints.sort(key=lambda item: (-share.get(unit_of(item[0]), 0), item[0], item[1]))
 
+    # The unpacker's command decode takes read-and-clear as a counter read by
+    # one term at the net that decodes opcode 2, which leaves the realignment
+    # and the parser's decisions as they are.
+    after = opcode_decode_term(patch, db_values)
+
     # Endpoints whose values already match need nothing, unless listed
-    after = db_values
     settled = set()
     for name, pin, new_net in endpoints:
         if (name, pin) not in listed and name in db.instances and after[db.instances[name][1][pin]] == new_values[new_net]:
@@ -503,6 +508,7 @@ def main():
         "cells_by_master": {},
         "rewired_pins": [list(item) for item in patch.rewired],
         "cells_swept": swept,
+        "nets_touched": len(touched_nets(patch, swept)),
     }
     for name, master, pins, unit, place in patch.added:
         report["cells_by_unit"][unit] = report["cells_by_unit"].get(unit, 0) + 1
@@ -530,12 +536,13 @@ def counter_clear_terms(patch, counters):
     """Clear of each counter as a term at each D input.
 
     Synthesis spreads a counter bit's reset and enable over one or two gates
-    in front of D, in forms that differ from bit to bit, so the clear goes in
-    after them: an AND with the counter's inverted clear at each D of bits 1
-    to 31, and at bit 0 an AO22 that takes the enable (event and no reset)
-    while the clear is on, so that an event in the cycle of the clear starts
-    the new count. The carry cells and the existing D gates stay as they are.
-    The AND takes the late carry on its faster input (A).
+    in front of D, in forms that differ from bit to bit. For bits 1 to 31 the
+    clear goes in at the early inputs of the gate in front of D where its
+    form allows (clear_early_inputs), else as an AND with the counter's
+    inverted clear at D. Bit 0 gets an AO22 that takes the enable (event and
+    no reset) while the clear is on, so that an event in the cycle of the
+    clear starts the new count. The carry cells and the existing D gates stay
+    where they are.
     """
     if not counters:
         return
@@ -568,8 +575,8 @@ def counter_clear_terms(patch, counters):
             raise RuntimeError("counter %d: the layout lacks bits %s" % (index, sorted(set(range(32)) - set(bits))))
         select = [true_bits[position] if index >> position & 1 else index_bits[position] for position in range(3)]
         patch.target = patch.locations[bits[0]]
-        clear = patch.add("AND4x1_ASAP7_75t_R", {"A": base, "B": select[0], "C": select[1], "D": select[2]}, unit, "Y")
-        keep = patch.add("INVx1_ASAP7_75t_R", {"A": clear}, unit, "Y")
+        clear = patch.add("AND4x2_ASAP7_75t_R", {"A": base, "B": select[0], "C": select[1], "D": select[2]}, unit, "Y")
+        keep = patch.add("INVx4_ASAP7_75t_R", {"A": clear}, unit, "Y")
         event = inverse(patch, flop_output(db, COUNTER_EVENTS[index]), unit)
         enable = patch.add("AND2x2_ASAP7_75t_R", {"A": event, "B": running}, unit, "Y")
         for bit in range(32):
@@ -578,16 +585,222 @@ def counter_clear_terms(patch, counters):
             old = db.instances[flop][1]["D"]
             if bit == 0:
                 term = patch.add("AO22x1_ASAP7_75t_R", {"A1": old, "A2": keep, "B1": clear, "B2": enable}, unit, "Y")
-            else:
-                term = patch.add("AND2x2_ASAP7_75t_R", {"A": old, "B": keep}, unit, "Y")
+                patch.rewired.append((flop, "D", old, term))
+                continue
+            if clear_early_inputs(patch, old, keep, clear, unit):
+                continue
+            term = patch.add("AND2x2_ASAP7_75t_R", {"A": old, "B": keep}, unit, "Y")
             patch.rewired.append((flop, "D", old, term))
 
 
+def logic_depth(patch, net):
+    """Gates between net and the nearest register, macro or port."""
+    db = patch.db
+    depth = patch.__dict__.setdefault("depth", {})
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in depth:
+            stack.pop()
+            continue
+        driver = db.driver.get(current)
+        inputs = []
+        if driver is not None and driver[0] != "=":
+            master, pins = db.instances[driver[0]]
+            info = patch.cells.get(master)
+            if info is not None and not info["sequential"] and info["outputs"].get(driver[1]) is not None:
+                inputs = [pins[item] for item in info["inputs"] if item in pins]
+        elif driver is not None:
+            inputs = [driver[1]]
+        missing = [item for item in inputs if item not in depth]
+        if missing:
+            stack.extend(missing)
+            continue
+        depth[current] = 1 + max(depth[item] for item in inputs) if inputs else 0
+        stack.pop()
+    return depth[net]
+
+
+def clear_early_inputs(patch, d_net, keep, clear, unit, level=0):
+    """Clear of a counter bit at the early inputs of the gates in front of D.
+
+    The next count arrives late on one input of the gate in front of D (the
+    carry). Where holding some of the other inputs at 0 or 1 sets the gate's
+    output to 0 whatever the rest do, those inputs take the clear instead (an
+    AND with the inverted clear, or an OR with the clear), so the carry path
+    keeps its gates and no gate is added behind it. Where the late input must
+    be held at 0 too, the same is done one gate further back, if that gate
+    drives nothing else. Counter outputs never take a clear gate, since each
+    starts carry paths. Returns False where no such inputs exist."""
+    db = patch.db
+    driver = db.driver.get(d_net)
+    if level > 2 or driver is None or driver[0] == "=" or len(db.loads.get(d_net, [])) != 1:
+        return False
+    name, output = driver
+    master, pins = db.instances[name]
+    info = patch.cells[master]
+    if info["sequential"] or info["outputs"].get(output) is None:
+        return False
+    inputs = [item for item in info["inputs"] if item in pins]
+    if len(inputs) < 2:
+        return False
+    depths = {item: logic_depth(patch, pins[item]) for item in inputs}
+    late = max(inputs, key=lambda item: depths[item])
+
+    def counter_output(net):
+        source = db.driver.get(net)
+        return source is not None and source[0] != "=" and COUNTER_FLOP.match(source[0]) is not None
+
+    others = sorted((item for item in inputs if item != late and not counter_output(pins[item])),
+                    key=lambda item: (depths[item], item))
+    function = compile_function(info["outputs"][output], info["inputs"])
+
+    def forces_zero(forced):
+        free = [item for item in inputs if item not in forced]
+        for combination in range(1 << len(free)):
+            words = [0] * len(info["inputs"])
+            for position, item in enumerate(free):
+                words[info["inputs"].index(item)] = combination >> position & 1
+            for item, value in forced.items():
+                words[info["inputs"].index(item)] = value
+            if function(words, 1):
+                return False
+        return True
+
+    def apply(forced):
+        for item, value in forced.items():
+            if value == 0:
+                term = patch.add("AND2x2_ASAP7_75t_R", {"A": pins[item], "B": keep}, unit, "Y")
+            else:
+                term = patch.add("OR2x2_ASAP7_75t_R", {"A": pins[item], "B": clear}, unit, "Y")
+            patch.rewired.append((name, item, pins[item], term))
+
+    for with_late in (False, True):
+        for size in (0, 1, 2, 3):
+            for chosen in itertools.combinations(others, size):
+                for values in itertools.product((0, 1), repeat=size):
+                    forced = dict(zip(chosen, values))
+                    if with_late:
+                        forced[late] = 0
+                    elif not forced:
+                        continue
+                    if not forces_zero(forced):
+                        continue
+                    if with_late:
+                        if not clear_early_inputs(patch, pins[late], keep, clear, unit, level + 1):
+                            return False
+                        del forced[late]
+                    apply(forced)
+                    return True
+    return False
+
+
+def header_byte_words(patch, values, byte):
+    """Words of the bits of byte `byte` of the unpacker's rotated window:
+    the queue bytes from slot slot_head, byte offset on (rotated = {buffer,
+    buffer} >> {slot_head, offset, 3'b000}), from the simulated registers.
+    Flop outputs are QN, the inverse of the stored bit."""
+    db = patch.db
+    total = WORD * PASSES
+
+    def stored(register):
+        return values[flop_output(db, register)] ^ patch.mask
+
+    head = [stored("u_unpacker/slot_head[%d]" % bit) for bit in range(2)]
+    offset = [stored("u_unpacker/offset[%d]" % bit) for bit in range(4)]
+    queue = {}
+    for name in db.instances:
+        match = QUEUE_BIT.match(name)
+        if match and int(match.group(2)) >= 7:
+            queue[(int(match.group(1)), int(match.group(2)) - 7)] = stored(name.split("$")[0])
+    if len(queue) != 4 * 128:
+        raise RuntimeError("the layout has %d of the 512 queue data registers" % len(queue))
+    words = [0] * 8
+    for position in range(total):
+        start = sum((head[bit] >> position & 1) << bit for bit in range(2)) * 16 + \
+            sum((offset[bit] >> position & 1) << bit for bit in range(4))
+        entry, within = divmod((start + byte) % 64, 16)
+        for bit in range(8):
+            words[bit] |= (queue[(entry, 8 * within + bit)] >> position & 1) << position
+    return words
+
+
+def only_net(patch, values, word, what):
+    """The one net, or the one root of a buffered net, that carries word."""
+    nets = [net for net in patch.nets_of_value.get(word, []) if patch.db.driver.get(net)]
+    roots = []
+    for net in nets:
+        name, pin = patch.db.driver[net]
+        if name != "=":
+            master, pins = patch.db.instances[name]
+            inputs = [pins[item] for item in patch.cells[master]["inputs"] if item in pins]
+            if len(inputs) == 1 and values.get(inputs[0]) == word:
+                continue
+        roots.append(net)
+    if len(roots) != 1:
+        raise RuntimeError("%s: %d nets of the layout carry it (%s)" % (what, len(roots), " ".join(sorted(roots)[:8])))
+    return roots[0]
+
+
+def opcode_decode_term(patch, values):
+    """Read-and-clear (opcode 4 on table 4) decoded as a counter read in the
+    unpacker: read_like = opcode == 2 | opcode == 4 & table == 4, where the
+    frozen RTL has opcode == 2 in read_ok, command_allowed and read_sent.
+
+    Every use of the opcode in the unpacker is a comparison with 1 or 2, so
+    the change equals taking opcode 2 for the header byte 0x44 (bits 23:16 of
+    the rotated window: opcode 4, table 4) in the decode alone, while the
+    command word itself travels on unchanged. The layout's nets of bits 23:16
+    of the window and the one net that decodes opcode 2 from them are found by
+    their simulated values; each load of that net then takes
+    (opcode == 2) | (byte == 0x44) from one new gate. The equivalence check of the patched netlist against the
+    resynthesized one is what proves these nets right.
+    Returns the simulated values of the layout with the term in."""
+    db = patch.db
+    if "u_unpacker/eco1_decode" in patch.resolved:
+        return values
+    bits = header_byte_words(patch, values, 2)
+    window = [only_net(patch, values, word, "window bit %d" % (16 + index)) for index, word in enumerate(bits)]
+    ones = patch.mask
+    opcode_two = ~bits[7] & ~bits[6] & bits[5] & ~bits[4] & ones
+    read_clear = ones
+    for index in range(8):
+        read_clear &= bits[index] if 0x44 >> index & 1 else ~bits[index]
+    decode = only_net(patch, values, opcode_two, "opcode 2 decode")
+    loads = list(db.loads.get(decode, []))
+    unit = "u_unpacker"
+    name, pin = db.driver[decode]
+    patch.target = patch.locations[name]
+    # The decode gate's own product term and 0x44 (zeros: bits 23, 21, 19
+    # and 20, 17, 16; ones: bits 22 and 18) in one AO33 where the decode is
+    # an AND3, so that opcode 2 passes no more gates than before; else an
+    # AO21 behind it
+    high_zeros = patch.add("NOR3x1_ASAP7_75t_R", {"A": window[7], "B": window[5], "C": window[3]}, unit, "Y")
+    low_zeros = patch.add("NOR3x1_ASAP7_75t_R", {"A": window[4], "B": window[1], "C": window[0]}, unit, "Y")
+    ones_net = patch.add("AND2x2_ASAP7_75t_R", {"A": window[6], "B": window[2]}, unit, "Y")
+    master, pins = db.instances[name]
+    if re.match(r"^AND3x", master) and pin == "Y":
+        term = patch.add("AO33x2_ASAP7_75t_R", {"A1": pins["A"], "A2": pins["B"], "A3": pins["C"],
+                                               "B1": high_zeros, "B2": low_zeros, "B3": ones_net}, unit, "Y")
+    else:
+        read_clear_net = patch.add("AND3x1_ASAP7_75t_R", {"A": high_zeros, "B": low_zeros, "C": ones_net}, unit, "Y")
+        term = patch.add("OR2x2_ASAP7_75t_R", {"A": decode, "B": read_clear_net}, unit, "Y")
+    for load, pin in loads:
+        patch.rewired.append((load, pin, decode, term))
+    patch.resolved["u_unpacker/eco1_decode"] = term
+    simulator = Simulator(db, patch.cells, WORD * PASSES)
+    return simulator.update(values, {decode: values[decode] | read_clear}, ones)
+
+
 def flop_output(db, register):
-    for name, (master, pins) in db.instances.items():
-        if name.startswith(register + "$") or name == register:
-            return pins["QN"]
-    raise RuntimeError("register %s is not in the layout" % register)
+    if not hasattr(db, "register_names"):
+        db.register_names = {}
+        for name in db.instances:
+            db.register_names.setdefault(name.split("$")[0], name)
+    name = db.register_names.get(register)
+    if name is None:
+        raise RuntimeError("register %s is not in the layout" % register)
+    return db.instances[name][1]["QN"]
 
 
 def inverse(patch, net, unit):
@@ -734,6 +947,20 @@ def write_netlist(patch, swept, added_registers, source, path):
 
 def tcl_word(text):
     return "{" + text + "}"
+
+
+def touched_nets(patch, swept):
+    """Nets that the patch creates or whose pins it changes: every net on a
+    new cell, both nets of a rewired pin, and the inputs of a swept gate."""
+    nets = set()
+    for name, master, pins, unit, place in patch.added:
+        nets.update(pins.values())
+    for name, pin, old_net, new_net in patch.rewired:
+        nets.update((old_net, new_net))
+    for name in swept:
+        master, pins = patch.db.instances[name]
+        nets.update(net for pin, net in pins.items() if pin not in patch.cells[master]["outputs"])
+    return nets
 
 
 def write_tcl(patch, swept, added_registers, path):
