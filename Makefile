@@ -180,12 +180,18 @@ ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 
 # Everything from the checkout to GDS for release 1.0 and for ECO 1, then the whole
 # sign-off of each and our own checks on each layout and its views
+# The two sign-off runs go side by side on 7 cores each, with their logs in build/.
+# ECO1_SIGNOFF_ARGS adds to the ECO's run alone (--record for its first release).
 SIGNOFF_ARGS ?=
+ECO1_SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds
 	$(MAKE) --no-print-directory views-1.0
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_eco1
+	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
+	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
+	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
+	second=$$?; wait $$first; first=$$?; \
+	cat build/signoff.log build/signoff_eco1.log; test $$first -eq 0 && test $$second -eq 0
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco1
 
