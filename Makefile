@@ -24,7 +24,7 @@ export FLOW_DIR PLATFORM_DIR FLOW_SDC NETLIST
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views \
+.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 \
   signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-cases ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -252,6 +252,16 @@ doc/images/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl scripts/
 	test -s $(PICTURE_DIR)/layout_full.png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_full.png -rd target=$@ \
 	  -r scripts/layout_picture.py
+
+# The ECO's layout, its new cells in red
+picture-eco1: doc/images/layout_eco1.png
+doc/images/layout_eco1.png: $(ECO1_FLOW)/final.def scripts/layout_picture.tcl scripts/layout_picture.py
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/layout_eco1_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture_eco1.log 2>&1
+	test -s $(PICTURE_DIR)/layout_eco1_full.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_eco1_full.png -rd target=$@ \
+	  -rd marks=$< -rd mark_name=eco1_ -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design
 check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt
