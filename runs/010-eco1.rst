@@ -11,6 +11,9 @@ built or signed off from a clean checkout.
 Release 1.0 itself was rebuilt by ``make gds`` in a new build folder and came
 out the same as run 009 (``final.def`` md5 ``a667f6e1``).
 
+Run 011 replaced the patch of this run by one of 528 cells, which met
+timing; the open items at the end of this record are those of this run.
+
 The change
 ----------
 

@@ -30,7 +30,7 @@ layout and views, and every own check failed its bad case. The pending list
 is empty. Since run 008 the layout has not changed (`final.def` md5
 `a667f6e1`); the testbench, the own checks and the views have.
 
-## ECO 1 and release 1.1 (in progress)
+## ECO 1 and release 1.1 (not out)
 
 ECO 1 adds a read-and-clear command for the event counters (opcode 4 on
 table 4, specified in `doc/specification.rst` and `doc/interface.rst`). It
@@ -40,21 +40,28 @@ make to a copy in `build/eco1/src`, `flow/eco_patch.py` makes the logic patch
 from the release netlist and the resynthesized one, `flow/eco1.tcl` applies
 it on the routed database, and `signoff/mirandela_pre_eco1.toml` signs it off
 with the same locked limits and a `[frozen]` table. Run 010
-(`runs/010-eco1.rst`) records the trials.
+(`runs/010-eco1.rst`) records the first trials, run 011
+(`runs/011-release-1.1.rst`) the patch that closed timing and the sign-off.
 
-Release 1.1 is not out. The ECO's patched testbench passes its 12 runs on the
-patched RTL with the bench figures of release 1.0, and the ECO's routed
-netlist is proved equal to the patched RTL. But the routed ECO layout misses
-setup by 213.5 ps at SS in func and capture mode (the sign-off's slack check,
-run 010; 40 endpoints in the unpacker behind the copied parser logic, about
-25 cells deep), and its goals on added cells and rerouted nets fail, so it is
-not signed off. Its hold (8.2 ps at FF), electrical, frozen, power (89.8 mW)
-and static drop (VDD 1.56%, VSS 1.41%) checks pass, and so do the eight own
-checks that ran on it (clock insertion 259.8 ps and skew 19.8 ps on
-clk_core).
-Neither the whole sign-off of the ECO nor a clean-checkout release run was
-made. The figures below are
-release 1.0's.
+![ECO 1's routed layout with the patch's 527 new gates in red](doc/images/layout_eco1.png)
+
+The patch is 528 cells: one gate in the unpacker's opcode decode takes
+read-and-clear as a counter read (4 cells), the container manager replies to
+it (6 cells, with the added register), and the configuration unit clears
+each counter at the early inputs of its D gates (518 cells). It is proved
+equal to the patched RTL, before and after the layout stage. The stage adds
+no buffer and moves no old cell; two old cells change threshold.
+
+Release 1.1 is not out, because one sign-off item is open. The whole
+sign-off of the ECO on the working build (run 011, commit `72adc7b`) passed
+28 checks, among them setup (+17.2 ps at SS in func and capture, against
++40.4 ps in release 1.0), hold (+8.2 ps at FF), frozen, drc, lvs, gatesim,
+mutants, power (89.5 mW) and static drop (VDD 1.56%, VSS 1.41%), and all
+nine own checks passed on the ECO's layout and views. Its goal on rerouted
+nets fails: 874 against a bound of 829, the patch's own nets, since the
+router moved 45 nets beside the patch's wires and the stage moves none with
+an empty patch (pending in `tb/pending`). The record check had no figures of
+the new configuration yet.
 
 Each release builds by make from this checkout: `make gds views-1.0` builds
 release 1.0 exactly (`final.def` md5 `a667f6e1`, rebuilt so at the start of
@@ -72,8 +79,10 @@ place, power, connect, time and test the block.
 
 ## Targets and results
 
-Figures come from run 009 on a clean checkout of `ac21dc5`, unless a row
-names another source. Timing through the SRAMs rests on their typical-only
+Figures come from run 009 on a clean checkout of `ac21dc5` (release 1.0),
+unless a row names another source. ECO 1's figures, from run 011, are in
+that run's before-and-after table; they meet every target below, setup with
++17.2 ps at SS. Timing through the SRAMs rests on their typical-only
 models with a 10% derate, so those paths and the macro power are estimates.
 
 | Target | Required | Measured | Source |
@@ -113,20 +122,15 @@ report of run 009:
 
 ## Still open or weak
 
-- ECO 1: the routed layout misses setup by 213.5 ps at sign-off (pending
-  rows in `tb/pending`) on the unpacker's parse pointer, offset and slot
-  counters, through the copied
-  realignment and decode logic; the patch is 1,051 cells, large for the
-  change, because synthesis folds the command decode into the realignment
-  multiplexers. A smaller patch chosen by simulated values alone (310 cells,
-  timing met) was proved wrong by the equivalence check. No whole sign-off,
-  views, own checks or release run on the ECO. The goals fail: 1,299 cells
-  added against 1,051 and 2,775 nets rerouted against 2,002, because the
-  repair adds 248 buffers on the patch's paths. The counter-clear terms add an AND at each
-  counter's D (flow setup on the carry path +31.2 to about +10 ps).
-- ECO 1 review rows R22 to R27 are in the review table; the switch-reset
-  outcome where the read-and-clear command is dropped with the ingress FIFO
-  has no directed test.
+- ECO 1: the goal on rerouted nets fails (874 against 829, pending): the
+  router moves 45 nets beside the patch's wires by a track or a via, seven
+  of them for the two threshold swaps, and the bound has no term for them.
+  So release 1.1 is neither signed off nor out, and `runs/signoff.csv` has
+  no figures of the ECO's configuration from a release run.
+- ECO 1's setup slack at SS is +17.2 ps against release 1.0's +40.4 ps. The
+  counters' clear gates load nets that the carry network shares; keeping
+  them off those nets put about 170 bits back to a gate behind the carry,
+  which was worse.
 
 - The placed design has 64,207 instances against the planned 48,000, at the
   lowest container count accepted (24). The per-slot state (tail rows, frame
@@ -168,11 +172,13 @@ report of run 009:
   up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
 Closed since release 1.0: the specification and interface of read-and-clear
-(reviewed, R22 to R27), the RTL and testbench patches with coverage and
-mutants on the patched RTL, the ECO's sign-off configuration, logic patch,
-layout stage and equivalence proofs, the own checks on either layout with
-the clock report timed by the layout tool, the hold-padding finding of the
-release ECO stage, and the measured floorplan document.
+(reviewed, R22 to R27, each with a directed test), the RTL and testbench
+patches with coverage and mutants on the patched RTL, the ECO's sign-off
+configuration, logic patch (528 cells), layout stage, views and equivalence
+proofs, the ECO's timing (every slack item at every mode and corner), the
+own checks on either layout with the clock report timed by the layout tool,
+the hold-padding finding of the release ECO stage, and the measured
+floorplan document.
 
 Closed in release 1.0: the specification, the reference model and the
 testbench (12 runs, test mode and every reset crossing cycle included), the
@@ -208,14 +214,17 @@ routed views. For ECO 1's configuration it runs the lock, sources and
 testbench checks on the patched copy, builds the release layout through the
 ECO stage and proves the ECO's routed netlist equal to the patched RTL. A
 patch that no longer applies or an ECO that no longer builds fails it. It
-took 30 minutes in a clean clone with an empty HOME (commit `4ddf197`), and
-built the same ECO layout as the working build (`final.def` md5 `9aca4028`).
+took 39 minutes in a clean clone with an empty HOME (commit `e8bb599`, beside
+a whole sign-off run), and built the same ECO layout as the working build
+(`final.def` md5 `fd1ea5d1`).
 
     make gds views-1.0  # release 1.0: netlist to routed GDS and its views in build/views_1.0
     make eco1-gds views # ECO 1 on the routed release database, and its views in build/views
-    make signoff        # the same, then the whole sign-off, compared with runs/signoff.csv,
-                        # and the own checks (SIGNOFF_ARGS=--release for the release bars,
-                        # SIGNOFF_ARGS=--record to renew runs/signoff.csv)
+    make signoff        # the same, then the whole sign-off of both, side by side and compared
+                        # with runs/signoff.csv, and the own checks (SIGNOFF_ARGS=--release for
+                        # the release bars, SIGNOFF_ARGS=--record to renew runs/signoff.csv,
+                        # ECO1_SIGNOFF_ARGS for the ECO's run alone)
+    make picture-eco1   # doc/images/layout_eco1.png, the ECO's layout with its new cells marked
     make own-checks     # the project's own checks on release 1.0's layout and views
     make own-checks-eco1  # the same on the ECO's layout, its views and the patched RTL
     make check-cases    # every own check on its bad case
@@ -242,5 +251,5 @@ runs each step.
 | `scripts/` | the floorplan check, the own sign-off checks, the report excerpts and the layout picture |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
-| `eco/` | ECO 1: the RTL and testbench patches, its design file, the listed endpoints and its make rules |
+| `eco/` | ECO 1: the RTL and testbench patches, its design file, its make rules and the generator of its frozen exceptions and goals |
 | `doc/`, `runs/` | documents and run records |
