@@ -951,10 +951,13 @@ def tcl_word(text):
 
 def touched_nets(patch, swept):
     """Nets that the patch creates or whose pins it changes: every net on a
-    new cell, both nets of a rewired pin, and the inputs of a swept gate."""
+    new cell, the clock net that an added register joins, both nets of a
+    rewired pin, and the inputs of a swept gate."""
     nets = set()
     for name, master, pins, unit, place in patch.added:
         nets.update(pins.values())
+        if name in patch.registers:
+            nets.add(patch.db.instances[clock_neighbour(patch, name)][1]["CLK"])
     for name, pin, old_net, new_net in patch.rewired:
         nets.update((old_net, new_net))
     for name in swept:
