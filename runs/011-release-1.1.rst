@@ -70,7 +70,7 @@ The patch
        at the counters' D gates
    * - total
      - 528
-     - 3 gates swept, 491 pins rewired, 829 nets created or with changed pins
+     - 3 gates swept, 491 pins rewired, 830 nets created or with changed pins
 
 Both the patched netlist and the routed one were proved equal to the
 resynthesized netlist register by register (paired, strict), and that one to
@@ -129,26 +129,61 @@ patch's own figures come from ``flow/eco_patch.py``'s report, and
 ``except`` list:
 
 - ``cells_added`` at most 528, the patch's cells. The stage added 528.
-- ``nets_rerouted`` at most 829, the nets that the patch creates or whose
-  pins it changes (every net on a new cell, both nets of each rewired pin,
-  the inputs of the swept gates). The sign-off counted 874.
+- ``nets_rerouted`` at most 830, the nets that the patch creates or whose
+  pins it changes (every net on a new cell, the clock net that the added
+  register joins, both nets of each rewired pin, the inputs of the swept
+  gates). The sign-off counted 874. The first bound, 829, left out the clock
+  net; the patch script counts it now.
 
-The 45 nets between the two are the router's. A comparison of the routes of
+The 44 nets between the two are the router's. A comparison of the routes of
 release 1.0 and of the ECO, net by net, gives 299 old nets whose pins
-changed, 528 new ones, 3 removed and 45 whose pins are the same but whose
+changed, 528 new ones, 3 removed and 44 whose pins are the same but whose
 wires moved, mostly by one track or one via next to a new wire (for example
-``u_config/_0085_``, whose M2 to M4 via stack moved 72 nm). Seven of the 45
+``u_config/_0085_``, whose M2 to M4 via stack moved 72 nm). Seven of the 44
 belong to the two cells that changed threshold: the layout tool takes off
 the wires of every net whose pins change in an incremental session
 (GRT-1278), although a threshold swap keeps the pins where they are. An
 empty patch gives the router nothing to route, so the derivation has no term
 for these moves; the goal fails by that much and is listed in ``tb/pending``.
 
-Three trials on the routed stage did not remove them: padding the new cells
-by a site on each side (32 moved nets, setup 4.0 ps in the stage's timing),
-holding every other net with ``set_dont_touch`` or ``-first_nets`` (no
-change), and marking every other net special for the route, which held them
-but left the seven nets of the threshold swaps open and four violations.
+Trials on the routed stage, each judged by the same net-by-net comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Old nets moved
+     - Stage setup
+   * - the stage as run (threshold swaps before routing)
+     - 44
+     - +7.2 ps
+   * - new cells padded by a site on each side
+     - 31
+     - +4.0 ps
+   * - every other net under ``set_dont_touch``, or given as ``-first_nets``
+     - 44
+     - +7.2 ps
+   * - every other net marked special for the route, threshold swaps before
+       routing
+     - 1, and the 7 nets of the swaps left open
+     - 
+   * - every other net special for a first route, then a second route with
+       them unmarked; threshold swaps after routing (they keep the wires)
+     - 1
+     - +10.8 ps
+   * - the same with the new cells padded
+     - 1 (the sign-off's frozen check: 831 rerouted nets)
+     - +13.4 ps
+
+Holding the old nets as special nets while the patch's nets are routed, and
+swapping thresholds after the route, where the layout tool keeps the wires,
+takes the moved nets from 44 to 1 and gains 3.6 ps. The one left is
+``u_containers/_28886_``, whose M2 wire runs over the pins of a new AO32 that
+two of the patch's nets reach: the first route left an end-of-line spacing
+violation there, which the second route cleared by moving it. This form was
+not adopted in this run, since it still misses the bound by one net and came
+too late for a whole sign-off; placing new cells off the old wires that
+cover their pins is what it still needs.
 
 Sign-off of the working build
 -----------------------------
@@ -164,7 +199,7 @@ checks and the views::
     PASS  mutants      2 of 2 items passed
     PASS  drc          3 of 3 items passed
     FAIL  goals        4 of 5 items passed
-          fail nets_rerouted: 874 (at most 829)
+          fail nets_rerouted: 874 (at most 829, the first bound)
     ERROR record       0 of 1 items passed
     SIGNOFF FAIL mirandela_pre_eco1 (not signed off): 28 passed; failed: goals, record;
           not applicable: antenna, rebuilt, levels, faults

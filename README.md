@@ -58,8 +58,8 @@ sign-off of the ECO on the working build (run 011, commit `72adc7b`) passed
 +40.4 ps in release 1.0), hold (+8.2 ps at FF), frozen, drc, lvs, gatesim,
 mutants, power (89.5 mW) and static drop (VDD 1.56%, VSS 1.41%), and all
 nine own checks passed on the ECO's layout and views. Its goal on rerouted
-nets fails: 874 against a bound of 829, the patch's own nets, since the
-router moved 45 nets beside the patch's wires and the stage moves none with
+nets fails: 874 against a bound of 830, the patch's own nets, since the
+router moved 44 nets beside the patch's wires and the stage moves none with
 an empty patch (pending in `tb/pending`). The record check had no figures of
 the new configuration yet.
 
@@ -122,8 +122,8 @@ report of run 009:
 
 ## Still open or weak
 
-- ECO 1: the goal on rerouted nets fails (874 against 829, pending): the
-  router moves 45 nets beside the patch's wires by a track or a via, seven
+- ECO 1: the goal on rerouted nets fails (874 against 830, pending): the
+  router moves 44 nets beside the patch's wires by a track or a via, seven
   of them for the two threshold swaps, and the bound has no term for them.
   So release 1.1 is neither signed off nor out, and `runs/signoff.csv` has
   no figures of the ECO's configuration from a release run.
