@@ -127,9 +127,6 @@ repair_timing -setup -setup_margin $setup_margin -sequence "size" -skip_last_gas
 repair_hold $eco_hold_margin
 unset_dont_touch [get_cells $old_insts]
 
-# What the new cells and buffers leave is taken by threshold swaps of old cells,
-# which keep their footprint and place.
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
 stage_timing_report eco1_repaired {slow fast}
 
 # Legalize the new cells, with every old one locked
@@ -140,31 +137,17 @@ foreach inst [$block getInsts] {
 adopt_fenced_cells
 detailed_placement
 set touched {}
-set added 0
-set resized 0
-set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $old_cells $name]} {
     set before [dict get $old_cells $name]
-    if {$before eq $now} { continue }
-    if {[lindex $before 0] ne [lindex $now 0]} { incr resized }
-    # A threshold swap keeps the footprint and pins, so its wires stay
-    if {[lrange $before 1 2] eq [lrange $now 1 2]} { continue }
-    incr moved
-  } else {
-    incr added
+    if {[lrange $before 1 2] eq [$inst getLocation]} { continue }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
   }
-}
-set removed 0
-dict for {name entry} $old_cells {
-  if {[$block findInst $name] eq "NULL" && ![string match *FILLER* [lindex $entry 0]]} { incr removed }
 }
 
 # Nets whose pins changed in the patch, besides those of new and moved cells
@@ -177,26 +160,123 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-set report [open $eco_dir/eco1_changes.txt w]
-puts $report "cells added $added"
-puts $report "cells removed $removed"
-puts $report "cells resized $resized"
-puts $report "cells moved $moved"
-puts $report "nets rerouted [dict size $touched]"
-close $report
-puts [exec cat $eco_dir/eco1_changes.txt]
 
-# Route and fill
+# Route the patch's nets with every other net held as a special net, which
+# keeps its wires, so that the router makes room only among the patch's own
+# nets. Where the held wires leave no way into a new cell's pins, that cell
+# moves to other free sites and its nets are routed again.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched [$net getName]]} { continue }
+  $net setSpecial
+  lappend held $net
+}
+detailed_route -output_drc $eco_dir/eco1_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+proc eco_markers {path} {
+  set boxes {}
+  if {![file exists $path]} { return $boxes }
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  return $boxes
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set markers [eco_markers $eco_dir/eco1_drc.rpt]
+  if {![llength $markers]} { break }
+  set movers {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]]} { continue }
+    set box [$inst getBBox]
+    set x1 [expr {[$block dbuToMicrons [$box xMin]] - 0.3}]
+    set y1 [expr {[$block dbuToMicrons [$box yMin]] - 0.3}]
+    set x2 [expr {[$block dbuToMicrons [$box xMax]] + 0.3}]
+    set y2 [expr {[$block dbuToMicrons [$box yMax]] + 0.3}]
+    foreach marker $markers {
+      lassign $marker marker_x1 marker_y1 marker_x2 marker_y2
+      if {$marker_x2 >= $x1 && $marker_x1 <= $x2 && $marker_y2 >= $y1 && $marker_y1 <= $y2} {
+        lappend movers $inst
+        break
+      }
+    }
+  }
+  puts "ECO route round $round: [llength $markers] violations, moving [lmap inst $movers {$inst getName}]"
+  if {![llength $movers]} { break }
+
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  set blockages {}
+  foreach inst $movers {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $movers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  detailed_route -output_drc $eco_dir/eco1_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+foreach net $held { $net clearSpecial }
+
+# Anything the held route left is mended with every net free
 detailed_route -output_drc $eco_dir/eco1_drc.rpt -droute_end_iter $route_iterations -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage final {odb def v}
-
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/final.spef
 read_spef $eco_dir/final.spef
 read_sdc $::env(FLOW_SDC)
+
+# What the patch's gates leave is taken by threshold swaps of old cells. A
+# swap keeps the footprint and pins, and after the route the layout tool
+# keeps its wires too (inside an incremental session it would take them off).
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *FILLER* [[$inst getMaster] getName]]} { continue }
+  if {![dict exists $old_cells $name]} {
+    incr added
+    continue
+  }
+  set before [dict get $old_cells $name]
+  if {[lindex $before 0] ne [[$inst getMaster] getName]} { incr resized }
+  if {[lrange $before 1 2] ne [$inst getLocation]} { incr moved }
+}
+set removed 0
+dict for {name entry} $old_cells {
+  if {[$block findInst $name] eq "NULL" && ![string match *FILLER* [lindex $entry 0]]} { incr removed }
+}
+set report [open $eco_dir/eco1_changes.txt w]
+puts $report "cells added $added"
+puts $report "cells removed $removed"
+puts $report "cells resized $resized"
+puts $report "cells moved $moved"
+puts $report "nets with new or changed pins [dict size $touched]"
+close $report
+puts [exec cat $eco_dir/eco1_changes.txt]
+
+save_stage final {odb def v}
 stage_timing_report final {slow fast}
 report_design_area
