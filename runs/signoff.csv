@@ -18,3 +18,22 @@ mirandela_pre,setup_slack_ns,0.040361
 mirandela_pre,synth_cells,54230
 mirandela_pre,timed_endpoints,102961
 mirandela_pre,wire_length_um,542557
+mirandela_pre_eco1,bench_egress_gbps,80
+mirandela_pre_eco1,bench_ingress_gbps,80
+mirandela_pre_eco1,bench_pdu_beats_per_cycle,1
+mirandela_pre_eco1,bench_rules_per_cycle,0.9977
+mirandela_pre_eco1,bench_workload_end_ns,11705.2
+mirandela_pre_eco1,bench_workload_start_ns,2105.2
+mirandela_pre_eco1,cell_area_um2,9867.48
+mirandela_pre_eco1,core_area_um2,30695
+mirandela_pre_eco1,die_area_um2,32271.5
+mirandela_pre_eco1,excepted_endpoints,28360
+mirandela_pre_eco1,exceptions,22
+mirandela_pre_eco1,hold_slack_ns,0.008232
+mirandela_pre_eco1,max_delays_ns,42.6
+mirandela_pre_eco1,period_ns,1
+mirandela_pre_eco1,power_mw,89.4659
+mirandela_pre_eco1,setup_slack_ns,0.019395
+mirandela_pre_eco1,synth_cells,54296
+mirandela_pre_eco1,timed_endpoints,102968
+mirandela_pre_eco1,wire_length_um,550104
