@@ -28,9 +28,9 @@ with it: that chain is one cell longer, and the cells behind the new one
 hold the other polarity. The SDCs keep every budget of release 1.0. Only the
 register that the clk_core and clk_shift port budgets refer to
 (``-reference_pin``, the register at the mean clock arrival) is another one
-in the ECO's layout (``u_containers/queue_fill_q[6][7]`` in func and
-capture, ``u_containers/timer_q[7][2]`` in shift), since the added register
-and the new loads moved the mean. ``make check-views`` reads the ECO's views
+in the ECO's layout (``u_containers/p9_command_q[5]`` in func and
+capture, ``u_containers/queue_blocks_q[6][17]`` in shift), since the added
+register and the new loads moved the mean. ``make check-views`` reads the ECO's views
 back against its layout with the same 93 items as release 1.0's (run 011).
 
 .. list-table::

@@ -3,8 +3,8 @@ Run 011: ECO 1 closed, and release 1.1
 
 Run 010 left ECO 1 with a patch of 1,051 cells that missed setup by 213.5 ps
 in the unpacker. This run replaces the unpacker's part of the patch by one
-term at the opcode decode, moves the counters' clear off the carry paths, and
-signs the ECO off.
+term at the opcode decode, moves the counters' clear off the carry paths,
+routes the patch without moving old wires, and releases the result as 1.1.
 
 The unpacker's decode
 ---------------------
@@ -79,43 +79,58 @@ the patched RTL (``make eco1-equivalence``).
 The layout stage
 ----------------
 
-The stage is that of run 010 with one change: the setup repair only sizes
-(``-sequence size``). With the old cells untouchable it found nothing to size
-among the new ones, and the threshold swap that follows changed two old
-cells on the unpacker's path from RVT to LVT (``_5421_``, a rotation
-multiplexer, and ``_8123_``, the inverter behind the decode), in place. No
-buffer was added, so the cells added are exactly the patch's. Hold needed no
-repair.
+The stage is that of run 010 with three changes:
+
+- The setup repair only sizes (``-sequence size``). With the old cells
+  untouchable it found nothing to size among the new ones, and no buffer
+  was added, so the cells added are exactly the patch's. Hold needed no
+  repair.
+- The patch's nets are routed while every other net is held as a special
+  net, which keeps its wires, so the router makes room only among the
+  patch's own nets. Where the held wires leave no way into a new cell's
+  pins, that cell moves to other free sites and is routed again: one AO32
+  of the reply decode (``u_containers/eco1_cell_12``), under an M2 wire of
+  ``u_containers/_28886_``, moved once. A last route with every net free
+  found nothing to mend.
+- The threshold swaps of old cells follow the route. A swap keeps the
+  footprint and pins, and after the route the layout tool keeps the wires;
+  inside the incremental session it had taken off the wires of the seven
+  nets of the first two swaps. Four old cells went from RVT to LVT: a
+  rotation multiplexer of the unpacker (``_5421_``) and three gates of
+  counter 7's carry (``u_config/_2261_``, ``_2262_``, ``_2403_``).
 
 ::
 
   eco1_before    setup clk_core   WNS     31.2 ps
   eco1_patched   setup clk_core   WNS     -7.0 ps  failing endpoints      4
-  eco1_repaired  setup clk_core   WNS     10.8 ps  failing endpoints      0
-  final          setup clk_core   WNS      7.2 ps  failing endpoints      0
+  final          setup clk_core   WNS     10.8 ps  failing endpoints      0
   final          hold  fast       WNS      9.3 ps
-  cells added 528, removed 3, resized 2, moved 0, nets rerouted 826; 0 router violations
+  cells added 528, removed 3, resized 4, moved 0; 0 router violations
 
-The stage took 60 seconds, and the patch script 5 minutes (``final.def`` md5
-``fd1ea5d1``). In the stage's timing the worst path runs from the unpacker's
-window through the new AO33 to ``parse_pointer[2]``.
+The stage took 282 seconds, and the patch script 5 minutes (``final.def``
+md5 ``09dd17c0``). The first form of the stage in this run (swaps before the
+route, every net free for the router) gave the same cells, setup +7.2 ps in
+the stage's timing and 44 old nets moved by the router (``final.def`` md5
+``fd1ea5d1``); the goals section below tells how that was found.
 
 What limits the counters
 ------------------------
 
-At sign-off the worst setup path is again a counter carry, now of counter 7
-(``counters[7][3]`` to ``counters[7][31]``, +17.2 ps), which had +50.6 ps in
-release 1.0. No new gate is on it. It lost the time to new loads: the clear
-gates of the higher bits take some of their early inputs from nets that the
-carry network shares, and on this path one NAND2 output went from 2.6 to
-5.0 fF (9 ps) and another net from 1.1 to 2.2 fF, with a picosecond or two on
-most other stages. Two trials kept the clear off the shared carry nets, all
-of them and those three or more gates deep. Each sent about 170 of the 248
-bits back to an AND at D, and the stage's timing before repair fell to
--30.8 ps on the counters, against -7.0 ps (on the unpacker) for the form
-kept. Sizing the loaded carry gates would win some of it back, but the stage
-leaves old cells as they are except for threshold swaps, and it swaps only on
-paths under the 10 ps margin in its own timing, which these are not.
+At sign-off the worst setup path is again the carry of counter 3
+(``counters[3][3]`` to ``counters[3][31]``), release 1.0's worst path, with
++19.4 ps against +40.4 ps. No new gate is on it. It lost the time to new
+loads: the clear gates of the higher bits take some of their early inputs
+from nets that the carry network shares, and on this path six of the carry's
+nets carry 0.2 to 0.6 fF more, each stage 1.5 to 2.5 ps slower, with a
+picosecond or less on most of the others. (With the first form of the stage
+the worst was counter 7's carry, +17.2 ps; two of the threshold swaps now
+sit on it.) Two trials kept the clear off the shared carry nets, all of them
+and those three or more gates deep. Each sent about 170 of the 248 bits back
+to an AND at D, and the stage's timing before repair fell to -30.8 ps on the
+counters, against -7.0 ps (on the unpacker) for the form kept. Sizing the
+loaded carry gates would win some of it back, but the stage changes old cells
+only by threshold swaps, and only on paths under the 10 ps margin in its own
+timing.
 
 Goals and their bounds
 ----------------------
@@ -128,25 +143,24 @@ patch's own figures come from ``flow/eco_patch.py``'s report, and
 ``eco/frozen_except.py`` writes them into the configuration with the
 ``except`` list:
 
-- ``cells_added`` at most 528, the patch's cells. The stage added 528.
+- ``cells_added`` at most 528, the patch's cells. The stage adds 528.
 - ``nets_rerouted`` at most 830, the nets that the patch creates or whose
-  pins it changes (every net on a new cell, the clock net that the added
-  register joins, both nets of each rewired pin, the inputs of the swept
-  gates). The sign-off counted 874. The first bound, 829, left out the clock
-  net; the patch script counts it now.
+  pins it changes: every net on a new cell, the clock net that the added
+  register joins, both nets of each rewired pin, and the inputs of the swept
+  gates. The sign-off counts 830.
 
-The 44 nets between the two are the router's. A comparison of the routes of
-release 1.0 and of the ECO, net by net, gives 299 old nets whose pins
-changed, 528 new ones, 3 removed and 44 whose pins are the same but whose
-wires moved, mostly by one track or one via next to a new wire (for example
-``u_config/_0085_``, whose M2 to M4 via stack moved 72 nm). Seven of the 44
-belong to the two cells that changed threshold: the layout tool takes off
-the wires of every net whose pins change in an incremental session
-(GRT-1278), although a threshold swap keeps the pins where they are. An
-empty patch gives the router nothing to route, so the derivation has no term
-for these moves; the goal fails by that much and is listed in ``tb/pending``.
-
-Trials on the routed stage, each judged by the same net-by-net comparison:
+The first form of the stage missed the second bound. Its sign-off counted
+874 rerouted nets against 829 (the first bound, which left out the clock
+net). A comparison of the routes of release 1.0 and of the ECO, net by net,
+gave 299 old nets whose pins changed, 528 new ones, 3 removed and 44 whose
+pins were the same but whose wires had moved, mostly by one track or one via
+next to a new wire (for example ``u_config/_0085_``, whose M2 to M4 via
+stack moved 72 nm). Seven of the 44 belonged to the two cells that changed
+threshold inside the incremental session, where the layout tool takes off the
+wires of every net whose pins change (GRT-1278). An empty patch gives the
+router nothing to route, so the derivation has no term for such moves, and
+the stage was changed to make none. The trials, each judged by the same
+net-by-net comparison:
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +168,7 @@ Trials on the routed stage, each judged by the same net-by-net comparison:
    * - Trial
      - Old nets moved
      - Stage setup
-   * - the stage as run (threshold swaps before routing)
+   * - first form (threshold swaps before the route, every net free)
      - 44
      - +7.2 ps
    * - new cells padded by a site on each side
@@ -163,37 +177,29 @@ Trials on the routed stage, each judged by the same net-by-net comparison:
    * - every other net under ``set_dont_touch``, or given as ``-first_nets``
      - 44
      - +7.2 ps
-   * - every other net marked special for the route, threshold swaps before
-       routing
+   * - every other net special for the route, swaps before it
      - 1, and the 7 nets of the swaps left open
      - 
-   * - every other net special for a first route, then a second route with
-       them unmarked; threshold swaps after routing (they keep the wires)
-     - 1
+   * - every other net special for a first route, then a route with every
+       net free; swaps after the route
+     - 1 (``u_containers/_28886_``; frozen count 831)
      - +10.8 ps
-   * - the same with the new cells padded
-     - 1 (the sign-off's frozen check: 831 rerouted nets)
-     - +13.4 ps
+   * - the same with the router's seed 1 or 2
+     - 1
+     - 
+   * - the same, and a new cell under a held wire that blocks its pins moved
+       to other sites (adopted)
+     - 0 (frozen count 830)
+     - +10.8 ps
 
-Holding the old nets as special nets while the patch's nets are routed, and
-swapping thresholds after the route, where the layout tool keeps the wires,
-takes the moved nets from 44 to 1 and gains 3.6 ps. The one left is
-``u_containers/_28886_``, whose M2 wire runs over the pins of a new AO32 that
-two of the patch's nets reach: the first route left an end-of-line spacing
-violation there, which the second route cleared by moving it. This form was
-not adopted in this run, since it still misses the bound by one net and came
-too late for a whole sign-off; placing new cells off the old wires that
-cover their pins is what it still needs.
+Sign-off of the first form
+--------------------------
 
-Sign-off of the working build
------------------------------
-
-The whole sign-off of the ECO's configuration on the working build (commit
-``72adc7b``, ``final.def`` md5 ``fd1ea5d1``) took 72 minutes beside the own
-checks and the views::
+The whole sign-off of the ECO's configuration on the working build with the
+first form of the stage (commit ``72adc7b``, ``final.def`` md5 ``fd1ea5d1``)
+took 72 minutes beside the own checks and the views::
 
     PASS  frozen       7 of 7 items passed
-          note: placement: frozen.except allows 3 changes
     PASS  slack        54 of 54 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed
@@ -204,16 +210,73 @@ checks and the views::
     SIGNOFF FAIL mirandela_pre_eco1 (not signed off): 28 passed; failed: goals, record;
           not applicable: antenna, rebuilt, levels, faults
 
-Record had no figures of this configuration to compare with, since none
-were recorded before. ``make own-checks-eco1`` on this layout, its views
-(``make views``) and the patched RTL passed all nine checks, the views check
-with 93 items.
+Record had no figures of this configuration yet. ``make own-checks-eco1`` on
+that layout, its views and the patched RTL passed all nine checks, the views
+check with 93 items.
+
+The record
+----------
+
+The sign-off refuses to record figures in a release run ("CI and releases
+compare figures with the record; write it in a run of your own"). The ECO's
+figures in ``runs/signoff.csv`` therefore come from a whole run with
+``--record`` on the working build of the adopted stage (commit ``8773cdc``,
+the same layout as the release run below), and the release run compared
+with them.
+
+It took 69 minutes beside the release run's first steps::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mirandela_pre_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen figures: 528 cells added, 3 removed, 4 resized, 0 moved, 830 nets
+rerouted.
+
+The release run
+---------------
+
+A fresh clone of commit ``8773cdc`` built everything from the RTL with
+``make gds eco1-gds`` and ``make views-1.0 views`` (22 minutes): release
+1.0's layout came out the same as run 009 (``final.def`` md5 ``a667f6e1``)
+and the ECO's the same as the working build (``09dd17c0``). The clone then
+took commit ``ded9c2d``, which adds only the recorded figures and report
+excerpts, so nothing was built again, and ran the steps of ``make signoff
+SIGNOFF_ARGS=--release`` one by one, to overlap them with the record run:
+``signoff run`` of each configuration with ``--release``, ``make
+own-checks``, ``make own-checks-eco1`` and ``make check-cases``.
+
+The two sign-off runs took 68 and 63 minutes (release 1.0's beside the record
+run, the ECO's beside the own checks and a CI rehearsal)::
+
+    SIGNOFF PASS mirandela_pre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 389 s
+    PASS  slack        54 of 54 items passed, 979 s
+    PASS  mutants      2 of 2 items passed, 3728 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mirandela_pre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's figures equal the record run's: setup +19.4 ps and hold +8.2 ps,
+528 cells added, 3 removed, 4 resized, 0 moved and 830 nets rerouted.
+
+All nine own checks passed on both layouts and their views (the views check
+with 93 items on each), and ``make check-cases`` saw every own check fail its
+bad case.
+
 
 Before and after
 ----------------
 
-Release 1.0 from run 009; the ECO from the sign-off and the own checks on the
-working build above. Setup and hold are the sign-off's, at each mode and
+Release 1.0 from run 009; release 1.1 from the release run below (its
+sign-off and own checks). Setup and hold are the sign-off's, at each mode and
 corner; insertion and skew the own clock report's, at SS with the late
 derate.
 
@@ -222,10 +285,10 @@ derate.
 
    * - Figure
      - Release 1.0 (run 009)
-     - ECO 1 (run 011)
+     - Release 1.1 (run 011)
    * - setup, func and capture, SS / TT / FF
      - +40.4 / +270.2 / +311.3 ps
-     - +17.2 / +270.2 / +310.9 ps
+     - +19.4 / +270.0 / +311.1 ps
    * - setup, shift, SS / TT / FF
      - +723.8 / +806.3 / +852.0 ps
      - +723.8 / +806.3 / +852.0 ps
@@ -234,13 +297,13 @@ derate.
      - +28.6 / +15.9 / +8.2 ps
    * - insertion and skew, func and capture, clk_core
      - 257.6 and 18.7 ps
-     - 257.5 and 18.4 ps
+     - 257.6 and 18.8 ps
    * - insertion and skew, func and capture, clk_sw
      - 220.0 and 12.5 ps
      - 219.8 and 12.5 ps
    * - insertion and skew, shift, at the clk_core registers
      - 243.6 and 18.7 ps
-     - 243.5 and 18.4 ps
+     - 243.7 and 18.8 ps
    * - insertion and skew, shift, at the clk_sw registers
      - 205.3 and 12.5 ps
      - 205.2 and 12.5 ps
@@ -255,7 +318,7 @@ derate.
      - 64,732, 0.80%
    * - cells added, removed, resized, moved; nets rerouted
      - 
-     - 528, 3, 2, 0; 874
+     - 528, 3, 4, 0; 830
    * - scan chains
      - 15 x 877 to 878, 1 x 860
      - chain 4 one cell longer (878), every chain shifted clean

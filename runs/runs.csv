@@ -16,5 +16,8 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 010b,2026-12-26,d8d3cb8 parent,ECO 1 stage (exact cones started at their registers),-206.0,-4502.1,,9.3,,4430,30695.0,,equivalent 1220-cell patch; router did not clear its violations; WNS after repair before routing
 010c,2026-12-26,d8d3cb8,ECO 1 stage (exact cones spread along their paths),-243.3,-5478.7,302.8,9.3,,0,30695.0,,1051-cell patch; 1299 added 150 removed 0 resized 0 moved 2717 rerouted; routed netlist proved equal to the patched RTL; stage timing
 010s,2026-12-26,4ddf197,sign-off of 010c (frozen slack electrical goals power ir),-213.5,-4098.0,,8.2,,0,30695.0,,frozen and electrical pass; setup fails in func and capture at SS (40 endpoints); goals fail: cells_added 1299 (max 1051) nets_rerouted 2775 (max 2002); power 89.8 mW; drop VDD 1.56% VSS 1.41%; eight own checks pass
-011a,2026-12-26,72adc7b,ECO 1 stage (decode term at the opcode-2 net; clear at the D gates' early inputs),7.2,0.0,303.0,9.3,,0,30695.0,64732,528-cell patch proved equal; 528 added 3 removed 2 resized (threshold) 0 moved 826 rerouted; no repair buffers; stage timing
+011a,2026-12-26,72adc7b,ECO 1 stage (decode term at the opcode-2 net; clear at the D gates' early inputs; first form),7.2,0.0,303.0,9.3,,0,30695.0,64732,528-cell patch proved equal; 528 added 3 removed 2 resized (threshold) 0 moved 826 rerouted; no repair buffers; stage timing
 011s,2026-12-26,72adc7b,whole sign-off of 011a,17.2,0.0,,8.2,,0,30695.0,64732,28 checks pass; goals fail on nets_rerouted 874 (max 829; 830 with the clock net: router neighbours); record has no figures yet; nine own checks pass incl. views
+011b,2026-12-26,8773cdc,ECO 1 stage (patch's nets routed with every other net held; threshold swaps after the route),10.8,0.0,303.0,9.3,,0,30695.0,64732,528 added 3 removed 4 resized (threshold) 0 moved; no old net moved by the router; final.def md5 09dd17c0
+011r,2026-12-26,8773cdc,whole sign-off of 011b with --record,19.4,0.0,,8.2,,0,30695.0,64732,SIGNOFF PASS (29 checks; record written: 19 figures of mirandela_pre_eco1); nets_rerouted 830 (max 830)
+011,2026-12-26,ded9c2d,release 1.1: clean checkout; whole sign-off of both configurations with release bars,19.4,0.0,,8.2,,0,30695.0,64732,SIGNOFF PASS --release for mirandela_pre (29) and mirandela_pre_eco1 (30 incl. lock frozen goals record); nine own checks pass on both layouts; every own check fails its bad case; layouts a667f6e1 and 09dd17c0

@@ -30,18 +30,35 @@ layout and views, and every own check failed its bad case. The pending list
 is empty. Since run 008 the layout has not changed (`final.def` md5
 `a667f6e1`); the testbench, the own checks and the views have.
 
-## ECO 1 and release 1.1 (not out)
+## Release 1.1
 
-ECO 1 adds a read-and-clear command for the event counters (opcode 4 on
-table 4, specified in `doc/specification.rst` and `doc/interface.rst`). It
-is made on the release 1.0 routed database, with the frozen `rtl/` and `tb/`
-left as they are: `eco/eco1_rtl.patch` and `eco/eco1_tb.patch` are applied by
-make to a copy in `build/eco1/src`, `flow/eco_patch.py` makes the logic patch
-from the release netlist and the resynthesized one, `flow/eco1.tcl` applies
-it on the routed database, and `signoff/mirandela_pre_eco1.toml` signs it off
-with the same locked limits and a `[frozen]` table. Run 010
+Release 1.1 is release 1.0 plus ECO 1, a read-and-clear command for the event
+counters (opcode 4 on table 4, specified in `doc/specification.rst` and
+`doc/interface.rst`), made as a functional ECO on release 1.0's routed
+database.
+
+Release 1.1 is commit `ded9c2d` (run 011,
+`runs/011-release-1.1.rst`). A clean checkout built both layouts from the RTL
+(release 1.0's came out the same as before, `final.def` md5 `a667f6e1`;
+release 1.1's is `09dd17c0`), and the whole sign-off of each configuration
+with the release bars (the steps of `make signoff SIGNOFF_ARGS=--release`,
+run one at a time after the ECO's figures were recorded in a run of their
+own, since the sign-off records nothing in a release run) gave SIGNOFF PASS: 29 checks for release 1.0 and 30
+for ECO 1 (`mirandela_pre_eco1`), the lock, frozen, goals and record among
+them. All nine own checks passed on both layouts and their views, and every
+own check failed its bad case. The pending list is empty. Setup at SS is
++19.4 ps (release 1.0: +40.4 ps), hold at FF +8.2 ps, power 89.5 mW and
+static drop VDD 1.56%, VSS 1.41%, as in release 1.0.
+
+ECO 1 leaves the frozen `rtl/` and `tb/` as they are: `eco/eco1_rtl.patch`
+and `eco/eco1_tb.patch` are applied by make to a copy in `build/eco1/src`,
+`flow/eco_patch.py` makes the logic patch from the release netlist and the
+resynthesized one, `flow/eco1.tcl` applies it on the routed database, and
+`signoff/mirandela_pre_eco1.toml` signs it off with the same locked limits,
+a `[frozen]` table and goals on the cells added and nets rerouted. Run 010
 (`runs/010-eco1.rst`) records the first trials, run 011
-(`runs/011-release-1.1.rst`) the patch that closed timing and the sign-off.
+(`runs/011-release-1.1.rst`) the patch that closed timing, the stage that
+keeps the old wires, and the release run.
 
 ![ECO 1's routed layout with the patch's 527 new gates in red](doc/images/layout_eco1.png)
 
@@ -50,27 +67,18 @@ read-and-clear as a counter read (4 cells), the container manager replies to
 it (6 cells, with the added register), and the configuration unit clears
 each counter at the early inputs of its D gates (518 cells). It is proved
 equal to the patched RTL, before and after the layout stage. The stage adds
-no buffer and moves no old cell; two old cells change threshold.
-
-Release 1.1 is not out, because one sign-off item is open. The whole
-sign-off of the ECO on the working build (run 011, commit `72adc7b`) passed
-28 checks, among them setup (+17.2 ps at SS in func and capture, against
-+40.4 ps in release 1.0), hold (+8.2 ps at FF), frozen, drc, lvs, gatesim,
-mutants, power (89.5 mW) and static drop (VDD 1.56%, VSS 1.41%), and all
-nine own checks passed on the ECO's layout and views. Its goal on rerouted
-nets fails: 874 against a bound of 830, the patch's own nets, since the
-router moved 44 nets beside the patch's wires and the stage moves none with
-an empty patch (pending in `tb/pending`). The record check had no figures of
-the new configuration yet.
+no buffer, moves no old cell and no old wire, and swaps the threshold of
+four old cells; the patch's nets are routed while every other net is held.
 
 Each release builds by make from this checkout: `make gds views-1.0` builds
-release 1.0 exactly (`final.def` md5 `a667f6e1`, rebuilt so at the start of
-the ECO work, with the release flow unchanged since), and `make eco1-gds views` builds the ECO on top of it.
-`make signoff` builds both and runs both sign-off configurations and the own
-checks on both layouts (`own-checks`, `own-checks-eco1`).
+release 1.0 exactly (`final.def` md5 `a667f6e1`, rebuilt so in run 011's
+clean checkout), and `make eco1-gds views` builds release 1.1 on top of it
+(`final.def` md5 `09dd17c0`). `make signoff` builds both, runs both sign-off
+configurations side by side and then the own checks on both layouts
+(`own-checks`, `own-checks-eco1`).
 
 `make views` delivers the hand-off views into `build/views/` from the newest
-database (the ECO's; `make views-1.0` writes release 1.0's into
+database (release 1.1's; `make views-1.0` writes release 1.0's into
 `build/views_1.0/`): the GDS, the LEF, a Liberty timing model for each mode
 (func, shift, capture) and corner (slow, typical, fast), the SDC of each
 mode, the routed netlist, its SPEF and the scan chain description. `make check-views` reads every one of them back
@@ -80,9 +88,9 @@ place, power, connect, time and test the block.
 ## Targets and results
 
 Figures come from run 009 on a clean checkout of `ac21dc5` (release 1.0),
-unless a row names another source. ECO 1's figures, from run 011, are in
-that run's before-and-after table; they meet every target below, setup with
-+17.2 ps at SS. Timing through the SRAMs rests on their typical-only
+unless a row names another source. Release 1.1's figures, from run 011, are
+in that run's before-and-after table; they meet every target below, setup
+with +19.4 ps at SS. Timing through the SRAMs rests on their typical-only
 models with a 10% derate, so those paths and the macro power are estimates.
 
 | Target | Required | Measured | Source |
@@ -122,15 +130,13 @@ report of run 009:
 
 ## Still open or weak
 
-- ECO 1: the goal on rerouted nets fails (874 against 830, pending): the
-  router moves 44 nets beside the patch's wires by a track or a via, seven
-  of them for the two threshold swaps, and the bound has no term for them.
-  So release 1.1 is neither signed off nor out, and `runs/signoff.csv` has
-  no figures of the ECO's configuration from a release run.
-- ECO 1's setup slack at SS is +17.2 ps against release 1.0's +40.4 ps. The
-  counters' clear gates load nets that the carry network shares; keeping
-  them off those nets put about 170 bits back to a gate behind the carry,
-  which was worse.
+- Release 1.1's setup slack at SS is +19.4 ps against release 1.0's
+  +40.4 ps, on the same counter carry. The counters' clear gates load nets
+  that the carry network shares; keeping them off those nets put about 170
+  bits back to a gate behind the carry, which was worse.
+- The ECO stage holds every old net as a special net while it routes the
+  patch's nets. That keeps the old wires, but it leans on the router treating
+  special nets as fixed, which no option of the router states.
 
 - The placed design has 64,207 instances against the planned 48,000, at the
   lowest container count accepted (24). The per-slot state (tail rows, frame
@@ -171,14 +177,14 @@ report of run 009:
   after a rising clk_shift edge would pass the model and miss at the mux by
   up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
-Closed since release 1.0: the specification and interface of read-and-clear
+Closed in release 1.1: the specification and interface of read-and-clear
 (reviewed, R22 to R27, each with a directed test), the RTL and testbench
 patches with coverage and mutants on the patched RTL, the ECO's sign-off
-configuration, logic patch (528 cells), layout stage, views and equivalence
-proofs, the ECO's timing (every slack item at every mode and corner), the
-own checks on either layout with the clock report timed by the layout tool,
-the hold-padding finding of the release ECO stage, and the measured
-floorplan document.
+configuration with its frozen table and goals, logic patch (528 cells),
+layout stage, views and equivalence proofs, the ECO's timing (every slack
+item at every mode and corner), the own checks on either layout with the
+clock report timed by the layout tool, the hold-padding finding of the
+release ECO stage, the measured floorplan document, and the release run.
 
 Closed in release 1.0: the specification, the reference model and the
 testbench (12 runs, test mode and every reset crossing cycle included), the
@@ -214,9 +220,9 @@ routed views. For ECO 1's configuration it runs the lock, sources and
 testbench checks on the patched copy, builds the release layout through the
 ECO stage and proves the ECO's routed netlist equal to the patched RTL. A
 patch that no longer applies or an ECO that no longer builds fails it. It
-took 39 minutes in a clean clone with an empty HOME (commit `e8bb599`, beside
-a whole sign-off run), and built the same ECO layout as the working build
-(`final.def` md5 `fd1ea5d1`).
+took 45 minutes in a clean clone with an empty HOME (commit `ded9c2d`, beside
+the release sign-off), and built the same ECO layout as the release run
+(`final.def` md5 `09dd17c0`).
 
     make gds views-1.0  # release 1.0: netlist to routed GDS and its views in build/views_1.0
     make eco1-gds views # ECO 1 on the routed release database, and its views in build/views
