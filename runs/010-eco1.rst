@@ -81,7 +81,7 @@ equivalence check of the patched netlist against the resynthesized one
 seconds. The forms after it reuse a layout net only where its structural key
 proves equal logic, or where its values are busy, and copy exactly the cones
 of eleven register inputs that the values never showed changed (listed in
-``eco/eco1_endpoints.txt``, each named by the equivalence check).
+``eco/eco1_endpoints.txt``, each named by the equivalence check; the file went with run 011's patch).
 
 The cost is size. The unpacker's command decode is folded by synthesis into
 its realignment multiplexers, so no net of the release netlist carries
