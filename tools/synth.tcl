@@ -1,7 +1,10 @@
 # Synthesis of the top at the SS corner, run by tools.mk:
 #   gatesyn tools/synth.tcl top T files LIST sdc SDC out DIR libs {LIB ..} [threads N] [params {NAME=VALUE ..}]
+#     [gating {cell CELL min_bits N max_bits N except {PATTERN ..}}]
+# Without gating the netlist has no clock gates but the RTL wrappers' (releases 1.0 and 1.1).
 
-set options [dict merge {threads 4 params {}} $argv]
+set options [dict merge {threads 4 params {} gating {}} $argv]
+set gating [dict get $options gating]
 foreach key {top files sdc out libs} {
   if {![dict exists $options $key]} { error "synth.tcl: missing '$key'" }
 }
@@ -20,7 +23,19 @@ foreach library [dict get $options libs] {
 # falling-edge and the asynchronous flops go. Latches and clock gates come
 # only as instances in the RTL wrappers. The xp and x1p sizes are barred as
 # in the platform.
-set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set barred {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+if {$gating eq ""} {
+  set_dont_use $barred
+} else {
+  # Clock gating: every clock gate but the one named stays barred
+  set gate_cell [dict get $gating cell]
+  set other_gates {}
+  foreach lib_cell [get_lib_cells ICG*] {
+    set name [get_property $lib_cell name]
+    if {$name ne $gate_cell && $name ni $other_gates} { lappend other_gates $name }
+  }
+  set_dont_use [concat [lsearch -all -inline -not -exact $barred ICG*] $other_gates]
+}
 
 # Registers pair with the RTL by name and value, for equivalence and for the
 # signoff RTL check
@@ -49,6 +64,20 @@ foreach assignment [dict get $options params] {
 read_rtl -top $top -undefined fixed {*}$parameter_options $file_list
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+if {$gating ne ""} {
+  # Register enables become clock gates of the named cell. Registers under the
+  # except patterns keep their enable multiplexers; so does every enable that
+  # synthesis finds late.
+  set gating_options [list -cells [dict get $gating cell]]
+  foreach key {min_bits max_bits} {
+    if {[dict exists $gating $key]} { lappend gating_options -$key [dict get $gating $key] }
+  }
+  if {[dict exists $gating except] && [llength [dict get $gating except]]} {
+    lappend gating_options -except [dict get $gating except]
+  }
+  set_clock_gating {*}$gating_options
+}
 
 file delete -force $out/stages
 synthesize -stages $out/stages
@@ -96,5 +125,20 @@ foreach clock {clk_core clk_sw clk_shift} {
     if {[string match DFF* [get_property $cell ref_name]]} { incr flops }
   }
   puts $report "flops $clock $flops"
+}
+if {$gating ne ""} {
+  # Clock gates of synthesis, apart from the controllers' own, and the bits behind them
+  set gates 0
+  foreach cell [get_cells -quiet *clockgate*] {
+    if {[string match ICG* [get_property $cell ref_name]]} { incr gates }
+  }
+  set gated 0
+  set record [open $out/registers.tsv r]
+  foreach line [split [read $record] \n] {
+    if {[string match "*behind the clock gate*" $line]} { incr gated }
+  }
+  close $record
+  puts $report "clock_gates $gates"
+  puts $report "gated_register_bits $gated"
 }
 close $report

@@ -16,6 +16,15 @@ SYNTH_SDC := constraints/flow.sdc
 SYNTH_THREADS ?= 4
 SYNTH_PARAMS ?=
 SYNTH_LIST ?=
+# Clock gating options of tools/synth.tcl (empty: none, as in releases 1.0 and 1.1)
+SYNTH_GATING ?=
+# Release 2.0's clock gates: the library's integrated gate with a test enable, at
+# least four register bits behind one gate, and no gate for the clock controllers,
+# the reset synchronizers, the FIFO pointer synchronizers or the link stages.
+LP_SYNTH_GATING := cell ICGx1_ASAP7_75t_L min_bits 4 except {u_occ_core/* u_occ_sw/* \
+  u_rst_core_sync/* u_rst_sw_sync/* u_rst_sw_to_core/* u_rst_core_to_sw/* \
+  u_ingress_fifo/u_release_sync/* u_ingress_fifo/u_write_sync/* \
+  u_egress_fifo/u_release_sync/* u_egress_fifo/u_write_sync/* u_link/*}
 
 ifneq ($(SYNTH_LIST),)
 SYNTH_FILES := $(shell grep -v -e '^\s*\#' -e '^\s*$$' $(SYNTH_LIST))
@@ -43,7 +52,8 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_FILES) $(wildcard constraints/*.sdc constra
 	@echo "== synth"
 	@start=$$(date +%s); \
 	$(GATESYN) tools/synth.tcl top $(SYNTH_TOP) files $(SYNTH_DIR)/rtl.f sdc $(SYNTH_SDC) out $(SYNTH_DIR) \
-	  threads $(SYNTH_THREADS) libs "$(SYNTH_LIBS)" params "$(SYNTH_PARAMS)" > $(SYNTH_DIR)/synth.log 2>&1 \
+	  threads $(SYNTH_THREADS) libs "$(SYNTH_LIBS)" params "$(SYNTH_PARAMS)" \
+	  $(if $(strip $(SYNTH_GATING)),gating "$(SYNTH_GATING)") > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/synth.time
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
