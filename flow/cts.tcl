@@ -69,10 +69,48 @@ set root_nets {}
 foreach controller {u_occ_core u_occ_sw} {
   lappend root_nets [[[[inst_at $controller/u_mux/u_cell] findITerm Y] getNet] getName]
 }
-unset_dont_use $clock_buffers
-clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
-set_dont_use $dont_use_cells
+
+# Clock gates of synthesis
+# The tree builder takes the registers behind a gate as sinks of the root tree and counts
+# the gate's delay when it balances them. A gate drives its registers without a buffer, so
+# once a first tree gives each gate its real clock slew and wire load, each gate takes the
+# smallest size whose output slew at SS stays within the tree's aim, and the tree is built
+# again around the new sizes. Repair never sizes the gates, since every ICG is barred
+# from it.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set in_controller 0
+  dict for {unit clock} $clock_controllers {
+    if {[string match $unit/* [path_of $inst]]} { set in_controller 1 }
+  }
+  if {!$in_controller} { lappend gates $inst }
+}
+
+proc build_trees {} {
+  global root_nets clock_buffers clock_root_buffer clock_max_skew clock_max_slew dont_use_cells
+  unset_dont_use $clock_buffers
+  clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+  set_dont_use $dont_use_cells
+}
+
+build_trees
+if {[llength $gates]} {
+  estimate_parasitics -placement
+  set sizes {}
+  foreach inst $gates {
+    set name [get_full_name [get_cells [$inst getName]]]
+    foreach size $clock_gate_sizes {
+      if {[[$inst getMaster] getName] ne $size} { replace_cell $name $size }
+      if {[get_property [get_pins $name/GCLK] slew_max] <= $clock_max_slew} { break }
+    }
+    dict incr sizes [[$inst getMaster] getName]
+  }
+  puts "Clock gates of synthesis sized by load: $sizes"
+  detailed_placement
+  build_trees
+}
 
 # Macro clock pins back on the register trees
 # A macro clock pin loads 25 fF, as much as a whole leaf, so it gets a leaf buffer of its own.

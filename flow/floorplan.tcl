@@ -193,43 +193,83 @@ foreach inst [$block getInsts] {
 puts "Link band fences: $fenced"
 
 # Pins
-# The link pins go one M4 track apart from the bottom of the band, data first, then credits,
-# with each east pin at the height of the west pin of the same index.
-set m4_pitch 0.048
-set pin_y [expr {0.012 + ceil(($core_bottom + 0.1 - 0.012) / $m4_pitch) * $m4_pitch}]
-set link_pins {}
-for {set i 0} {$i < 576} {incr i} { lappend link_pins "noc_w_data\[$i\]" "noc_e_data\[$i\]" }
-for {set i 0} {$i < 16} {incr i} { lappend link_pins "noc_w_credit\[$i\]" "noc_e_credit\[$i\]" }
-foreach {west east} $link_pins {
-  place_pin -pin_name $west -layer $pin_layer_horizontal -location [list 0.096 $pin_y] \
-    -pin_size {0.192 0.024} -force_to_die_boundary
-  place_pin -pin_name $east -layer $pin_layer_horizontal -location [list [expr {$die_width - 0.096}] $pin_y] \
-    -pin_size {0.192 0.024} -force_to_die_boundary
-  set pin_y [expr {$pin_y + $m4_pitch}]
-}
-if {$pin_y > $band_top} {
-  error "link pins reach [format %.2f $pin_y] um, above the band top at [format %.2f $band_top] um"
-}
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+# A layout that keeps another's abstract copies its pins, each on the same layer with the
+# same shape and place (FLOORPLAN_PINS_DEF).
+proc copy_pins {def_file} {
+  set handle [open $def_file r]
+  set text [read $handle]
+  close $handle
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  set section [lindex [regexp -inline {\nPINS \d+ ;(.*?)\nEND PINS} $text] 1]
+  set copied 0
+  foreach entry [split [string map {"\n    - " "\x01"} $section] \x01] {
+    if {![regexp {^(\S+) \+ NET .*\+ USE SIGNAL} $entry -> name]} { continue }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $entry -> layer x1 y1 x2 y2 x y]} {
+      error "pin $name: no shape and place in $def_file"
     }
+    set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $units}]
+    set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $units}]
+    place_pin -pin_name [string map {\\ ""} $name] -layer $layer -location [list $centre_x $centre_y] \
+      -pin_size [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]
+    foreach bpin [[[ord::get_db_block] findBTerm [string map {\\ ""} $name]] getBPins] {
+      $bpin setPlacementStatus PLACED
+    }
+    incr copied
   }
-  return [lsort -dictionary $names]
+  puts "Pins copied from $def_file: $copied"
+  return $copied
 }
 
-set half [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region top:0-$half -group -order
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region top:$half-$die_width -group -order
-set test_left [expr {$half - $test_pin_span / 2.0}]
-set test_right [expr {$half + $test_pin_span / 2.0}]
-set_io_pin_constraint -pin_names [port_names {clk_* rst_* test_* scan_*}] -region bottom:$test_left-$test_right
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(FLOORPLAN_PINS_DEF)] && $::env(FLOORPLAN_PINS_DEF) ne ""} {
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+  }
+  if {[copy_pins $::env(FLOORPLAN_PINS_DEF)] != $signal_ports} {
+    error "$::env(FLOORPLAN_PINS_DEF) does not place every one of the $signal_ports ports"
+  }
+} else {
+  # The link pins go one M4 track apart from the bottom of the band, data first, then credits,
+  # with each east pin at the height of the west pin of the same index.
+  set m4_pitch 0.048
+  set pin_y [expr {0.012 + ceil(($core_bottom + 0.1 - 0.012) / $m4_pitch) * $m4_pitch}]
+  set link_pins {}
+  for {set i 0} {$i < 576} {incr i} { lappend link_pins "noc_w_data\[$i\]" "noc_e_data\[$i\]" }
+  for {set i 0} {$i < 16} {incr i} { lappend link_pins "noc_w_credit\[$i\]" "noc_e_credit\[$i\]" }
+  foreach {west east} $link_pins {
+    place_pin -pin_name $west -layer $pin_layer_horizontal -location [list 0.096 $pin_y] \
+      -pin_size {0.192 0.024} -force_to_die_boundary
+    place_pin -pin_name $east -layer $pin_layer_horizontal -location [list [expr {$die_width - 0.096}] $pin_y] \
+      -pin_size {0.192 0.024} -force_to_die_boundary
+    set pin_y [expr {$pin_y + $m4_pitch}]
+  }
+  if {$pin_y > $band_top} {
+    error "link pins reach [format %.2f $pin_y] um, above the band top at [format %.2f $band_top] um"
+  }
 
-# Report
+  proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+      foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+      }
+    }
+    return [lsort -dictionary $names]
+  }
+
+  set half [expr {$die_width / 2.0}]
+  set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region top:0-$half -group -order
+  set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region top:$half-$die_width -group -order
+  set test_left [expr {$half - $test_pin_span / 2.0}]
+  set test_right [expr {$half + $test_pin_span / 2.0}]
+  set_io_pin_constraint -pin_names [port_names {clk_* rst_* test_* scan_*}] -region bottom:$test_left-$test_right
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
+
+# Report, on the core as built, which the frozen outline sets
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 set core_area [expr {$core_width * $core_height}]
 set report [open $flow_dir/floorplan.rpt w]
 puts $report "die_width_um [format %.3f $die_width]"

@@ -41,13 +41,34 @@ foreach inst $candidates {
   if {$group ne "NULL"} { $group addInst $scan_cell }
   incr swapped
 }
+
+# Test enable of the clock gates that synthesis made from register enables: scan_en, so
+# that every register shifts. Synthesis ties it low; the controllers' own gates keep theirs.
+set gate_test_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set in_controller 0
+  dict for {unit clock} $clock_controllers {
+    if {[string match $unit/* [path_of $inst]]} { set in_controller 1 }
+  }
+  if {$in_controller} { continue }
+  set test_enable [$inst findITerm SE]
+  set tie [driver_of [$test_enable getNet]]
+  if {$tie eq "" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
+    error "clock gate [path_of $inst]: its test enable is not tied low by synthesis"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gate_test_enables
+}
 global_connect
 
 set report [open $flow_dir/scan_insert.rpt w]
 puts $report "swapped $swapped"
 puts $report "kept [llength $kept]"
+puts $report "clock gate test enables on scan_en $gate_test_enables"
 foreach path [lsort $kept] { puts $report "  $path" }
 close $report
-puts "Scan swap: $swapped flops swapped, [llength $kept] kept"
+puts "Scan swap: $swapped flops swapped, [llength $kept] kept, $gate_test_enables clock gate test enables on scan_en"
 
 save_stage 3_scan

@@ -81,6 +81,8 @@ set clock_root_buffer BUFx8_ASAP7_75t_SL
 set clock_port_buffer BUFx4_ASAP7_75t_SL
 set clock_max_skew 50
 set clock_max_slew 50
+# Sizes of the clock gates that synthesis makes from register enables, smallest first
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Timing repair after the tree
 set setup_margin 10
