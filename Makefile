@@ -12,6 +12,7 @@ FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include lp/lp.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -40,7 +41,7 @@ route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases \
-  ci-eco1
+  ci-eco1 ci-lp
 equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
@@ -61,10 +62,15 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
 endef
 
-$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(COMMON) FORCE
+# FLOORPLAN_PINS_DEF, if set, is a DEF whose pins the floorplan copies
+FLOORPLAN_PINS_DEF ?=
+export FLOORPLAN_PINS_DEF
+$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(COMMON) $(FLOORPLAN_PINS_DEF) FORCE
 	$(content_sum)
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call run_stage,floorplan,floorplan.tcl)
+
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
 
 $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.sum flow/pdn.tcl $(COMMON) FORCE
 	$(content_sum)
@@ -151,15 +157,33 @@ $(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
 # Each mode's constraints are written as the final layout resolves them, and the timing
 # models are written from a copy without set_driving_cell and with the model's own
 # exceptions (flow/views_sdc.tcl), one session a corner. They come from the newest
-# release, ECO 1 (make views-1.0 writes release 1.0's into build/views_1.0).
+# release, 2.0 (make views-1.0 and views-1.1 write the older releases' into build/views_1.0
+# and build/views_1.1).
 VIEWS_DIR ?= build/views
-VIEW_FLOW ?= $(ECO1_FLOW)
+VIEW_FLOW ?= $(LP_FLOW)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 export VIEWS_DIR
-.PHONY: views-1.0
+.PHONY: views-1.0 views-1.1 compare-abstracts compare-abstracts-case
 views-1.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(FLOW_DIR) VIEWS_DIR=build/views_1.0
+views-1.1:
+	$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO1_FLOW) VIEWS_DIR=build/views_1.1
+
+# Release 2.0 keeps release 1.1's abstract: both LEFs, pin by pin. The case damages a copy
+# of release 1.1's LEF, which the comparison must reject.
+ABSTRACT_CASE := tests/cases/abstract_bad
+compare-abstracts:
+	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
+compare-abstracts-case:
+	@mkdir -p build/checks/cases
+	@sed -f $(ABSTRACT_CASE)/damage.sed build/views_1.1/mirandela_pre.lef > build/checks/cases/abstract_bad.lef
+	@if python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef build/checks/cases/abstract_bad.lef \
+	  > build/checks/cases/abstracts.log 2>&1; then echo "compare_abstracts passed its bad case"; exit 1; fi
+	@for line in "FAIL abstracts pin names:" "FAIL abstracts pins:" "PASS abstracts size:"; do \
+	  grep -qF "$$line" build/checks/cases/abstracts.log || { cat build/checks/cases/abstracts.log; echo "abstracts case: no line '$$line'"; exit 1; }; \
+	done
+	@echo "compare_abstracts rejected its bad case"
 views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@echo "== views from $(VIEW_FLOW)"
@@ -177,23 +201,34 @@ views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_s
 # Sign-off of the routed layout: timing alone between layouts, the whole run at the end
 SIGNOFF_CONFIG := signoff/mirandela_pre.toml
 ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
+LP_CONFIG := signoff/mirandela_pre_lp.toml
 
-# Everything from the checkout to GDS for release 1.0 and for ECO 1, then the whole
-# sign-off of each and our own checks on each layout and its views
-# The two sign-off runs go side by side on 7 cores each, with their logs in build/.
-# ECO1_SIGNOFF_ARGS adds to the ECO's run alone (--record for its first release).
+# Everything from the checkout to GDS for releases 1.0, 1.1 and 2.0, the views of each, then
+# the whole sign-off of the three side by side, five cores each, with their logs in build/,
+# the own checks on each layout and its views, and the abstracts of 1.1 and 2.0 compared.
+# ECO1_SIGNOFF_ARGS and LP_SIGNOFF_ARGS add to one configuration's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds
+LP_SIGNOFF_ARGS ?=
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds
 	$(MAKE) --no-print-directory views-1.0
+	$(MAKE) --no-print-directory views-1.1
 	$(MAKE) --no-print-directory views
-	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
-	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
-	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
-	second=$$?; wait $$first; first=$$?; \
-	cat build/signoff.log build/signoff_eco1.log; test $$first -eq 0 && test $$second -eq 0
-	$(MAKE) own-checks
-	$(MAKE) own-checks-eco1
+	@echo "== sign-off of $(SIGNOFF_CONFIG), $(ECO1_CONFIG) and $(LP_CONFIG)"
+	@signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
+	signoff run $(ECO1_CONFIG) -j 5 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & second=$$!; \
+	signoff run $(LP_CONFIG) -j 5 $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS) --out build/signoff_lp > build/signoff_lp.log 2>&1; \
+	third=$$?; wait $$first; first=$$?; wait $$second; second=$$?; \
+	cat build/signoff.log build/signoff_eco1.log build/signoff_lp.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	@echo "== own checks of releases 1.0, 1.1 and 2.0, side by side"
+	@$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory own-checks-eco1 > build/own_checks_eco1.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory own-checks-lp > build/own_checks_lp.log 2>&1; third=$$?; \
+	wait $$first; first=$$?; wait $$second; second=$$?; \
+	cat build/own_checks.log build/own_checks_eco1.log build/own_checks_lp.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	$(MAKE) --no-print-directory compare-abstracts
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow
 # through global placement with its gate, equivalence of the stitched netlist,
@@ -209,6 +244,15 @@ ci-eco1: eco1-sources
 	signoff run $(ECO1_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_eco1
 	$(MAKE) --no-print-directory eco1-gds
 	$(MAKE) --no-print-directory eco1-equivalence
+# Release 2.0: the same sources against its own configuration, then its synthesis with clock
+# gates, its flow through placement with the placement gate, equivalence of the stitched
+# netlist (clock gates' test enables on scan_en, held off) and the abstract comparison's case
+.PHONY: ci-lp
+ci-lp: eco1-sources
+	signoff run $(LP_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_lp
+	$(MAKE) --no-print-directory lp-place
+	$(LP_MAKE) placement-gate
+	$(MAKE) --no-print-directory lp-equivalence-placed
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
 
