@@ -99,3 +99,12 @@ reason = "scan_out is read by the tester only in shift mode, when every chain ru
 start = "build/eco1/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 is laid out anew with clock gates; the SoC top keeps release 1.1's abstract, so its outline, ports, pins and pin order stay"
+
+# Power target: the cells' power on the workload at TT in the traffic window at least a
+# quarter below release 1.1's, the macros' share unchanged. Release 1.1 in the same window
+# (this configuration with -D release=build/eco1, run 012): 90.333 mW, of which macros
+# 53.834 mW and cells 36.499 mW, so the cells may draw 27.374 mW and the block
+# 53.834 + 27.374 = 81.208 mW.
+[[goal]]
+figure = "power_mw"
+max = 81.2
