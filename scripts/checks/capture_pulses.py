@@ -16,6 +16,9 @@ from checklib import CheckError  # noqa: E402
 
 # Window order: each controller alone, twice, with a window where neither is selected
 WINDOWS = ["core", "sw", "core", "none", "sw", "sw", "core"]
+# Enable forced on the gated probes in each window, so that each controller has a window with
+# its gated register enabled and one with it disabled
+GATE_ENABLES = [1, 1, 0, 1, 0, 1, 1]
 CONTROLLERS = {"core": "u_occ_core", "sw": "u_occ_sw"}
 HALF_PERIODS = {"core": 500, "sw": 800}
 SHORTEST_HIGH = 0.8
@@ -63,7 +66,7 @@ def arguments():
     return parser.parse_args()
 
 
-def testbench(top, probes):
+def testbench(top, probes, enables):
     names = list(probes)
     count = len(names)
     lines = [
@@ -153,6 +156,9 @@ def testbench(top, probes):
             f"    test_capture_sw = 1'b{1 if select == 'sw' else 0};",
             "    shift_cycles(4);",
             "    #3;",
+        ]
+        lines += [f"    force {net} = 1'b{GATE_ENABLES[window]};" for net in enables]
+        lines += [
             f"    for (int index = 0; index < {count}; index++) begin",
             "      rising[index] = 0;",
             "      unknown[index] = 0;",
@@ -166,6 +172,9 @@ def testbench(top, probes):
             "    scan_en = 1'b1;",
             "    #1;",
             "    counting = 1'b0;",
+        ]
+        lines += [f"    release {net};" for net in enables]
+        lines += [
             f"    $write(\"WINDOW {window} {select}\");",
             f"    for (int index = 0; index < {count}; index++)",
             "      $write(\" %0d/%0d/%0.1f\", rising[index], unknown[index],"
@@ -248,6 +257,23 @@ def judge(verdict, text, names, prefix):
                 figure += f", unknown {out_unknown} and {leaf_unknown} times"
             verdict.item(ok, f"{prefix}window {window} {CONTROLLERS[controller]}", figure)
 
+            # The gated register sees the pulses only while its enable is forced high
+            if f"{controller}_gated" not in figures:
+                continue
+            enabled = GATE_ENABLES[window] == 1
+            want = 2 if controller == select and enabled else 0
+            edges, unknown, shortest = figures[f"{controller}_gated"]
+            short = want > 0 and shortest < least
+            figure = (f"{chosen}, enable forced {'high' if enabled else 'low'}, gated register clock {edges} "
+                      f"rising edges, expected {want}")
+            if want > 0:
+                figure += f", shortest high {shortest:.1f} ps (limit {least:.0f} ps)" if shortest >= 0 else \
+                    ", no whole pulse"
+            if unknown:
+                figure += f", unknown {unknown} times"
+            verdict.item(edges == want and unknown == 0 and not short,
+                         f"{prefix}window {window} {CONTROLLERS[controller]} gated", figure)
+
 
 def body(verdict):
     args = arguments()
@@ -276,7 +302,8 @@ def body(verdict):
     netlist = checklib.Netlist(netlist_path)
     drivers = netlist.drivers(checklib.cell_directions())
 
-    # Probes: each controller's output, and the clock pin of one register behind it
+    # Probes: each controller's output, the clock pin of one register behind it, and of one
+    # behind a clock gate of synthesis where the netlist has such gates
     probes = {}
     for select, controller in CONTROLLERS.items():
         mux = netlist.instances.get(f"{controller}/u_mux/u_cell")
@@ -284,21 +311,36 @@ def body(verdict):
             raise CheckError(f"{controller}/u_mux/u_cell has no output in the netlist")
         probes[f"{select}_out"] = "dut." + checklib.verilog_name(mux[1]["Y"])
     cache = {}
+    enables = []
     for select in CONTROLLERS:
         domain = "clk_" + select
-        leaf = next((name for name in sorted(netlist.instances)
-                     if "SI" in netlist.instances[name][1]
-                     and checklib.clock_domain(netlist, drivers, name, cache) == domain), None)
+        sources = {name: checklib.clock_source(netlist, drivers, name, cache) for name in sorted(netlist.instances)
+                   if "SI" in netlist.instances[name][1]}
+        leaf = next((name for name, (source, gates) in sources.items() if source == domain and not gates), None)
         if leaf is None:
-            raise CheckError(f"no scan cell is clocked through the {domain} controller")
+            raise CheckError(f"no scan cell is clocked through the {domain} controller without a clock gate")
         probes[f"{select}_leaf"] = f"dut.{checklib.verilog_name(leaf)}.CLK"
         verdict.note(f"{select}_leaf is the clock pin of {leaf}")
+        gated = next((name for name, (source, gates) in sources.items() if source == domain and gates), None)
+        if gated is None:
+            verdict.note(f"no scan cell on {domain} is behind a clock gate of synthesis in this netlist, so there is "
+                         f"no gated probe on {domain}")
+            continue
+        gate = sources[gated][1][0]
+        enable = netlist.instances[gate][1].get("ENA")
+        if enable is None:
+            raise CheckError(f"clock gate {gate} has no net on ENA")
+        probes[f"{select}_gated"] = f"dut.{checklib.verilog_name(gated)}.CLK"
+        # The enable is forced, since the registers that drive it start unknown and no window loads them
+        enables.append(f"dut.{checklib.verilog_name(enable)}")
+        verdict.note(f"{select}_gated is the clock pin of {gated}, behind {gate}, whose enable (net {enable}) is "
+                     f"forced to {''.join(str(value) for value in GATE_ENABLES)} in the seven windows")
     names = list(probes)
 
     os.makedirs(args.work, exist_ok=True)
     bench = os.path.join(args.work, "capture_pulses_tb.sv")
     with open(bench, "w") as out:
-        out.write(testbench(args.top, probes))
+        out.write(testbench(args.top, probes, enables))
     filelist = os.path.join(args.work, "files.f")
     with open(filelist, "w") as out:
         out.write("\n".join(os.path.abspath(path) for path in [args.cells, *args.models, netlist_path, bench]) + "\n")
@@ -331,7 +373,9 @@ def body(verdict):
         else:
             delays = dict(zip(names, (float(value) for value in match.group(1).split())))
             figure = "; ".join(f"{CONTROLLERS[controller]} clk_out {delays[controller + '_out']:.1f} ps, "
-                               f"register clock {delays[controller + '_leaf']:.1f} ps" for controller in CONTROLLERS)
+                               f"register clock {delays[controller + '_leaf']:.1f} ps"
+                               + (f", gated register clock {delays[controller + '_gated']:.1f} ps"
+                                  if controller + "_gated" in delays else "") for controller in CONTROLLERS)
             verdict.item(all(delay > 0 for delay in delays.values()), f"{corner} delays",
                          f"clk_shift rise to {figure}")
         judge(verdict, text, names, f"{corner} ")

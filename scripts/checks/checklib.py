@@ -224,16 +224,35 @@ BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CONTROLLERS = {"u_occ_core/": "clk_core", "u_occ_sw/": "clk_sw"}
 
 
-def clock_domain(netlist, drivers, instance, cache):
-    """The domain whose controller drives a cell's clock pin, or None for a raw port clock."""
+def clock_source(netlist, drivers, instance, cache):
+    """The domain whose controller drives a cell's clock pin, or None for a raw port clock, and
+    the clock gates of synthesis on the way (GCLK back to CLK)."""
     net = netlist.instances[instance][1].get("CLK")
     if net is None:
-        return None
+        return None, ()
     if net not in cache:
-        (source, _), _ = netlist.trace_back(drivers, net)
-        cache[net] = next((domain for prefix, domain in CONTROLLERS.items()
+        gates = []
+        domain = None
+        current = net
+        for _ in range(8):
+            (source, pin), _ = netlist.trace_back(drivers, current)
+            domain = next((clock for prefix, clock in CONTROLLERS.items()
                            if source and source.startswith(prefix)), None)
+            if domain or source is None:
+                break
+            master, pins = netlist.instances[source]
+            if not base_cell(master).startswith("ICG") or pin != "GCLK" or "CLK" not in pins:
+                break
+            gates.append(source)
+            current = pins["CLK"]
+        cache[net] = (domain, tuple(gates) if domain else ())
     return cache[net]
+
+
+def clock_domain(netlist, drivers, instance, cache):
+    """The domain whose controller drives a cell's clock pin, through buffers, inverters and
+    clock gates, or None for a raw port clock."""
+    return clock_source(netlist, drivers, instance, cache)[0]
 
 
 # Chain description written by the stitch step

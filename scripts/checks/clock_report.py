@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Clock insertion, skew, functional against capture arrival, clock-tree slew and the clock
-controllers' gating checks of the final layout."""
+"""Clock insertion, skew, functional against capture arrival, clock-tree slew and the gating
+checks of the clock controllers and of the clock gates of synthesis in the final layout."""
 
 import argparse
+import collections
 import concurrent.futures
 import glob
 import gzip
@@ -25,6 +26,8 @@ CONTROLLERS = ["u_occ_core", "u_occ_sw"]
 LIBRARY_DATES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
                  "SEQ": "220123.lib", "SIMPLE": "211120.lib.gz"}
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"]
+CLOCK_PINS = ("CLK", "clk", "wclk", "rclk")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 # The release's sign-off folders are named rather than found as build/signoff*, because the ECO's
 # run in build/signoff_eco1 is newer than the release DEF and would be taken as its extraction.
@@ -160,14 +163,15 @@ def run_session(args, mode, corner, libraries, spef, with_slew):
     if status != 0 or "CLOCK TABLE WRITTEN" not in text or not os.path.isfile(table):
         raise CheckError(f"{mode} at {corner}: timer ended with status {status}: {checklib.tail(text, 4)}")
     session = {"sinks": [], "slews": [], "clocks": {}, "constants": {}, "checks": [], "arrivals": {},
-               "missing": [], "period": None}
+               "missing": [], "period": None, "gates": {}, "gate_checks": []}
     ended = False
     for number, line in enumerate(open(table), 1):
         fields = line.rstrip("\n").split("\t")
         if line.startswith("#"):
             continue
-        if fields[0] == "sink" and len(fields) == 6:
-            session["sinks"].append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
+        if fields[0] == "sink" and len(fields) == 7:
+            gates = () if fields[6] == "-" else tuple(fields[6].split(","))
+            session["sinks"].append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5]), gates))
         elif fields[0] == "slew" and len(fields) == 3:
             session["slews"].append((fields[1], float(fields[2])))
         elif fields[0] == "clocks" and len(fields) == 3:
@@ -182,6 +186,11 @@ def run_session(args, mode, corner, libraries, spef, with_slew):
             session["arrivals"][(fields[1], fields[2])] = (fields[3], *(float(value) for value in fields[4:]))
         elif fields[0] == "arrival" and len(fields) == 4 and fields[2] == "none":
             session["missing"].append((fields[1], fields[3]))
+        elif fields[0] == "gate" and len(fields) == 4:
+            session["gates"][fields[1]] = (fields[2], fields[3])
+        elif fields[0] == "gate_check" and len(fields) == 7:
+            session["gate_checks"].append((fields[1], fields[2], fields[3], fields[4].rsplit("/", 1)[0],
+                                           float(fields[5]), fields[6]))
         elif fields[0] == "end":
             ended = True
         else:
@@ -225,6 +234,97 @@ def constraints_as_read(path):
             if f"-{kind}" in words or not ({"-setup", "-hold"} & set(words)):
                 uncertainty[kind] = value
     return {"derates": derates, "uncertainty": uncertainty}
+
+
+def read_def_connections(path):
+    """Masters of the components and the pins on every net of a DEF, routing skipped."""
+    components = {}
+    connections = {}
+    section = None
+    net = None
+    collecting = False
+    with open(path, errors="replace") as text:
+        for line in text:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("COMPONENTS "):
+                    section = "components"
+                elif stripped.startswith("NETS "):
+                    section = "nets"
+                continue
+            if stripped.startswith("END "):
+                section = None
+                continue
+            if section == "components":
+                words = stripped.split()
+                if len(words) >= 3 and words[0] == "-":
+                    components[checklib.plain(words[1])] = words[2]
+                continue
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+                net = checklib.plain(name)
+                connections[net] = []
+                stripped = stripped[2:].lstrip()[len(name):]
+                collecting = True
+            if not collecting:
+                continue
+            # The pin list ends where the net's first property or its semicolon starts
+            end = min([position for position in (stripped.find("+"), stripped.find(";")) if position >= 0],
+                      default=-1)
+            if end >= 0:
+                stripped = stripped[:end]
+                collecting = False
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", stripped):
+                if inst != "PIN":
+                    connections[net].append((checklib.plain(inst), pin))
+    if not components or not connections:
+        raise CheckError(f"no components or nets read from {path}")
+    return components, connections
+
+
+def clock_network(def_path):
+    """Register and macro clock pins in the fan-out of each controller's mux, from the DEF.
+
+    The search goes forward from the mux output through every cell that is not a register,
+    whatever its function, so a register that the timer session's walk misses shows up in
+    the comparison."""
+    directions = checklib.cell_directions()
+    components, connections = read_def_connections(def_path)
+    net_of = {}
+    for net, pins in connections.items():
+        for pin in pins:
+            net_of[pin] = net
+    network = {}
+    for controller, domain in zip(CONTROLLERS, DOMAINS):
+        root = net_of.get((f"{controller}/u_mux/u_cell", "Y"))
+        if root is None:
+            raise CheckError(f"no net on {controller}/u_mux/u_cell/Y in {def_path}")
+        found = set()
+        seen = set()
+        pending = [root]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in connections[net]:
+                master = components.get(inst)
+                if master is None:
+                    raise CheckError(f"net {net} reaches {inst}, which is not a component of {def_path}")
+                if master in MACROS or REGISTER.match(checklib.base_cell(master)):
+                    if pin in CLOCK_PINS:
+                        found.add(f"{inst}/{pin}")
+                    continue
+                kinds = directions.get(checklib.base_cell(master))
+                if kinds is None:
+                    raise CheckError(f"no pin directions for {master} ({inst}) on the clock network")
+                if kinds.get(pin) != "input":
+                    continue
+                for output, kind in kinds.items():
+                    if kind == "output" and (inst, output) in net_of:
+                        pending.append(net_of[(inst, output)])
+        network[domain] = found
+    return network
 
 
 def derate_text(derates, kind):
@@ -311,6 +411,73 @@ def gating_items(verdict, mode, corner, session):
                      f"{uncertainty['hold']:g} ps uncertainty")
 
 
+def synthesis_gate_items(verdict, mode, corner, session):
+    """Enable and test enable of every clock gate of synthesis in one session.
+
+    ENA is timed by the gate's own arcs. In shift mode SE (scan_en) must hold every gate
+    open, so that every register shifts whatever its enable does, and ENA is then only
+    reported. In functional mode SE must be held at 0. In capture mode SE is free, because
+    scan_en falls inside the mode, and its setup is the bound on scan_en."""
+    gates = session["gates"]
+    name = f"gating {mode} {corner} clock gates"
+    total = len(gates)
+    test_values = collections.Counter(test for _, test in gates.values())
+    held_open = test_values.get("1", 0) == total
+
+    # Enable
+    for role, min_max in (("setup", "max"), ("hold", "min")):
+        slacks = {gate: (slack, start) for pin, path_min_max, _, gate, slack, start in session["gate_checks"]
+                  if pin == "ENA" and path_min_max == min_max}
+        free = [gate for gate, (enable, _) in gates.items() if enable == "-"]
+        closed = sorted(gate for gate, (enable, _) in gates.items() if enable == "0")
+        untimed = sorted(gate for gate in free if gate not in slacks)
+        parts = []
+        if slacks:
+            worst = min(slacks, key=lambda gate: slacks[gate][0])
+            negative = sum(1 for slack, _ in slacks.values() if slack < 0)
+            parts.append(f"{slacks[worst][0]:.1f} ps worst at {worst}/ENA from {slacks[worst][1]}, "
+                         f"{len(slacks)} of {total} enables timed, {negative} below 0")
+        if total - len(free):
+            parts.append(f"{total - len(free)} held by the mode's constants ({len(closed)} at 0)")
+        if untimed:
+            parts.append(f"{len(untimed)} free with no path, first {untimed[0]}/ENA")
+        if mode == "shift":
+            verdict.item(held_open, f"{name} enable {role}",
+                         ("not judged, SE held at 1 by scan_en keeps every gate open: " if held_open else
+                          f"SE is held at 1 on only {test_values.get('1', 0)} of {total} gates: ")
+                         + "; ".join(parts))
+            continue
+        ok = not untimed and not closed and all(slack >= 0 for slack, _ in slacks.values())
+        verdict.item(ok, f"{name} enable {role}", "; ".join(parts) or "no enable found")
+
+    # Test enable
+    wanted = {"func": "0", "shift": "1"}.get(mode)
+    if wanted is not None:
+        held = test_values.get(wanted, 0)
+        others = ", ".join(f"{count} {'free' if value == '-' else 'at ' + value}"
+                           for value, count in sorted(test_values.items()) if value != wanted)
+        verdict.item(held == total, f"{name} test enable",
+                     f"SE held at {wanted} on {held} of {total} gates" + (f", {others}" if others else ""))
+        return
+    slacks = {gate: (slack, start) for pin, path_min_max, _, gate, slack, start in session["gate_checks"]
+              if pin == "SE" and path_min_max == "max"}
+    free = [gate for gate, (_, test) in gates.items() if test == "-"]
+    untimed = sorted(gate for gate in free if gate not in slacks)
+    parts = []
+    if slacks:
+        worst = min(slacks, key=lambda gate: slacks[gate][0])
+        negative = sum(1 for slack, _ in slacks.values() if slack < 0)
+        parts.append(f"setup {slacks[worst][0]:.1f} ps worst at {worst}/SE from {slacks[worst][1]}, "
+                     f"{len(slacks)} of {total} timed, {negative} below 0")
+    if len(free) < total:
+        parts.append(", ".join(f"{count} held at {value}" for value, count in sorted(test_values.items())
+                               if value != "-"))
+    if untimed:
+        parts.append(f"{len(untimed)} free with no path, first {untimed[0]}/SE")
+    ok = bool(slacks) and not untimed and len(free) == total and all(slack >= 0 for slack, _ in slacks.values())
+    verdict.item(ok, f"{name} test enable", "; ".join(parts))
+
+
 def body(verdict):
     args = arguments()
     def_path = checklib.need_file(args.def_file, "final DEF")
@@ -331,8 +498,30 @@ def body(verdict):
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 
-    # Insertion and skew at SS, late derate, per mode and domain
+    # Registers of each domain: the session's walk against the DEF's clock network
+    network = clock_network(def_path)
+    for mode in args.modes:
+        sinks = results[(mode, "SS")]["sinks"]
+        for domain, controller in zip(DOMAINS, CONTROLLERS):
+            walked = {name for sink_domain, _, name, _, _, _ in sinks if sink_domain == domain}
+            flops = [gates for sink_domain, kind, _, _, _, gates in sinks if sink_domain == domain and kind == "flop"]
+            gated = sum(1 for gates in flops if gates)
+            gate_count = len({gate for gates in flops for gate in gates})
+            macro_pins = len(walked) - len(flops)
+            missing = sorted(network[domain] - walked)
+            extra = sorted(walked - network[domain])
+            figure = (f"{len(flops)} registers ({gated} behind {gate_count} clock gates) and {macro_pins} macro "
+                      f"clock pins in the report, {len(network[domain])} clock pins behind {controller} in the DEF")
+            if missing:
+                figure += f", {len(missing)} of them not in the report, first {missing[0]}"
+            if extra:
+                figure += f", {len(extra)} in the report only, first {extra[0]}"
+            verdict.item(not missing and not extra, f"registers {mode} {domain}", figure)
+
+    # Insertion and skew at SS, late derate, per mode and domain, and apart for the registers
+    # behind a clock gate of synthesis
     late_by_mode = {}
+    split = []
     for mode in args.modes:
         session = results[(mode, "SS")]
         sinks = session["sinks"]
@@ -341,11 +530,11 @@ def body(verdict):
             # In shift mode the domain's registers take clk_shift, which the name says
             clocks = session["clocks"].get(domain, [])
             label = domain if clocks in ([], [domain]) else f"{' and '.join(clocks)} to {domain} registers"
-            flops = [(name, early, late) for sink_domain, kind, name, early, late in sinks
+            flops = [(name, early, late, gates) for sink_domain, kind, name, early, late, gates in sinks
                      if sink_domain == domain and kind == "flop"]
-            macros = [late for sink_domain, kind, name, early, late in sinks
+            macros = [late for sink_domain, kind, name, early, late, _ in sinks
                       if sink_domain == domain and kind == "macro"]
-            unclocked = [name for sink_domain, kind, name, early, late in sinks
+            unclocked = [name for sink_domain, kind, name, early, late, _ in sinks
                          if sink_domain == domain and not (finite(late) and finite(early))]
             if not flops:
                 verdict.item(False, f"insertion {mode} {label}", "no register of the domain found")
@@ -354,16 +543,33 @@ def body(verdict):
                 verdict.item(False, f"insertion {mode} {label}",
                              f"{len(unclocked)} clock pins get no clock edge, first {unclocked[0]}")
                 continue
-            lates = [late for _, _, late in flops]
+            lates = [late for _, _, late, _ in flops]
             worst = max(lates + macros)
+            gated = sum(1 for *_, gates in flops if gates)
             verdict.item(worst <= INSERTION_LIMIT, f"insertion {mode} {label}",
-                         f"{worst:.1f} ps latest at SS with {derate} over {len(flops)} registers and "
-                         f"{len(macros)} macro clock pins (limit {INSERTION_LIMIT:.0f} ps)")
+                         f"{worst:.1f} ps latest at SS with {derate} over {len(flops)} registers ({gated} gated) "
+                         f"and {len(macros)} macro clock pins (limit {INSERTION_LIMIT:.0f} ps)")
             skew = max(lates) - min(lates)
+            latest = max(flops, key=lambda flop: flop[2])
             verdict.item(skew <= SKEW_LIMIT, f"skew {mode} {label}",
                          f"{skew:.1f} ps between registers at SS with {derate}, {min(lates):.1f} to "
-                         f"{max(lates):.1f} ps (limit {SKEW_LIMIT:.0f} ps)")
-            late_by_mode[(mode, domain)] = {name: late for name, _, late in flops}
+                         f"{max(lates):.1f} ps, latest {latest[0]}"
+                         + (f" behind {latest[3][0]}" if latest[3] else "") + f" (limit {SKEW_LIMIT:.0f} ps)")
+            late_by_mode[(mode, domain)] = {name: late for name, _, late, _ in flops}
+            for group in ("ungated", "gated"):
+                members = [late for *_, late, gates in flops if bool(gates) == (group == "gated")]
+                if members:
+                    split.append(f"{mode:8} {label:36} {group:8} {len(members):6d} {max(members):9.1f} "
+                                 f"{max(members) - min(members):7.1f} {min(members):9.1f}")
+                else:
+                    split.append(f"{mode:8} {label:36} {group:8} {0:6d} {'-':>9} {'-':>7} {'-':>9}")
+    if any(gates for session in results.values() for *_, gates in session["sinks"]):
+        verdict.note("insertion and skew of registers behind a clock gate of synthesis (gated) and of the "
+                     "others (ungated), at SS with the late derate, in ps")
+        verdict.note(f"{'mode':8} {'clock at the registers':36} {'group':8} {'count':>6} {'insertion':>9} "
+                     f"{'skew':>7} {'earliest':>9}")
+        for line in split:
+            verdict.note(line)
 
     # Functional against capture, register by register
     if "func" in args.modes and "capture" in args.modes:
@@ -382,10 +588,16 @@ def body(verdict):
             verdict.item(difference <= MODE_DIFFERENCE_LIMIT, f"func against capture {domain}",
                          f"{difference:.1f} ps at most, at {name} (limit {MODE_DIFFERENCE_LIMIT:.0f} ps)")
 
-    # Clock gating in the controllers, every mode at SS and FF
+    # Clock gating in the controllers, and at the clock gates of synthesis, every mode at SS and FF
     for mode in args.modes:
         for corner in GATING_CORNERS:
             gating_items(verdict, mode, corner, results[(mode, corner)])
+    if any(results[session]["gates"] for session in sessions):
+        for mode in args.modes:
+            for corner in GATING_CORNERS:
+                synthesis_gate_items(verdict, mode, corner, results[(mode, corner)])
+    else:
+        verdict.note("no clock gate of synthesis in the layout, so the gating checks cover the controllers alone")
 
     # Clock-tree slew, where the constraints limit it
     if limit is None:

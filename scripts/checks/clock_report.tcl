@@ -1,5 +1,5 @@
-# Clock arrivals, clock-tree slews and the controllers' gating checks of one mode at one corner,
-# written as a table for clock_report.py
+# Clock arrivals, clock-tree slews and the gating checks of the controllers and of the clock gates
+# of synthesis in one mode at one corner, written as a table for clock_report.py
 
 set out_file $::env(CHECK_OUT)
 set mode $::env(CHECK_MODE)
@@ -39,12 +39,14 @@ proc clock_terms {inst} {
   return $terms
 }
 
-# Domain of a clock net: back through buffers and inverters to a controller
+# Domain of a clock net and the clock gates on the way: back through buffers, inverters and
+# the gates of synthesis (GCLK to CLK) to a controller
 proc net_domain {net} {
   global domain_of
   if {[info exists domain_of($net)]} { return $domain_of($net) }
   set start $net
   set domain ""
+  set gates {}
   for {set depth 0} {$depth < 200} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { break }
@@ -52,13 +54,21 @@ proc net_domain {net} {
     set path [plain [$inst getName]]
     if {[string match u_occ_core/* $path]} { set domain clk_core; break }
     if {[string match u_occ_sw/* $path]} { set domain clk_sw; break }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { break }
-    set input [$inst findITerm A]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$driver getMTerm] getName] eq "GCLK"} {
+      lappend gates $path
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} { break }
     set net [$input getNet]
   }
-  set domain_of($start) $domain
-  return $domain
+  if {$domain eq ""} { set gates {} }
+  set domain_of($start) [list $domain $gates]
+  return $domain_of($start)
 }
 
 set table [open $out_file w]
@@ -70,7 +80,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_register $master]} { continue }
   foreach term [clock_terms $inst] {
-    set domain [net_domain [$term getNet]]
+    lassign [net_domain [$term getNet]] domain gates
     if {$domain eq ""} { continue }
     set name "[plain [$inst getName]]/[[$term getMTerm] getName]"
     set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
@@ -78,7 +88,7 @@ foreach inst [$block getInsts] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     set kind [expr {[$master isBlock] ? "macro" : "flop"}]
-    puts $table "sink\t$domain\t$kind\t$name\t$early\t$late"
+    puts $table "sink\t$domain\t$kind\t$name\t$early\t$late\t[expr {[llength $gates] ? [join $gates ,] : "-"}]"
     incr sinks
     if {![info exists domain_clocks($domain)]} {
       set domain_clocks($domain) [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
@@ -138,6 +148,42 @@ foreach controller $controllers {
     foreach path_end [find_timing_paths -to $enable -path_delay $min_max -group_path_count 1] {
       set start [get_full_name [get_property $path_end startpoint]]
       puts $table "check\t$controller\tenable\t[$path_end check_role]\t[get_property $path_end slack]\t$start"
+    }
+  }
+}
+
+# Clock gates of synthesis
+# Every ICG outside the controllers, with the values that the mode's constants hold on its
+# enable and test enable. The gate's own setup and hold arcs time a free ENA against CLK,
+# and a free SE (capture mode) against the bound on scan_en. This runs before the
+# selects' case is lifted below, which would let both clocks through the muxes.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set path [plain [$inst getName]]
+  if {[string match u_occ_core/* $path] || [string match u_occ_sw/* $path]} { continue }
+  set values {}
+  foreach pin_name {ENA SE} {
+    set pin [sta::find_pin [$inst getName]/$pin_name]
+    if {$pin eq "NULL" || $pin eq ""} { error "no timing pin for $path/$pin_name" }
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      lappend values $value
+    } else {
+      lappend values -
+      lappend gate_pins($pin_name) $pin
+    }
+  }
+  puts $table "gate\t$path\t[join $values \t]"
+}
+foreach pin_name {ENA SE} {
+  if {![info exists gate_pins($pin_name)]} { continue }
+  set count [llength $gate_pins($pin_name)]
+  foreach min_max {max min} {
+    foreach path_end [find_timing_paths -to $gate_pins($pin_name) -path_delay $min_max -group_path_count $count \
+                        -endpoint_path_count 1] {
+      set endpoint [plain [get_full_name [get_property $path_end endpoint]]]
+      set start [get_full_name [get_property $path_end startpoint]]
+      puts $table "gate_check\t$pin_name\t$min_max\t[$path_end check_role]\t$endpoint\t[get_property $path_end slack]\t$start"
     }
   }
 }

@@ -15,16 +15,9 @@ TARGET = 48.0
 TOLERANCE = 0.5
 
 
-def body(verdict):
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", default=checklib.newest("build/flow/1_floorplan.def"))
-    parser.add_argument("--lef", nargs="*", default=None)
-    args = parser.parse_args()
-    def_path = checklib.need_file(args.def_file, "floorplan DEF")
-    verdict.note(f"floorplan {checklib.describe(def_path)}")
-
+def measure(def_path, masters, sites):
+    """Core size, cell and macro area and utilization of one floorplan DEF."""
     design = checklib.read_def(def_path)
-    masters, sites = checklib.read_lef_sizes(args.lef or checklib.kit_lefs())
     if not design["rows"]:
         raise CheckError(f"{def_path} has no rows")
 
@@ -66,10 +59,32 @@ def body(verdict):
             cell_area += width * height
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    verdict.note(f"core {right - left:.3f} x {top - bottom:.3f} um, cells {cell_area:.1f} um2 "
-                 f"({swapped} flops at scan size), macros {macro_area:.1f} um2")
+    summary = (f"core {right - left:.3f} x {top - bottom:.3f} um, cells {cell_area:.1f} um2 "
+               f"({swapped} flops at scan size), macros {macro_area:.1f} um2")
+    return utilization, summary
+
+
+def body(verdict):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", default=checklib.newest("build/flow/1_floorplan.def"))
+    parser.add_argument("--report", nargs="*", default=[],
+                        help="further floorplans whose utilization is printed and not judged")
+    parser.add_argument("--lef", nargs="*", default=None)
+    args = parser.parse_args()
+    def_path = checklib.need_file(args.def_file, "floorplan DEF")
+    verdict.note(f"floorplan {checklib.describe(def_path)}")
+    masters, sites = checklib.read_lef_sizes(args.lef or checklib.kit_lefs())
+
+    utilization, summary = measure(def_path, masters, sites)
+    verdict.note(summary)
     verdict.item(abs(utilization - TARGET) <= TOLERANCE, "utilization",
                  f"{utilization:.2f}% of the core (target {TARGET:.0f}% within {TOLERANCE} points)")
+
+    # A layout in an outline that another netlist sized is measured, not judged
+    for path in args.report:
+        checklib.need_file(path, "floorplan DEF")
+        utilization, summary = measure(path, masters, sites)
+        verdict.note(f"not judged: floorplan {checklib.describe(path)} at {utilization:.2f}% of the core, {summary}")
 
 
 if __name__ == "__main__":

@@ -73,6 +73,16 @@ module mirandela_pre (clk_core, clk_sw, clk_shift, rst_core_n, rst_sw_n, test_mo
   wire sw_delay_6;
   wire sw_delay_7;
   wire sw_delay_8;
+  wire chain0_q3;
+  wire gated_clock_0;
+  wire late_delay_0;
+  wire late_delay_1;
+  wire late_delay_2;
+  wire late_enable;
+  wire gated_clock_1;
+  wire late_q;
+  wire and_clock;
+  wire and_q;
 
   TIELOx1_ASAP7_75t_L tie_low (.L(low));
   TIEHIx1_ASAP7_75t_L tie_high (.H(high));
@@ -141,7 +151,25 @@ module mirandela_pre (clk_core, clk_sw, clk_shift, rst_core_n, rst_sw_n, test_mo
   SDFHx1_ASAP7_75t_L chain0_cell0 (.CLK(core_clock), .D(low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
   SDFHx1_ASAP7_75t_L chain0_cell1 (.CLK(core_clock), .D(low), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
   SDFHx1_ASAP7_75t_L chain0_cell2 (.CLK(core_clock), .D(low), .SE(scan_en), .SI(chain0_q1), .QN(chain0_q2));
-  SDFHx1_ASAP7_75t_L chain0_cell3 (.CLK(core_clock), .D(low), .SE(scan_en), .SI(chain0_q2), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_L chain0_cell3 (.CLK(core_clock), .D(low), .SE(scan_en), .SI(chain0_q2), .QN(chain0_q3));
+
+  // Clock gates as synthesis makes them. The first one is right, and chain 0 ends on its register.
+  ICGx1_ASAP7_75t_L \u_unit/clockgate$_0  (.CLK(core_clock), .ENA(chain0_q1), .SE(scan_en), .GCLK(gated_clock_0));
+  SDFHx1_ASAP7_75t_L \u_unit/gated_q  (.CLK(gated_clock_0), .D(low), .SE(scan_en), .SI(chain0_q3), .QN(scan_out[0]));
+
+  // The second one sits three buffers behind the root with its test enable tied low, so its
+  // register is clocked more than 100 ps late. Its enable comes from a flop on the raw port clock
+  // and moves long before the gate's clock edge.
+  DFFHQNx1_ASAP7_75t_L \u_occ_core/enable_q  (.CLK(clk_core), .D(low), .QN(late_enable));
+  BUFx2_ASAP7_75t_SL late_buffer_0 (.A(core_clock), .Y(late_delay_0));
+  BUFx2_ASAP7_75t_SL late_buffer_1 (.A(late_delay_0), .Y(late_delay_1));
+  BUFx2_ASAP7_75t_SL late_buffer_2 (.A(late_delay_1), .Y(late_delay_2));
+  ICGx1_ASAP7_75t_L \u_unit/clockgate$_1  (.CLK(late_delay_2), .ENA(late_enable), .SE(low), .GCLK(gated_clock_1));
+  SDFHx1_ASAP7_75t_L \u_unit/late_q  (.CLK(gated_clock_1), .D(low), .SE(scan_en), .SI(low), .QN(late_q));
+
+  // A register clocked through a plain AND gate, which the clock report's walk does not pass
+  AND2x2_ASAP7_75t_SL and_gate (.A(core_clock), .B(high), .Y(and_clock));
+  SDFHx1_ASAP7_75t_L and_clocked (.CLK(and_clock), .D(low), .SE(scan_en), .SI(low), .QN(and_q));
 
   // Chain 1 starts on the switch clock and has an inverter that its description leaves out
   SDFHx1_ASAP7_75t_L chain1_sw (.CLK(sw_root), .D(low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
