@@ -1,10 +1,10 @@
 #!/bin/sh
 # Simulator run for the project's own checks:
-#   sim_run.sh rtl|netlist FILELIST TOP LOG
+#   sim_run.sh rtl|netlist|netlist-random FILELIST TOP LOG
 #   sim_run.sh sdf FILELIST TOP LOG SDF SCOPE min|max
 set -u
 usage() {
-  echo "usage: $0 rtl|netlist FILELIST TOP LOG, or $0 sdf FILELIST TOP LOG SDF SCOPE min|max" >&2
+  echo "usage: $0 rtl|netlist|netlist-random FILELIST TOP LOG, or $0 sdf FILELIST TOP LOG SDF SCOPE min|max" >&2
   exit 2
 }
 [ $# -ge 4 ] || usage
@@ -23,6 +23,12 @@ case $kind in
   netlist)
     [ $# -eq 4 ] || usage
     options="-nospecify"
+    ;;
+  # The same, with every register of the cell models starting at a random value (seed 1), as
+  # after power-up. The power of the idle block depends on the values that registers hold.
+  netlist-random)
+    [ $# -eq 4 ] || usage
+    options="-nospecify -initreg random:1"
     ;;
   # Gate level with the SDF's delays. Timing checks only report, into LOG.checks, so that an
   # asynchronous input caught by a synchronizer does not turn the register unknown.

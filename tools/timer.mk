@@ -7,3 +7,6 @@ CHECK_TIMER ?= laypnr
 # other figures (Tools, Timers of the own checks)
 CAPTURE_TIMER ?= openroad
 VIEWS_TIMER ?= openroad
+
+# Power of the idle block from its simulation dump, at four threads
+POWER_TIMER ?= laypnr -exit -no_splash -threads 4
