@@ -13,6 +13,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco1.mk
 include lp/lp.mk
+include scripts/power.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 
