@@ -11,7 +11,11 @@ testbench on the RTL, R20 by the first whole sign-off, and R21 by the route
 latency check. R22 to R27 came from a review of ECO 1 (read-and-clear of the
 counters), in which the requirements, the specification and the RTL patch
 alone were worked through, cycle by cycle and in a simulation of the patched
-RTL, by a reviewer who had no part in the change.
+RTL, by a reviewer who had no part in the change. P1 to P4 came from a
+reading of the plan for release 2.0 (clock gates for power) against the
+requirements and the released scripts, constraints and run records, and the
+rows after them from a reading of release 2.0's synthesis settings, tree
+script, constraints and own-check changes once its layout was routed.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The former runs
 ``reset_core``, ``reset_sw`` and ``reset_both`` are parts of ``resets`` now. Flow steps are
@@ -266,3 +270,56 @@ named by stage or by the sign-off group that judges them.
      - low
      - Reworded in both documents.
      - none needed
+   * - P1
+     - Release 2.0 plan: the own clock report walked from a register's clock
+       pin through buffers and inverters alone, so a register behind a new
+       gate got no domain and dropped out of insertion, skew, port offset and
+       the mode comparison; the chain check called such a cell "on no
+       controller"; the capture check always picked an ungated probe.
+     - high
+     - The clock report, the chain check and the capture check follow the
+       clock through a gate's clock pin to its output. The clock report
+       counts each domain's registers in the DEF apart from its walk and
+       fails on a difference.
+     - own checks on release 2.0 (clock report: 13,176 clk_core registers,
+       11,335 behind gates, as the DEF has them); the clock report's bad case
+       (a gated register about 116 ps late fails the skew item, and a
+       register that the walk loses fails the count); the capture check's
+       gated probes, 2 pulses with the enable high and 0 with it low
+   * - P2
+     - Release 2.0 plan: the tree script gave the tree builder only the two
+       controller outputs, so a net behind a gate would get no tree and the
+       gated branches would not be balanced; an ICGx1 at SS adds about 75 ps
+       at 16 loads, with up to 173 ps of slew.
+     - high
+     - The tree builder takes the registers behind every gate as sinks of the
+       root tree and counts the gate's delay in balancing them. Each gate is
+       sized for its output slew after a first tree, and the tree is built
+       again around the sizes. The macro clock pins hang on leaf buffers
+       with no gate above them. Enables that synthesis found late keep their
+       multiplexers.
+     - clock report on release 2.0 (gated and ungated registers within 3 ps
+       of each other); sign-off slack, clocks and electrical; hold buffers
+       against release 1.1 in run 013
+   * - P3
+     - Release 2.0 plan: the starting-utilization checks would fail the
+       gated netlist in the frozen outline, since the gates remove some 16,000
+       cells of enable logic.
+     - medium
+     - The 48% belongs to the netlist that sized the outline at RTL freeze.
+       Release 2.0 is held to the outline by the locked outline goal and its
+       frozen table, and its utilization (44.25%) is reported. The
+       floorplan check and the own utilization check keep judging release
+       1.0's floorplan.
+     - ``make ci`` and ``make signoff`` with release 2.0; the utilization
+       check's bad case still fails
+   * - P4
+     - Release 2.0 plan: a power figure averaged over the whole workload run
+       counts the idle configuration before the traffic and the drain after
+       it as a saving once the clocks are gated.
+     - high
+     - Power is measured in the workload's traffic window (locked in release
+       2.0's limits), release 1.1 is measured again in the same window as the
+       baseline, and the bound is derived from that.
+     - run 012 (release 1.1 in the window, the bound of 81.2 mW); the
+       sign-off power check of release 2.0 with its goal

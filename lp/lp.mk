@@ -42,3 +42,8 @@ lp-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
 	$(LP_MAKE) $(LP_FLOW)/5_stitch.v
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
 	  EQCHECK_DIR=$(LP_DIR)/eqcheck PLACED_NETLIST=$(LP_FLOW)/5_stitch.v
+
+# Where the gates stand against their registers, and the gates above each macro clock pin
+.PHONY: lp-report-gates
+lp-report-gates:
+	python3 scripts/report_gates.py --def $(LP_FLOW)/final.def
