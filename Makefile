@@ -26,7 +26,7 @@ export FLOW_DIR PLATFORM_DIR FLOW_SDC NETLIST
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 \
+.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp \
   signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-cases ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -307,6 +307,16 @@ doc/images/layout_eco1.png: $(ECO1_FLOW)/final.def scripts/layout_picture.tcl sc
 	test -s $(PICTURE_DIR)/layout_eco1_full.png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_eco1_full.png -rd target=$@ \
 	  -rd marks=$< -rd mark_name=eco1_ -r scripts/layout_picture.py
+
+# Release 2.0's layout, its clock gates in red
+picture-lp: doc/images/layout_lp.png
+doc/images/layout_lp.png: $(LP_FLOW)/final.def scripts/layout_picture.tcl scripts/layout_picture.py
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/layout_lp_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture_lp.log 2>&1
+	test -s $(PICTURE_DIR)/layout_lp_full.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_lp_full.png -rd target=$@ \
+	  -rd marks=$< -rd mark_name='clockgate$$' -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design
 check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt
