@@ -45,7 +45,8 @@ def read_def(path):
             else:
                 match = re.match(r"- (\S+)", text)
                 if match:
-                    pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
+                    connections = text.split(" + ", 1)[0]
+                    pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
                     nets[match.group(1)] = pins
     if not places or not nets:
         raise ValueError(f"{path}: no placed components or no nets")
@@ -105,6 +106,40 @@ def main():
         print(f"gates {len(values)}: distance from each gate to the centre of its registers "
               f"median {median:.1f} um, mean {sum(values) / len(values):.1f} um, largest {worst[0]:.1f} um "
               f"({worst[1]}, {worst[2]} registers); {outside} more than 5 um farther from that centre than its farthest register")
+
+    # Hold buffers by the pin that their chain ends at, and whether that register is gated
+    gated_registers = set()
+    for name in places:
+        if is_gate(name):
+            for inst, pin in nets.get(net_of_pin.get((name, "GCLK")), []):
+                if pin == "CLK":
+                    gated_registers.add(inst)
+    loads = {}
+    for net, pins in nets.items():
+        loads[net] = [(inst, pin) for inst, pin in pins if (inst, pin) != driver_of.get(net)]
+    ends = {}
+    for name in places:
+        if not name.startswith("hold"):
+            continue
+        kinds = set()
+        pending = list(loads.get(net_of_pin.get((name, "Y")), []))
+        seen = 0
+        while pending and seen < 10000:
+            inst, pin = pending.pop()
+            seen += 1
+            if inst.startswith("hold") and pin == "A":
+                pending.extend(loads.get(net_of_pin.get((inst, "Y")), []))
+            elif masters.get(inst, "").startswith(("fakeram", "fakeregfile")):
+                kinds.add("macro pins")
+            elif pin in ("SI", "D"):
+                kinds.add(f"{pin} of {'gated' if inst in gated_registers else 'ungated'} registers")
+            else:
+                kinds.add("logic")
+        for kind in kinds:
+            ends[kind] = ends.get(kind, 0) + 1
+    hold_count = sum(1 for name in places if name.startswith("hold"))
+    print(f"hold buffers {hold_count}; of them, driving (through other hold buffers) " + ", ".join(
+        f"{kind} {count}" for kind, count in sorted(ends.items())))
 
     # Gates above the macro clock pins
     for name in sorted(places):
