@@ -106,8 +106,11 @@ if {[llength $gates]} {
       if {[get_property [get_pins $name/GCLK] slew_max] <= $clock_max_slew} { break }
     }
     dict incr sizes [[$inst getMaster] getName]
+    set slew [get_property [get_pins $name/GCLK] slew_max]
+    if {$slew > $clock_max_slew} { puts "Clock gate $name misses the slew aim at its largest size: $slew" }
+    if {![info exists worst_gate_slew] || $slew > $worst_gate_slew} { set worst_gate_slew $slew }
   }
-  puts "Clock gates of synthesis sized by load: $sizes"
+  puts "Clock gates of synthesis sized by load: $sizes, worst output slew at SS [format %.1f $worst_gate_slew]"
   detailed_placement
   build_trees
 }
@@ -116,6 +119,26 @@ if {[llength $gates]} {
 # A macro clock pin loads 25 fF, as much as a whole leaf, so it gets a leaf buffer of its own.
 # That buffer hangs on the net above the nearest register leaf of the macro's clock, which
 # gives the macro the registers' depth and latency.
+# Macros keep ungated clocks, so a leaf with a clock gate of synthesis above it is no place
+# for them.
+proc behind_gate {net} {
+  global clock_controllers
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 0 }
+    set source [$driver getInst]
+    dict for {unit clock} $clock_controllers {
+      if {[string match $unit/* [path_of $source]]} { return 0 }
+    }
+    if {[string match ICG* [[$source getMaster] getName]]} { return 1 }
+    set input [$source findITerm CLK]
+    if {$input eq "NULL"} { set input [$source findITerm A] }
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
@@ -126,7 +149,7 @@ foreach net [$block getNets] {
   }
   if {$sinks == 0} { continue }
   set domain [net_domain $net]
-  if {$domain eq ""} { continue }
+  if {$domain eq "" || [behind_gate $net]} { continue }
   dict lappend leaves $domain [list [$driver getInst] {*}[centre_of [$driver getInst]]]
 }
 set index 0

@@ -50,6 +50,14 @@ if {$mode ne "shift"} {
 if {$mode eq "capture"} {
   lappend lines "# Scan enables: only the four-cycle bound times them, the select latches keep their clk_shift budget"
   lappend lines "set_disable_timing -from CLK -to SE \[get_cells -hierarchical -filter {ref_name =~ SDFH*}\]"
+  # The clock gates of synthesis take scan_en as their test enable, under the same bound
+  set gates {}
+  foreach cell [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*}] {
+    if {![string match u_occ_* [get_full_name $cell]]} { lappend gates [get_full_name $cell] }
+  }
+  if {[llength $gates]} {
+    lappend lines "set_disable_timing -from CLK -to SE \[get_cells {[lsort -dictionary $gates]}\]"
+  }
 }
 
 set file [open $views_dir/${design_name}_${mode}_model.sdc w]
