@@ -205,8 +205,10 @@ ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 LP_CONFIG := signoff/mirandela_pre_lp.toml
 
 # Everything from the checkout to GDS for releases 1.0, 1.1 and 2.0, the views of each, then
-# the whole sign-off of the three side by side, five cores each, with their logs in build/,
-# the own checks on each layout and its views, and the abstracts of 1.1 and 2.0 compared.
+# the whole sign-off of each, the own checks on each layout and its views, and the abstracts
+# of 1.1 and 2.0 compared. Releases 1.0 and 1.1 are signed off side by side on seven cores
+# each, then release 2.0 on fourteen while the own checks of the first two run; two whole
+# sign-offs at a time keep the memory within the machine's. Logs are in build/.
 # ECO1_SIGNOFF_ARGS and LP_SIGNOFF_ARGS add to one configuration's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?=
@@ -215,20 +217,19 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(EC
 	$(MAKE) --no-print-directory views-1.0
 	$(MAKE) --no-print-directory views-1.1
 	$(MAKE) --no-print-directory views
-	@echo "== sign-off of $(SIGNOFF_CONFIG), $(ECO1_CONFIG) and $(LP_CONFIG)"
-	@signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
-	signoff run $(ECO1_CONFIG) -j 5 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & second=$$!; \
-	signoff run $(LP_CONFIG) -j 5 $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS) --out build/signoff_lp > build/signoff_lp.log 2>&1; \
-	third=$$?; wait $$first; first=$$?; wait $$second; second=$$?; \
-	cat build/signoff.log build/signoff_eco1.log build/signoff_lp.log; \
-	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
-	@echo "== own checks of releases 1.0, 1.1 and 2.0, side by side"
+	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
+	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
+	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
+	second=$$?; wait $$first; first=$$?; \
+	cat build/signoff.log build/signoff_eco1.log; test $$first -eq 0 && test $$second -eq 0
+	@echo "== sign-off of $(LP_CONFIG), and the own checks of releases 1.0 and 1.1"
 	@$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory own-checks-eco1 > build/own_checks_eco1.log 2>&1 & second=$$!; \
-	$(MAKE) --no-print-directory own-checks-lp > build/own_checks_lp.log 2>&1; third=$$?; \
-	wait $$first; first=$$?; wait $$second; second=$$?; \
-	cat build/own_checks.log build/own_checks_eco1.log build/own_checks_lp.log; \
+	signoff run $(LP_CONFIG) -j 12 $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS) --out build/signoff_lp > build/signoff_lp.log 2>&1; \
+	third=$$?; wait $$first; first=$$?; wait $$second; second=$$?; \
+	cat build/signoff_lp.log build/own_checks.log build/own_checks_eco1.log; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	$(MAKE) --no-print-directory own-checks-lp
 	$(MAKE) --no-print-directory compare-abstracts
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow

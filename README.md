@@ -215,25 +215,36 @@ It runs, for release 1.0's configuration, the lock, sources, testbench,
 coverage and mutants checks of the sign-off command, synthesis, the flow
 through global placement with its gate, equivalence of the stitched netlist,
 the early sign-off on the placed DEF, the floorplan check and every own
-check on its bad case except the views check, whose bad case needs the
-routed views. For ECO 1's configuration it runs the lock, sources and
-testbench checks on the patched copy, builds the release layout through the
-ECO stage and proves the ECO's routed netlist equal to the patched RTL. A
-patch that no longer applies or an ECO that no longer builds fails it. It
-took 45 minutes in a clean clone with an empty HOME (commit `ded9c2d`, beside
-the release sign-off), and built the same ECO layout as the release run
-(`final.def` md5 `09dd17c0`).
+check on its bad case except the views check and the abstract comparison,
+whose cases need the routed views. For ECO 1's configuration it runs the
+lock, sources and testbench checks on the patched copy, builds the release
+layout through the ECO stage and proves the ECO's routed netlist equal to the
+patched RTL. A patch that no longer applies or an ECO that no longer builds
+fails it. For release 2.0's configuration it runs the lock, sources and
+testbench checks, synthesis with clock gates, the flow through placement with
+the placement gate, and equivalence of the stitched netlist with its gates.
+The CI time is given in the release 2.0 section.
 
-    make gds views-1.0  # release 1.0: netlist to routed GDS and its views in build/views_1.0
-    make eco1-gds views # ECO 1 on the routed release database, and its views in build/views
-    make signoff        # the same, then the whole sign-off of both, side by side and compared
-                        # with runs/signoff.csv, and the own checks (SIGNOFF_ARGS=--release for
-                        # the release bars, SIGNOFF_ARGS=--record to renew runs/signoff.csv,
-                        # ECO1_SIGNOFF_ARGS for the ECO's run alone)
-    make picture-eco1   # doc/images/layout_eco1.png, the ECO's layout with its new cells marked
-    make own-checks     # the project's own checks on release 1.0's layout and views
-    make own-checks-eco1  # the same on the ECO's layout, its views and the patched RTL
-    make check-cases    # every own check on its bad case
+    make gds views-1.0      # release 1.0: netlist to routed GDS and its views in build/views_1.0
+    make eco1-gds views-1.1 # release 1.1: ECO 1 on the routed release 1.0 database, views in build/views_1.1
+    make lp-gds views       # release 2.0: synthesis with clock gates, the flow to GDS, views in build/views
+    make signoff            # all three, then the whole sign-off of each, compared with
+                            # runs/signoff.csv, the own checks on each layout and its views, and
+                            # the abstracts of 1.1 and 2.0 compared (SIGNOFF_ARGS=--release for
+                            # the release bars; ECO1_SIGNOFF_ARGS and LP_SIGNOFF_ARGS for one
+                            # configuration's run alone, such as --record)
+    make picture-eco1       # doc/images/layout_eco1.png, the ECO's layout with its new cells marked
+    make picture-lp         # doc/images/layout_lp.png, release 2.0's layout with its clock gates marked
+    make own-checks         # the project's own checks on release 1.0's layout and views
+    make own-checks-eco1    # the same on release 1.1's layout, its views and the patched RTL
+    make own-checks-lp      # the same on release 2.0's layout and views
+    make check-cases        # every own check on its bad case
+    make compare-abstracts  # release 2.0's LEF against release 1.1's, pin by pin
+    make lp-report-gates    # release 2.0's gates against their registers, hold buffers, macro clocks
+    make power-breakdown    # power by group and unit of sign-off power runs (POWER_RUNS)
+    make power-idle         # power with no traffic (IDLE_FLOW=build/lp/flow for release 2.0)
+    make power-enables      # release 2.0's registers by enable and each enable's duty
+    make power-cases        # each power script on its bad case
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
 the committed files. A stage runs again only when the content of its inputs
@@ -254,8 +265,10 @@ runs each step.
 | `constraints/` | one SDC per mode and the flow's SDC, built from files by clock and interface |
 | `flow/` | one script per layout stage, with settings by stage, and the view scripts |
 | `tools/` | the tool-specific make include, synthesis script, equivalence job and simulator runs |
-| `scripts/` | the floorplan check, the own sign-off checks, the report excerpts and the layout picture |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `scripts/` | the floorplan check, the own sign-off checks, the abstract comparison, the gate report, the report excerpts and the layout picture |
+| `signoff/` | the sign-off configuration of each release and the locked limits |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
 | `eco/` | ECO 1: the RTL and testbench patches, its design file, its make rules and the generator of its frozen exceptions and goals |
+| `lp/` | release 2.0: the make rules that synthesize release 1.1's function with clock gates and lay it out in release 1.1's outline and pins |
+| `scripts/power/` | the power breakdown, registers by enable, idle power and Liberty clock energies |
 | `doc/`, `runs/` | documents and run records |
