@@ -14,9 +14,28 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the routed
-database of the newest release, release 1.1 (release 1.0 with ECO 1), and
-``make check-views`` reads each one back against that layout. ``make
-views-1.0`` writes release 1.0's views into ``build/views_1.0/``.
+database of the newest release, release 2.0, and ``make check-views`` reads
+each one back against that layout. ``make views-1.1`` and ``make views-1.0``
+write the older releases' views into ``build/views_1.1/`` and
+``build/views_1.0/``.
+
+Release 2.0 is release 1.1's function with clock gates, laid out anew in the
+same outline. The top takes it with release 1.1's abstract: ``make
+compare-abstracts`` finds the two LEFs equal in size, in every one of the
+1,522 pins (name, direction, use, layer and shape) and in the obstructions.
+What changes at the top is behind the abstract: the GDS, the netlist, the
+SPEF, the scan chain description, the timing models and SDCs, the power and
+the supply current. The SDCs keep every budget of release 1.1, and the port
+budgets now refer to other registers at the mean clock arrival
+(``u_containers/queue_fill_q[9][4]`` for clk_core and
+``u_egress_fifo/port_data[100]`` for clk_sw in func and capture,
+``u_containers/tail_q[2][105]`` in shift, each the clock pin of that
+register). In capture mode the gates' test
+enables, like the scan cells' scan enables, are timed only by the
+``scan_en`` bound, so the capture models carry no ``scan_en`` arc to
+clk_core or clk_sw. ``make check-views`` passes the same 93 items on release
+2.0's views as on the earlier releases'. The clock insertion, the power and
+the current of release 2.0 are given in their sections below.
 
 Release 1.1 changes the logic and the views behind it, not the block's
 outline or pins. The LEF and the pin map are those of release 1.0, and so
