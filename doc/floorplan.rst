@@ -460,6 +460,72 @@ registers and 14.7 ps at the clk_sw registers. That is the gate's 14.3 and
 14.6 ps, plus 2.8 and 3.1 ps of shorter pin wire, less about 3 ps that the
 mux takes longer from clk_shift than from the gated clock.
 
+Release 2.0: the tree through the clock gates
+---------------------------------------------
+
+Release 2.0 keeps release 1.0's floorplan, macros, link band, power grid and
+pins, and puts 1,739 clock gates of synthesis in front of 11,601 registers.
+The tree builder is given the two controller outputs as roots. It takes the
+registers behind each gate as sinks of the root tree and counts the gate's
+delay when it balances them, so a gated register sits one gate below a tree
+buffer where an ungated one sits one leaf buffer below it. The gate drives its
+six or seven registers without a buffer of its own. After a first tree each
+gate is sized for its load, to the smallest of ``ICGx1`` to ``ICGx5`` whose
+output slew at SS stays within the tree's 50 ps aim, and the tree is built
+again: 393 gates stay ``ICGx1``, 1,310 become ``ICGx2``, 17 ``ICGx3``, 17
+``ICGx4`` and 2 ``ICGx5``. The gates stand among their registers (median
+2.0 um from their centre). The macro clock pins hang on leaf buffers with no
+gate above them, as in release 1.0.
+
+The gate takes the place of a leaf buffer, so the controller and tree budget
+is the same: the gate's delay is part of the tree's 270 ps. The table gives
+release 2.0's routed layout in run 013, at SS with the late derate and the
+router's extraction, from the own clock report. Insertion counts the macro
+clock pins, which are the latest pins of each domain. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Ungated registers
+     - Gated registers
+     - Insertion
+     - Skew
+   * - func, capture
+     - clk_core
+     - 283.7
+     - 286.5
+     - 304.9
+     - 25.8
+   * - func, capture
+     - clk_sw
+     - 227.8
+     - 229.1
+     - 237.9
+     - 9.2
+   * - shift
+     - clk_shift at the clk_core registers
+     - 268.9
+     - 271.7
+     - 290.1
+     - 25.8
+   * - shift
+     - clk_shift at the clk_sw registers
+     - 213.1
+     - 214.4
+     - 223.2
+     - 9.2
+
+The gated and ungated registers of a domain end within 3 ps of each other.
+clk_core keeps 45 ps of its 350 ps, against 92 ps in release 1.0, because its
+tree now runs six levels deep, the gate among them, against five (with 224
+leaf buffers where release 1.0 had 307). The functional and capture clocks
+still take the same cells, 0.0 ps apart at every register. A gate's clock pin sees the edge one gate delay
+before its registers, so its enable has that much less time than a flop's D
+input. The worst enable still meets setup by 28.3 ps at SS, and synthesis
+left 390 enables that it judged late on their multiplexers.
+
 Port timing
 -----------
 

@@ -85,6 +85,46 @@ mode, the routed netlist, its SPEF and the scan chain description. `make check-v
 against the routed layout. `doc/integration.rst` tells the SoC top how to
 place, power, connect, time and test the block.
 
+## Release 2.0
+
+Release 2.0 is release 1.1's function with clock gates for power. Synthesis
+turns register enables into the library's integrated clock gates, with
+`scan_en` on every gate's test enable, and the block is laid out anew in
+release 1.1's outline with its pins, so the SoC top keeps release 1.1's
+abstract. Releases 1.0 and 1.1 stay as they were.
+
+![Release 2.0's routed layout with its 1,739 clock gates in red](doc/images/layout_lp.png)
+
+It is built by `make lp-gds` (rules in `lp/lp.mk`, layout `final.def` md5
+`a127a9c2`) and signed off by `signoff/mirandela_pre_lp.toml`, which
+includes the locked limits of release 2.0 (release 1.0's targets, with the
+power check's window set to the workload's traffic), keeps ports, pins, pin
+order and outline frozen against release 1.1's routed DEF, and has the power
+bound as its goal. Run 012 (`runs/012-power-baseline.rst`) measured release
+1.1 in that window and derived the bound; run 013
+(`runs/013-release-2.0-layout.rst`) built, signed off and checked release 2.0.
+The release run of release 2.0 is still open.
+
+| Figure | Release 1.1 | Release 2.0 | Source |
+|---|---|---|---|
+| Power on the workload at TT, traffic window | 90.33 mW (cells 36.50, macros 53.83) | 80.55 mW (cells 26.74, macros 53.81) | sign-off, power; goal 81.2 mW |
+| Power with no traffic, clocks running | 78.09 mW | 65.27 mW | `make power-idle` |
+| Clock gates, gated register bits | none | 1,739 gates, 11,601 of 14,052 bits | synthesis |
+| Synthesized cells, placed instances | 54,305, 64,741 | 38,355, 50,276 | synthesis, layout |
+| Setup at SS, func and capture | +19.4 ps | +42.9 ps | sign-off, slack |
+| Hold at SS, TT, FF | +28.6, +15.9, +8.2 ps | +25.9, +16.6, +8.9 ps | sign-off, slack |
+| Insertion clk_core, clk_sw (func) | 257.6, 219.8 ps | 304.9, 237.9 ps | own clock report |
+| Skew clk_core, clk_sw | 18.8, 12.5 ps | 25.8, 9.2 ps | own clock report |
+| Gate enables: setup at SS, hold at FF | none | +28.3 ps, +65.2 ps | own clock report |
+| Hold buffers | 4,243 | 6,996 | `make lp-report-gates` |
+| Utilization | 47.96% (judged, release 1.0) | 44.25% (reported) | own utilization check |
+
+The cells draw 26.7% less than release 1.1's in the traffic window, against
+the quarter asked for. Release 2.0's own clock report figures come from the
+router's extraction (run 013); the abstract comparison finds all 1,522 pins
+of the two LEFs equal, and the views check passes its 93 items on release
+2.0's views.
+
 ## Targets and results
 
 Figures come from run 009 on a clean checkout of `ac21dc5` (release 1.0),
@@ -130,6 +170,26 @@ report of run 009:
 
 ## Still open or weak
 
+- Release 2.0's release run, from a clean checkout with the release bars, is
+  still open; its layout, its whole sign-off with `--record` and its own
+  checks are in run 013.
+- Release 2.0 meets its power bound by 0.65 mW (80.55 against 81.2 mW).
+  263 gates, 1,726 bits, stay open with no traffic, and 2,835 gated bits sit
+  behind enables that are high more than half the time in the traffic
+  window. Narrowing those enables needs an RTL change; they are listed in
+  run 013 for a later release.
+- 478 register bits of release 2.0 load under an enable but got no gate, and
+  synthesis names only 430 such bits (late, untimed or in small sets). The
+  rest are not explained bit by bit.
+- The tree builder is given the two roots, not the gated nets: given the
+  gated nets, it built a separate tree behind each gate and balanced none of
+  them (145 ps of skew, run 013). Given the roots, it balances every
+  register through its gate, and each gate is sized for its load.
+- Release 2.0 has 6,996 hold buffers against release 1.1's 4,243, most of the
+  increase on scan paths into gated registers.
+- Each gate's place among its registers is reported by `make
+  lp-report-gates` (median 2.0 um from their centre, the farthest 34.1 um),
+  not judged.
 - Release 1.1's setup slack at SS is +19.4 ps against release 1.0's
   +40.4 ps, on the same counter carry. The counters' clear gates load nets
   that the carry network shares; keeping them off those nets put about 170
