@@ -165,26 +165,15 @@ VIEW_FLOW ?= $(LP_FLOW)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 export VIEWS_DIR
-.PHONY: views-1.0 views-1.1 compare-abstracts compare-abstracts-case
+.PHONY: views-1.0 views-1.1 compare-abstracts
 views-1.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(FLOW_DIR) VIEWS_DIR=build/views_1.0
 views-1.1:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO1_FLOW) VIEWS_DIR=build/views_1.1
 
-# Release 2.0 keeps release 1.1's abstract: both LEFs, pin by pin. The case damages a copy
-# of release 1.1's LEF, which the comparison must reject.
-ABSTRACT_CASE := tests/cases/abstract_bad
+# Release 2.0 keeps release 1.1's abstract: both LEFs, pin by pin
 compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
-compare-abstracts-case:
-	@mkdir -p build/checks/cases
-	@sed -f $(ABSTRACT_CASE)/damage.sed build/views_1.1/mirandela_pre.lef > build/checks/cases/abstract_bad.lef
-	@if python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef build/checks/cases/abstract_bad.lef \
-	  > build/checks/cases/abstracts.log 2>&1; then echo "compare_abstracts passed its bad case"; exit 1; fi
-	@for line in "FAIL abstracts pin names:" "FAIL abstracts pins:" "PASS abstracts size:"; do \
-	  grep -qF "$$line" build/checks/cases/abstracts.log || { cat build/checks/cases/abstracts.log; echo "abstracts case: no line '$$line'"; exit 1; }; \
-	done
-	@echo "compare_abstracts rejected its bad case"
 views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@echo "== views from $(VIEW_FLOW)"

@@ -125,7 +125,8 @@ EXPECT_clock_report := "FAIL clock_report insertion capture clk_core:" "FAIL clo
   "FAIL clock_report skew func clk_core:" "FAIL clock_report registers func clk_core:" \
   "PASS clock_report registers func clk_sw:" "FAIL clock_report gating func FF clock gates enable hold:" \
   "PASS clock_report gating func SS clock gates enable setup:" "FAIL clock_report gating shift SS clock gates test enable:" \
-  "PASS clock_report gating func SS clock gates test enable:"
+  "PASS clock_report gating func SS clock gates test enable:" "FAIL clock_report macro clocks func clk_core:" \
+  "PASS clock_report macro clocks func clk_sw:" "FAIL clock_report registers off the controllers:"
 CASE_capture_pulses := --sim $(SIM) --netlist $(CHECK_CASES)/bad_block.v --cells $(CHECK_CELLS) --work $(CASES_DIR)/capture_pulses \
   --timer "$(CAPTURE_TIMER)" --def $(CASES_DIR)/bad_block.def --estimate --sdc $(CHECK_CASES)/bad_block_sdc/clocks.tcl
 EXPECT_capture_pulses := "FAIL capture_pulses window 0 u_occ_core:" "FAIL capture_pulses window 1 u_occ_sw:" \
@@ -158,28 +159,65 @@ views-case:
 	    fi; \
 	  done; \
 	else echo "views case: no views in $(VIEWS_DIR), run make views"; fi
-# CI has no routed views, so it runs the cases of the other checks alone (CASE_CHECKS)
+
+# The abstract comparison's case damages a copy of release 1.1's LEF, which the comparison must
+# then tell from the LEF itself. Like the views case it needs routed views, and without them it
+# fails as not run.
+ABSTRACT_REFERENCE := build/views_1.1/mirandela_pre.lef
+ABSTRACT_CASE := $(CASES_DIR)/abstract_bad.lef
+ABSTRACT_DAMAGE := tests/cases/abstract_bad/damage.sed
+.PHONY: abstracts-case compare-abstracts-case
+abstracts-case:
+	@mkdir -p $(CASES_DIR) && rm -f $(ABSTRACT_CASE)
+	@if [ -f $(ABSTRACT_REFERENCE) ]; then \
+	  sed -f $(ABSTRACT_DAMAGE) $(ABSTRACT_REFERENCE) > $(ABSTRACT_CASE); \
+	  if cmp -s $(ABSTRACT_REFERENCE) $(ABSTRACT_CASE); then \
+	    echo "abstracts case: $(ABSTRACT_DAMAGE) left the LEF unchanged"; rm $(ABSTRACT_CASE); \
+	  fi; \
+	else echo "abstracts case: no $(ABSTRACT_REFERENCE), run make views-1.1"; fi
+CASE_abstracts := $(ABSTRACT_REFERENCE) $(ABSTRACT_CASE)
+CASE_SCRIPT_abstracts := scripts/compare_abstracts.py
+EXPECT_abstracts := "FAIL abstracts pin names:" "FAIL abstracts pins:" "PASS abstracts size:"
+compare-abstracts-case:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-cases CASE_CHECKS=abstracts
+
+# The capture check's second case has sound controllers and one clock gate that test_mode holds
+# open, so only that gate's probe fails. It needs no layout and runs at zero delay.
+CASE_capture_gate := --sim $(SIM) --netlist $(CHECK_CASES)/open_gate_block.v --cells $(CHECK_CELLS) \
+  --work $(CASES_DIR)/capture_gate --corners none
+CASE_SCRIPT_capture_gate := $(CHECK_SCRIPTS)/capture_pulses.py
+CASE_VERDICT_capture_gate := capture_pulses
+EXPECT_capture_gate := "FAIL capture_pulses window 2 u_occ_core gated:" "PASS capture_pulses window 2 u_occ_core:" \
+  "PASS capture_pulses window 0 u_occ_core gated:" "PASS capture_pulses window 1 u_occ_sw:"
+
+# CI has no routed views, so it runs the cases of the other checks alone (CASE_CHECKS). The
+# abstracts case goes with the views case and the second capture case with the first.
 CASE_CHECKS ?= $(OWN_CHECKS)
-check-cases: $(if $(filter views,$(CASE_CHECKS)),views-case)
+CASE_RUNS = $(filter-out abstracts,$(CASE_CHECKS)) $(if $(filter capture_pulses,$(CASE_CHECKS)),capture_gate) \
+  $(if $(filter views abstracts,$(CASE_CHECKS)),abstracts)
+check-cases: $(if $(filter views,$(CASE_RUNS)),views-case) $(if $(filter abstracts,$(CASE_RUNS)),abstracts-case)
 CASE_views := --timer "$(VIEWS_TIMER)" --views $(VIEWS_CASE) --modes func --corners slow --work $(CASES_DIR)/views_work
 EXPECT_views := "FAIL views lef pin places:" "FAIL views gds pins:" "FAIL views sdc func reads:" \
   "FAIL views sdc func sources:" "FAIL views timing func slow setup budgets:" "FAIL views timing func slow hold budgets:" \
   "FAIL views lef supply pin access M9:" "FAIL views timing func slow bounds:" \
   "PASS views lef size:" "PASS views lef obstruction M8:" "PASS views insertion func slow clk_sw:"
 
+# A case runs CASE_SCRIPT_NAME (the check's own script unless set) and its lines carry
+# CASE_VERDICT_NAME (the case's name unless set)
 check-cases: $(CHECK_CELLS) $(CASES_DIR)/bad_block.def
 	@failed=""; \
-	$(foreach check,$(CASE_CHECKS), \
-	  log=$(CASES_DIR)/$(check).log; \
-	  if python3 $(CHECK_SCRIPTS)/$(check).py $(CASE_$(check)) > $$log 2>&1; then \
-	    echo "$(check) passed its bad case"; failed="$$failed $(check)"; \
-	  elif grep -q "^FAIL $(check) run:" $$log; then \
-	    echo "$(check) could not run on its bad case:"; grep "^FAIL $(check) run:" $$log; failed="$$failed $(check)"; \
+	$(foreach case,$(CASE_RUNS), \
+	  log=$(CASES_DIR)/$(case).log; \
+	  verdict=$(or $(CASE_VERDICT_$(case)),$(case)); \
+	  if python3 $(or $(CASE_SCRIPT_$(case)),$(CHECK_SCRIPTS)/$(case).py) $(CASE_$(case)) > $$log 2>&1; then \
+	    echo "$(case) passed its bad case"; failed="$$failed $(case)"; \
+	  elif grep -q "^FAIL $$verdict run:" $$log; then \
+	    echo "$(case) could not run on its bad case:"; grep "^FAIL $$verdict run:" $$log; failed="$$failed $(case)"; \
 	  else \
 	    missing=0; \
-	    for line in $(EXPECT_$(check)); do grep -qF "$$line" $$log || { echo "$(check): no line '$$line'"; missing=1; }; done; \
-	    if [ $$missing -eq 0 ]; then echo "$(check) failed its bad case as expected ($$(grep -c '^FAIL' $$log) FAIL lines)"; \
-	    else failed="$$failed $(check)"; fi; \
+	    for line in $(EXPECT_$(case)); do grep -qF "$$line" $$log || { echo "$(case): no line '$$line'"; missing=1; }; done; \
+	    if [ $$missing -eq 0 ]; then echo "$(case) failed its bad case as expected ($$(grep -c '^FAIL' $$log) FAIL lines)"; \
+	    else failed="$$failed $(case)"; fi; \
 	  fi;) \
 	if [ -n "$$failed" ]; then echo "check-cases: not as expected:$$failed"; exit 1; fi; \
-	echo "check-cases: every own check failed its bad case"
+	echo "check-cases: every case failed as expected"

@@ -8,20 +8,27 @@ foreach vt {L R SL} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_$date
   }
 }
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_verilog $::env(CASE_NETLIST)
 link_design mirandela_pre
 
 # A core far larger than the cells need
-initialize_floorplan -site asap7sc7p5t -die_area {0 0 40.0 30.24} -core_area {2.16 2.16 37.8 28.08}
+initialize_floorplan -site asap7sc7p5t -die_area {0 0 56.0 36.72} -core_area {2.16 2.16 53.84 34.56}
 source $platform/openRoad/make_tracks.tcl
 place_pins -hor_layers M4 -ver_layers M5
 
-# Cells in a loose grid in netlist order, then legalized
+# The register file at the east end, the cells in a loose grid in netlist order, then legalized
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column 0
 set row 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setLocation [expr {round(40.0 * $dbu)}] [expr {round(4.32 * $dbu)}]
+    $inst setPlacementStatus FIRM
+    continue
+  }
   $inst setLocation [expr {round((3.0 + 2.5 * $column) * $dbu)}] [expr {round((3.0 + 1.08 * $row) * $dbu)}]
   $inst setPlacementStatus PLACED
   incr column

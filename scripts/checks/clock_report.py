@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Clock insertion, skew, functional against capture arrival, clock-tree slew and the gating
-checks of the clock controllers and of the clock gates of synthesis in the final layout."""
+"""Registers and macros on each clock, clock insertion, skew, functional against capture
+arrival, clock-tree slew and the gating checks of the clock controllers and of the clock gates
+of synthesis in the final layout."""
 
 import argparse
 import collections
@@ -23,6 +24,7 @@ DOMAINS = ["clk_core", "clk_sw"]
 CORNERS = ["SS", "TT", "FF"]
 GATING_CORNERS = ["SS", "FF"]
 CONTROLLERS = ["u_occ_core", "u_occ_sw"]
+CLOCK_PORTS = ["clk_core", "clk_sw", "clk_shift"]
 LIBRARY_DATES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
                  "SEQ": "220123.lib", "SIMPLE": "211120.lib.gz"}
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"]
@@ -237,9 +239,11 @@ def constraints_as_read(path):
 
 
 def read_def_connections(path):
-    """Masters of the components and the pins on every net of a DEF, routing skipped."""
+    """Masters of the components, the pins on every net of a DEF and the net of every port,
+    routing skipped."""
     components = {}
     connections = {}
+    ports = {}
     section = None
     net = None
     collecting = False
@@ -275,30 +279,30 @@ def read_def_connections(path):
                 stripped = stripped[:end]
                 collecting = False
             for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", stripped):
-                if inst != "PIN":
+                if inst == "PIN":
+                    ports[checklib.plain(pin)] = net
+                else:
                     connections[net].append((checklib.plain(inst), pin))
     if not components or not connections:
         raise CheckError(f"no components or nets read from {path}")
-    return components, connections
+    return components, connections, ports
 
 
 def clock_network(def_path):
-    """Register and macro clock pins in the fan-out of each controller's mux, from the DEF.
+    """Register and macro clock pins in the fan-out of each controller's mux and of each clock
+    port, from the DEF.
 
-    The search goes forward from the mux output through every cell that is not a register,
-    whatever its function, so a register that the timer session's walk misses shows up in
-    the comparison."""
+    The search goes forward through every cell that is not a register, whatever its function,
+    so a register that the timer session's walk misses shows up in the comparison, and so does
+    one that hangs on a clock port beside its controller."""
     directions = checklib.cell_directions()
-    components, connections = read_def_connections(def_path)
+    components, connections, ports = read_def_connections(def_path)
     net_of = {}
     for net, pins in connections.items():
         for pin in pins:
             net_of[pin] = net
-    network = {}
-    for controller, domain in zip(CONTROLLERS, DOMAINS):
-        root = net_of.get((f"{controller}/u_mux/u_cell", "Y"))
-        if root is None:
-            raise CheckError(f"no net on {controller}/u_mux/u_cell/Y in {def_path}")
+
+    def fan_out(root):
         found = set()
         seen = set()
         pending = [root]
@@ -307,7 +311,7 @@ def clock_network(def_path):
             if net in seen:
                 continue
             seen.add(net)
-            for inst, pin in connections[net]:
+            for inst, pin in connections.get(net, []):
                 master = components.get(inst)
                 if master is None:
                     raise CheckError(f"net {net} reaches {inst}, which is not a component of {def_path}")
@@ -323,8 +327,20 @@ def clock_network(def_path):
                 for output, kind in kinds.items():
                     if kind == "output" and (inst, output) in net_of:
                         pending.append(net_of[(inst, output)])
-        network[domain] = found
-    return network
+        return found
+
+    network = {}
+    for controller, domain in zip(CONTROLLERS, DOMAINS):
+        root = net_of.get((f"{controller}/u_mux/u_cell", "Y"))
+        if root is None:
+            raise CheckError(f"no net on {controller}/u_mux/u_cell/Y in {def_path}")
+        network[domain] = fan_out(root)
+    port_pins = {}
+    for port in CLOCK_PORTS:
+        if port not in ports:
+            raise CheckError(f"no net on port {port} in {def_path}")
+        port_pins[port] = fan_out(ports[port])
+    return network, port_pins
 
 
 def derate_text(derates, kind):
@@ -499,7 +515,7 @@ def body(verdict):
             results[futures[future]] = future.result()
 
     # Registers of each domain: the session's walk against the DEF's clock network
-    network = clock_network(def_path)
+    network, port_pins = clock_network(def_path)
     for mode in args.modes:
         sinks = results[(mode, "SS")]["sinks"]
         for domain, controller in zip(DOMAINS, CONTROLLERS):
@@ -517,6 +533,37 @@ def body(verdict):
             if extra:
                 figure += f", {len(extra)} in the report only, first {extra[0]}"
             verdict.item(not missing and not extra, f"registers {mode} {domain}", figure)
+
+    # Registers on a clock port that no controller clocks. Only the controllers' own cells
+    # may sit there (their pulse logic and synchronizers on the PLL clock, the select latch
+    # on clk_shift).
+    behind = set().union(*network.values())
+    own_prefixes = tuple(f"{controller}/" for controller in CONTROLLERS)
+    parts = []
+    strays = []
+    for port in CLOCK_PORTS:
+        outside = sorted(port_pins[port] - behind)
+        own = [pin for pin in outside if pin.startswith(own_prefixes)]
+        others = [pin for pin in outside if not pin.startswith(own_prefixes)]
+        strays += [(pin, port) for pin in others]
+        parts.append(f"{port} reaches {len(port_pins[port])} clock pins, {len(port_pins[port]) - len(outside)} "
+                     f"behind a controller, {len(own)} of controller cells and {len(others)} on no controller")
+    figure = "; ".join(parts)
+    if strays:
+        figure += f"; first {strays[0][0]} on {strays[0][1]}"
+    verdict.item(not strays, "registers off the controllers", figure)
+
+    # Macros keep ungated clocks: no clock gate of synthesis above a macro clock pin
+    for mode in args.modes:
+        sinks = results[(mode, "SS")]["sinks"]
+        for domain in DOMAINS:
+            macros = [(name, gates) for sink_domain, kind, name, _, _, gates in sinks
+                      if sink_domain == domain and kind == "macro"]
+            gated = [(name, gates) for name, gates in macros if gates]
+            figure = f"{len(gated)} of {len(macros)} macro clock pins behind a clock gate of synthesis"
+            if gated:
+                figure += f", first {gated[0][0]} behind {gated[0][1][0]}"
+            verdict.item(not gated, f"macro clocks {mode} {domain}", figure)
 
     # Insertion and skew at SS, late derate, per mode and domain, and apart for the registers
     # behind a clock gate of synthesis

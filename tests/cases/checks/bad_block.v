@@ -83,6 +83,9 @@ module mirandela_pre (clk_core, clk_sw, clk_shift, rst_core_n, rst_sw_n, test_mo
   wire late_q;
   wire and_clock;
   wire and_q;
+  wire macro_write_clock;
+  wire macro_read_clock;
+  wire bypass_q;
 
   TIELOx1_ASAP7_75t_L tie_low (.L(low));
   TIEHIx1_ASAP7_75t_L tie_high (.H(high));
@@ -170,6 +173,15 @@ module mirandela_pre (clk_core, clk_sw, clk_shift, rst_core_n, rst_sw_n, test_mo
   // A register clocked through a plain AND gate, which the clock report's walk does not pass
   AND2x2_ASAP7_75t_SL and_gate (.A(core_clock), .B(high), .Y(and_clock));
   SDFHx1_ASAP7_75t_L and_clocked (.CLK(and_clock), .D(low), .SE(scan_en), .SI(low), .QN(and_q));
+
+  // A register file whose write clock hangs behind the first clock gate, where a macro must
+  // keep an ungated clock. Its read clock is right.
+  BUFx2_ASAP7_75t_SL macro_write_buffer (.A(gated_clock_0), .Y(macro_write_clock));
+  BUFx2_ASAP7_75t_SL macro_read_buffer (.A(core_clock), .Y(macro_read_clock));
+  fakeregfile_64x64 \u_unit/regfile  (.wclk(macro_write_clock), .wen_in(low), .rclk(macro_read_clock), .ren_in(low));
+
+  // A register on the raw clk_core port, beside its controller
+  SDFHx1_ASAP7_75t_L \u_unit/bypass_q  (.CLK(clk_core), .D(low), .SE(scan_en), .SI(low), .QN(bypass_q));
 
   // Chain 1 starts on the switch clock and has an inverter that its description leaves out
   SDFHx1_ASAP7_75t_L chain1_sw (.CLK(sw_root), .D(low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
