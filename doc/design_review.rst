@@ -323,3 +323,77 @@ named by stage or by the sign-off group that judges them.
        baseline, and the bound is derived from that.
      - run 012 (release 1.1 in the window, the bound of 81.2 mW); the
        sign-off power check of release 2.0 with its goal
+   * - P5
+     - Release 2.0 review: the capture-mode timing models carried ``scan_en``
+       setup and hold arcs to clk_core and clk_sw through the gates' test
+       enables (setup 1,154 ps at slow against a 1 ns period), which the
+       block times only by the ``scan_en`` bound.
+     - high
+     - The capture model SDC disables the CLK to SE check of every gate of
+       synthesis, as of the scan cells.
+     - views check on release 2.0 (93 items pass; ``bounds`` and ``setup
+       latches`` failed before the fix)
+   * - P6
+     - Release 2.0 review: nothing kept a macro clock pin off a leaf behind a
+       gate, and the clock report recorded a gate above a macro pin without
+       judging it (a macro leaf moved behind ``u_lookup/clockgate$_72``
+       passed).
+     - medium
+     - The tree step skips every leaf with a gate above it when it hangs the
+       macro clock pins. The clock report fails a macro clock pin behind a
+       gate.
+     - clock report item ``macro clocks``; the bad block's register file
+       clocked behind a gate fails it
+   * - P7
+     - Release 2.0 review: the register count started at the controllers'
+       muxes on both sides, so a register on the raw clock port was in
+       neither set and the counts agreed.
+     - medium
+     - The clock report walks forward from each clock port as well and fails
+       on any register outside both controllers' domains but the
+       controllers' own cells.
+     - clock report item ``registers off the controllers``; the bad block's
+       scan cell on the raw clk_core port fails it
+   * - P8
+     - Release 2.0 review: the tree builder is given the roots alone, not the
+       gated nets, and the gate sizing stopped at the largest size without a
+       word.
+     - medium
+     - Kept, with the reason measured: given the gated nets, the tree builder
+       built a separate tree behind each gate and balanced none of them
+       (145 ps of skew). Given the roots, it balances every register through
+       its gate. The sizing reports any gate that misses the slew aim and the
+       worst gate slew.
+     - run 013 (both trials); the sign-off's electrical check (clock-pin
+       slew at TT); the clock report's skew items
+   * - P9
+     - Release 2.0 review: nothing judges whether a gate stands among its
+       registers (the farthest stands 34.1 um from their centre).
+     - low
+     - Reported, not judged: ``make lp-report-gates`` gives the distances.
+     - run 013 (median 2.0 um; three gates more than 5 um beyond their
+       farthest register)
+   * - P10
+     - Release 2.0 review: the gated capture probe was never seen to fail for
+       a gate's own reason, since the bad block's broken controller fails the
+       ungated probe too.
+     - low
+     - A second capture case with correct controllers and one gate whose test
+       enable is ``test_mode``.
+     - ``check-cases``: the case fails only at the gated probe in window 2
+       (2 pulses with the enable low)
+   * - P11
+     - Release 2.0 review: the abstract comparison's bad case ran from no
+       aggregate target.
+     - low
+     - ``check-cases`` runs it, and it fails as not run without release
+       1.1's LEF.
+     - ``make check-cases``
+   * - P12
+     - Release 2.0 review: ``make signoff`` ran three whole sign-offs at once,
+       which the machine's memory was never seen to hold, and the README
+       still described two releases.
+     - low
+     - Two sign-offs at a time (1.0 and 1.1, then 2.0 beside the first two's
+       own checks). The README covers the three releases.
+     - the release run of release 2.0

@@ -298,7 +298,7 @@ The CI time is given in the release 2.0 section.
     make own-checks         # the project's own checks on release 1.0's layout and views
     make own-checks-eco1    # the same on release 1.1's layout, its views and the patched RTL
     make own-checks-lp      # the same on release 2.0's layout and views
-    make check-cases        # every own check on its bad case
+    make check-cases        # every own check on its bad case, and the abstract comparison's
     make compare-abstracts  # release 2.0's LEF against release 1.1's, pin by pin
     make lp-report-gates    # release 2.0's gates against their registers, hold buffers, macro clocks
     make power-breakdown    # power by group and unit of sign-off power runs (POWER_RUNS)
