@@ -231,19 +231,23 @@ ci-signoff:
 # ECO 1: the patched sources against the lock and the bench, then the release layout
 # through the ECO stage and equivalence of the ECO's routed netlist with the patched RTL
 .PHONY: ci-eco1
+# The sign-off's bench runs beside the layout work, its log in the CI folder.
 ci-eco1: eco1-sources
-	signoff run $(ECO1_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_eco1
-	$(MAKE) --no-print-directory eco1-gds
-	$(MAKE) --no-print-directory eco1-equivalence
+	@mkdir -p $(CI_DIR)
+	@signoff run $(ECO1_CONFIG) -j 6 --only lock,design,bench --out $(CI_DIR)/signoff_eco1 > $(CI_DIR)/signoff_eco1.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory eco1-gds && $(MAKE) --no-print-directory eco1-equivalence; status=$$?; \
+	wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_eco1.log; \
+	test $$status -eq 0 && test $$bench_status -eq 0
 # Release 2.0: the same sources against its own configuration, then its synthesis with clock
 # gates, its flow through placement with the placement gate, equivalence of the stitched
 # netlist (clock gates' test enables on scan_en, held off) and the abstract comparison's case
 .PHONY: ci-lp
 ci-lp: eco1-sources
-	signoff run $(LP_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_lp
-	$(MAKE) --no-print-directory lp-place
-	$(LP_MAKE) placement-gate
-	$(MAKE) --no-print-directory lp-equivalence-placed
+	@mkdir -p $(CI_DIR)
+	@signoff run $(LP_CONFIG) -j 6 --only lock,design,bench --out $(CI_DIR)/signoff_lp > $(CI_DIR)/signoff_lp.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory lp-place && $(LP_MAKE) placement-gate && $(MAKE) --no-print-directory lp-equivalence-placed; \
+	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_lp.log; \
+	test $$status -eq 0 && test $$bench_status -eq 0
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
 
