@@ -156,6 +156,17 @@ Since the top's drop to the M9 pins adds to the block's own, the chip's IR
 budget must give this block its 2%, and the top's grid must hold its own drop
 to these pins within the chip's limit less that share.
 
+Release 2.0 keeps the same grid and supply pins. Its sign-off measures power
+in the workload's traffic window alone (2,105 to 11,705 ns of the run), where
+release 2.0 draws 80.55 mW at TT, about 115 mA from 0.7 V, against release
+1.1's 90.33 mW (129 mA) in the same window (runs 012 and 013). The macros'
+share, 53.8 mW, is the same in both. With the clocks running and no traffic,
+release 2.0 draws 65.27 mW (93 mA) against 78.09 mW, from the project's own
+idle power script. The static drop of release 2.0 at its windowed power is
+VDD 1.56% and VSS 1.47% (run 013), within the same 2%. The top's power
+budget and its current into this block can take release 2.0's figures, and
+its drop budget for the block stays 2%.
+
 Routing over the block
 ----------------------
 
@@ -293,7 +304,36 @@ controller.
 
 The functional and capture insertion differ by 0.0 ps at every register, so
 the top can balance the block against its neighbours with one latency figure
-per clock. The link's neighbours on ``clk_core`` must be balanced to the
+per clock.
+
+Release 2.0's registers sit behind clock gates of their own, balanced with
+the ungated ones, and its clocks arrive later. The top must balance release
+2.0 to its own figures, which its timing models carry (run 013, the router's
+extraction, SS with the late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Insertion
+     - Skew
+   * - func, capture
+     - ``clk_core``
+     - 304.9 ps
+     - 25.8 ps
+   * - func, capture
+     - ``clk_sw``
+     - 237.9 ps
+     - 9.2 ps
+   * - shift
+     - ``clk_shift``, core registers
+     - 290.1 ps
+     - 25.8 ps
+   * - shift
+     - ``clk_shift``, switch registers
+     - 223.2 ps
+     - 9.2 ps The link's neighbours on ``clk_core`` must be balanced to the
 block's ``clk_core`` latency, since the link budgets assume it.
 
 Resets

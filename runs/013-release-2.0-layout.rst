@@ -43,6 +43,9 @@ on their multiplexers::
    * - Placed instances
      - 64,741
      - 50,276
+   * - Placed area with the macros, routed
+     - 15,863 um2 (52% of the core)
+     - 14,801 um2 (48% of the core)
    * - Utilization at the floorplan
      - 47.96% (release 1.0's floorplan)
      - 44.25%

@@ -117,6 +117,7 @@ The release run of release 2.0 is still open.
 | Skew clk_core, clk_sw | 18.8, 12.5 ps | 25.8, 9.2 ps | own clock report |
 | Gate enables: setup at SS, hold at FF | none | +28.3 ps, +65.2 ps | own clock report |
 | Hold buffers | 4,243 | 6,996 | `make lp-report-gates` |
+| Static IR drop, VDD and VSS | 1.56%, 1.41% | 1.56%, 1.47% | sign-off, ir |
 | Utilization | 47.96% (judged, release 1.0) | 44.25% (reported) | own utilization check |
 
 The cells draw 26.7% less than release 1.1's in the traffic window, against
