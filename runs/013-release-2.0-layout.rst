@@ -41,8 +41,8 @@ on their multiplexers::
      - 0
      - 1,739 (11,601, 82.6% of 14,052)
    * - Placed instances
-     - 64,741
-     - 50,276
+     - 64,732
+     - 50,267
    * - Placed area with the macros, routed
      - 15,863 um2 (52% of the core)
      - 14,801 um2 (48% of the core)
@@ -57,7 +57,7 @@ The enable multiplexers were mostly an AO32 with an inverter on the flop's
 inverted output: the gated netlist has 9,896 fewer AO32 cells and 6,854
 fewer inverters. Both netlists are proved equal to the patched RTL
 (``make lp-equivalence``, 21 s, and ``make lp-equivalence-placed`` on the
-stitched netlist with ``scan_en`` held at 0, 35 s). The 50,276 placed
+stitched netlist with ``scan_en`` held at 0, 35 s). The 50,267 placed
 instances are at 24 containers, the lowest count, which release 1.1's
 function fixes; the first estimate was 48,000 and the plan 64,000.
 
@@ -95,6 +95,18 @@ it.
 
 Timing, power and the own checks
 --------------------------------
+
+The whole sign-off with ``--record`` (93 minutes at ``-j 6``, beside the CI
+rehearsal) passed and wrote the configuration's 19 figures into
+``runs/signoff.csv``::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mirandela_pre_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Among its figures: setup 42.9 ps, hold 8.9 ps, power 80.549 mW, 50,267 placed
+cells, static drop VDD 1.56% and VSS 1.47%. The own SLVT check counts 449
+SLVT cells, 0.89%.
 
 The flow's own timing after the ECO stage: setup +26.5 ps on clk_core, hold
 +26.2 ps at SS and +9.6 ps at FF. The sign-off's slack check (a first run

@@ -21,3 +21,8 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 011b,2026-12-26,8773cdc,ECO 1 stage (patch's nets routed with every other net held; threshold swaps after the route),10.8,0.0,303.0,9.3,,0,30695.0,64732,528 added 3 removed 4 resized (threshold) 0 moved; no old net moved by the router; final.def md5 09dd17c0
 011r,2026-12-26,8773cdc,whole sign-off of 011b with --record,19.4,0.0,,8.2,,0,30695.0,64732,SIGNOFF PASS (29 checks; record written: 19 figures of mirandela_pre_eco1); nets_rerouted 830 (max 830)
 011,2026-12-26,ded9c2d,release 1.1: clean checkout; whole sign-off of both configurations with release bars,19.4,0.0,,8.2,,0,30695.0,64732,SIGNOFF PASS --release for mirandela_pre (29) and mirandela_pre_eco1 (30 incl. lock frozen goals record); nine own checks pass on both layouts; every own check fails its bad case; layouts a667f6e1 and 09dd17c0
+012,2026-12-26,3ac78d6,power of release 1.1 in the traffic window (--only power),19.4,0.0,,8.2,,0,30695.0,64732,power 90.333 mW (cells 36.499 macros 53.834); bound for release 2.0: 81.2 mW
+013a,2026-12-26,8336d3f,release 2.0 clock tree (gated nets given to the tree builder),-33.5,,,-276.6,,,30695.0,,a tree per gated net; gated registers 366 ps against 220 ps; slack before repair
+013b,2026-12-26,8336d3f,release 2.0 clock tree (roots only; ICGx1),-212.1,,,-286.9,,,30695.0,,13176 sinks in one tree; skew 28.5 ps; register clock slew 250.8 ps at SS; slack before repair
+013c,2026-12-26,7ae04d5,release 2.0 to GDS (gates sized by load after a first tree),26.5,0.0,261.6,9.6,0,0,30695.0,50267,final.def md5 a127a9c2; gates x1 393 x2 1310 x3 17 x4 17 x5 2; 6996 hold buffers
+013,2026-12-26,7ae04d5,whole sign-off of 013c with --record,42.9,0.0,,8.9,,0,30695.0,50267,power 80.549 mW in the traffic window (goal 81.2); own checks pass with the router's extraction; views 93 items

@@ -37,3 +37,22 @@ mirandela_pre_eco1,setup_slack_ns,0.019395
 mirandela_pre_eco1,synth_cells,54296
 mirandela_pre_eco1,timed_endpoints,102968
 mirandela_pre_eco1,wire_length_um,550104
+mirandela_pre_lp,bench_egress_gbps,80
+mirandela_pre_lp,bench_ingress_gbps,80
+mirandela_pre_lp,bench_pdu_beats_per_cycle,1
+mirandela_pre_lp,bench_rules_per_cycle,0.9977
+mirandela_pre_lp,bench_workload_end_ns,11705.2
+mirandela_pre_lp,bench_workload_start_ns,2105.2
+mirandela_pre_lp,cell_area_um2,8806.06
+mirandela_pre_lp,core_area_um2,30695
+mirandela_pre_lp,die_area_um2,32271.5
+mirandela_pre_lp,excepted_endpoints,31838
+mirandela_pre_lp,exceptions,22
+mirandela_pre_lp,hold_slack_ns,0.008897
+mirandela_pre_lp,max_delays_ns,42.6
+mirandela_pre_lp,period_ns,1
+mirandela_pre_lp,power_mw,80.5494
+mirandela_pre_lp,setup_slack_ns,0.042855
+mirandela_pre_lp,synth_cells,38346
+mirandela_pre_lp,timed_endpoints,109924
+mirandela_pre_lp,wire_length_um,464275

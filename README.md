@@ -102,15 +102,18 @@ power check's window set to the workload's traffic), keeps ports, pins, pin
 order and outline frozen against release 1.1's routed DEF, and has the power
 bound as its goal. Run 012 (`runs/012-power-baseline.rst`) measured release
 1.1 in that window and derived the bound; run 013
-(`runs/013-release-2.0-layout.rst`) built, signed off and checked release 2.0.
-The release run of release 2.0 is still open.
+(`runs/013-release-2.0-layout.rst`) built, signed off and checked release 2.0:
+its whole sign-off with `--record` gave SIGNOFF PASS mirandela_pre_lp (29
+checks passed, frozen and goals among them) on the layout that commit
+`7ae04d5` built and `ca429ca` rebuilt the same. The release run of release
+2.0 is still open.
 
 | Figure | Release 1.1 | Release 2.0 | Source |
 |---|---|---|---|
 | Power on the workload at TT, traffic window | 90.33 mW (cells 36.50, macros 53.83) | 80.55 mW (cells 26.74, macros 53.81) | sign-off, power; goal 81.2 mW |
 | Power with no traffic, clocks running | 78.09 mW | 65.27 mW | `make power-idle` |
 | Clock gates, gated register bits | none | 1,739 gates, 11,601 of 14,052 bits | synthesis |
-| Synthesized cells, placed instances | 54,305, 64,741 | 38,355, 50,276 | synthesis, layout |
+| Synthesized cells, placed instances | 54,305, 64,732 | 38,355, 50,267 | synthesis, sign-off placement |
 | Setup at SS, func and capture | +19.4 ps | +42.9 ps | sign-off, slack |
 | Hold at SS, TT, FF | +28.6, +15.9, +8.2 ps | +25.9, +16.6, +8.9 ps | sign-off, slack |
 | Insertion clk_core, clk_sw (func) | 257.6, 219.8 ps | 304.9, 237.9 ps | own clock report |
@@ -118,6 +121,7 @@ The release run of release 2.0 is still open.
 | Gate enables: setup at SS, hold at FF | none | +28.3 ps, +65.2 ps | own clock report |
 | Hold buffers | 4,243 | 6,996 | `make lp-report-gates` |
 | Static IR drop, VDD and VSS | 1.56%, 1.41% | 1.56%, 1.47% | sign-off, ir |
+| SLVT share | 0.80% | 0.89% (449 of 50,267) | own SLVT check |
 | Utilization | 47.96% (judged, release 1.0) | 44.25% (reported) | own utilization check |
 
 The cells draw 26.7% less than release 1.1's in the traffic window, against
