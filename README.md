@@ -242,6 +242,16 @@ report of run 009:
   after a rising clk_shift edge would pass the model and miss at the mux by
   up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
+Done for release 2.0, whose release run is open: release 1.1's power by
+group, unit and enable in the whole run, the traffic window and with no
+traffic, and the bound derived from it (run 012); synthesis with clock gates
+on `scan_en`, proved equal to the patched RTL; the layout in release 1.1's
+outline and pins with the tree balanced through the gates and each gate
+sized for its load; the whole sign-off with `--record`, its power goal met
+(run 013); the own checks through the gates with their new bad cases; the
+power scripts; the views, their check and the abstract comparison; the review
+rows P1 to P12; CI and `make signoff` for three releases.
+
 Closed in release 1.1: the specification and interface of read-and-clear
 (reviewed, R22 to R27, each with a directed test), the RTL and testbench
 patches with coverage and mutants on the patched RTL, the ECO's sign-off
