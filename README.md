@@ -124,6 +124,11 @@ checks passed, frozen and goals among them) on the layout that commit
 | SLVT share | 0.80% | 0.89% (449 of 50,267) | own SLVT check |
 | Utilization | 47.96% (judged, release 1.0) | 44.25% (reported) | own utilization check |
 
+CI (`make ci`, through `.ci/run`) passed in a clean clone with an empty HOME
+in 37 minutes on commit `e2f1e8a`, beside the release run's builds and
+sign-offs, with all three configurations' lock, sources and testbench checks
+and release 2.0's synthesis, placement gate and placed-netlist equivalence.
+
 The cells draw 26.7% less than release 1.1's in the traffic window, against
 the quarter asked for. Release 2.0's own clock report figures come from the
 router's extraction (run 013); the abstract comparison finds all 1,522 pins
