@@ -66,7 +66,7 @@ power-breakdown-case:
 # The enable table must refuse a duty table that lacks gates: release 2.0's own, cut short at
 # run time, since it is written by power-enables and too large to keep
 power-enables-case:
-	@test -f build/power_enables/duty.tsv || { echo "power-enables-case: run make power-enables first"; exit 1; }
+	@test -f build/power_enables/duty.tsv || $(MAKE) --no-print-directory power-enables
 	@mkdir -p build/power_cases && head -n 1000 build/power_enables/duty.tsv > build/power_cases/duty_short.tsv
 	$(call power_case,enables,python3 $(POWER_SCRIPTS)/enables.py --registers $(LP_SYNTH)/registers.tsv \
 	  --netlist $(LP_NETLIST) --log $(LP_SYNTH)/synth.log --duty build/power_cases/duty_short.tsv \
