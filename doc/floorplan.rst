@@ -479,8 +479,8 @@ gate above them, as in release 1.0.
 
 The gate takes the place of a leaf buffer, so the controller and tree budget
 is the same: the gate's delay is part of the tree's 270 ps. The table gives
-release 2.0's routed layout in run 013, at SS with the late derate and the
-router's extraction, from the own clock report. Insertion counts the macro
+release 2.0's routed layout in run 014, at SS with the late derate and the
+sign-off's extraction, from the own clock report. Insertion counts the macro
 clock pins, which are the latest pins of each domain. All figures are in ps.
 
 .. list-table::
@@ -494,36 +494,36 @@ clock pins, which are the latest pins of each domain. All figures are in ps.
      - Skew
    * - func, capture
      - clk_core
-     - 283.7
-     - 286.5
-     - 304.9
-     - 25.8
+     - 281.8
+     - 284.7
+     - 303.6
+     - 25.9
    * - func, capture
      - clk_sw
-     - 227.8
-     - 229.1
-     - 237.9
-     - 9.2
+     - 226.9
+     - 227.5
+     - 236.7
+     - 9.1
    * - shift
      - clk_shift at the clk_core registers
-     - 268.9
-     - 271.7
-     - 290.1
-     - 25.8
+     - 267.1
+     - 270.1
+     - 289.0
+     - 25.9
    * - shift
      - clk_shift at the clk_sw registers
-     - 213.1
-     - 214.4
-     - 223.2
-     - 9.2
+     - 212.3
+     - 212.9
+     - 222.1
+     - 9.1
 
 The gated and ungated registers of a domain end within 3 ps of each other.
-clk_core keeps 45 ps of its 350 ps, against 92 ps in release 1.0, because its
+clk_core keeps 46 ps of its 350 ps, against 92 ps in release 1.0, because its
 tree now runs six levels deep, the gate among them, against five (with 224
 leaf buffers where release 1.0 had 307). The functional and capture clocks
 still take the same cells, 0.0 ps apart at every register. A gate's clock pin sees the edge one gate delay
 before its registers, so its enable has that much less time than a flop's D
-input. The worst enable still meets setup by 28.3 ps at SS, and synthesis
+input. The worst enable still meets setup by 40.3 ps at SS, and synthesis
 left 390 enables that it judged late on their multiplexers.
 
 Port timing

@@ -159,11 +159,11 @@ to these pins within the chip's limit less that share.
 Release 2.0 keeps the same grid and supply pins. Its sign-off measures power
 in the workload's traffic window alone (2,105 to 11,705 ns of the run), where
 release 2.0 draws 80.55 mW at TT, about 115 mA from 0.7 V, against release
-1.1's 90.33 mW (129 mA) in the same window (runs 012 and 013). The macros'
+1.1's 90.33 mW (129 mA) in the same window (runs 012 and 014). The macros'
 share, 53.8 mW, is the same in both. With the clocks running and no traffic,
 release 2.0 draws 65.27 mW (93 mA) against 78.09 mW, from the project's own
 idle power script. The static drop of release 2.0 at its windowed power is
-VDD 1.56% and VSS 1.47% (run 013), within the same 2%. The top's power
+VDD 1.56% and VSS 1.47% (run 014), within the same 2%. The top's power
 budget and its current into this block can take release 2.0's figures, and
 its drop budget for the block stays 2%.
 
@@ -308,7 +308,7 @@ per clock.
 
 Release 2.0's registers sit behind clock gates of their own, balanced with
 the ungated ones, and its clocks arrive later. The top must balance release
-2.0 to its own figures, which its timing models carry (run 013, the router's
+2.0 to its own figures, which its timing models carry (run 014, the sign-off's
 extraction, SS with the late derate):
 
 .. list-table::
@@ -320,12 +320,12 @@ extraction, SS with the late derate):
      - Skew
    * - func, capture
      - ``clk_core``
-     - 304.9 ps
-     - 25.8 ps
+     - 303.6 ps
+     - 25.9 ps
    * - func, capture
      - ``clk_sw``
-     - 237.9 ps
-     - 9.2 ps
+     - 236.7 ps
+     - 9.1 ps
    * - shift
      - ``clk_shift``, core registers
      - 290.1 ps

@@ -26,3 +26,4 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 013b,2026-12-26,8336d3f,release 2.0 clock tree (roots only; ICGx1),-212.1,,,-286.9,,,30695.0,,13176 sinks in one tree; skew 28.5 ps; register clock slew 250.8 ps at SS; slack before repair
 013c,2026-12-26,7ae04d5,release 2.0 to GDS (gates sized by load after a first tree),26.5,0.0,261.6,9.6,0,0,30695.0,50267,final.def md5 a127a9c2; gates x1 393 x2 1310 x3 17 x4 17 x5 2; 6996 hold buffers
 013,2026-12-26,7ae04d5,whole sign-off of 013c with --record,42.9,0.0,,8.9,,0,30695.0,50267,power 80.549 mW in the traffic window (goal 81.2); own checks pass with the router's extraction; views 93 items
+014,2026-12-26,e2f1e8a,release 2.0: clean checkout; make signoff SIGNOFF_ARGS=--release for all three configurations,42.9,0.0,,8.9,,0,30695.0,50267,SIGNOFF PASS --release mirandela_pre (29) mirandela_pre_eco1 (30) mirandela_pre_lp (30 incl. lock frozen goals record); own checks pass on three layouts; abstracts equal; every case fails; layouts a667f6e1 09dd17c0 a127a9c2

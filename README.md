@@ -71,17 +71,18 @@ no buffer, moves no old cell and no old wire, and swaps the threshold of
 four old cells; the patch's nets are routed while every other net is held.
 
 Each release builds by make from this checkout: `make gds views-1.0` builds
-release 1.0 exactly (`final.def` md5 `a667f6e1`, rebuilt so in run 011's
-clean checkout), and `make eco1-gds views` builds release 1.1 on top of it
-(`final.def` md5 `09dd17c0`). `make signoff` builds both, runs both sign-off
-configurations side by side and then the own checks on both layouts
-(`own-checks`, `own-checks-eco1`).
+release 1.0 exactly (`final.def` md5 `a667f6e1`), `make eco1-gds views-1.1`
+builds release 1.1 on top of it (`09dd17c0`) and `make lp-gds views` builds
+release 2.0 (`a127a9c2`), each rebuilt so in run 014's clean checkout. `make
+signoff` builds all three, signs off each and runs the own checks on each
+layout (`own-checks`, `own-checks-eco1`, `own-checks-lp`).
 
 `make views` delivers the hand-off views into `build/views/` from the newest
-database (release 1.1's; `make views-1.0` writes release 1.0's into
-`build/views_1.0/`): the GDS, the LEF, a Liberty timing model for each mode
-(func, shift, capture) and corner (slow, typical, fast), the SDC of each
-mode, the routed netlist, its SPEF and the scan chain description. `make check-views` reads every one of them back
+database (release 2.0's; `make views-1.1` and `make views-1.0` write the older
+releases' into `build/views_1.1/` and `build/views_1.0/`): the GDS, the LEF,
+a Liberty timing model for each mode (func, shift, capture) and corner
+(slow, typical, fast), the SDC of each mode, the routed netlist, its SPEF and
+the scan chain description. `make check-views` reads every one of them back
 against the routed layout. `doc/integration.rst` tells the SoC top how to
 place, power, connect, time and test the block.
 
@@ -95,18 +96,26 @@ abstract. Releases 1.0 and 1.1 stay as they were.
 
 ![Release 2.0's routed layout with its 1,739 clock gates in red](doc/images/layout_lp.png)
 
-It is built by `make lp-gds` (rules in `lp/lp.mk`, layout `final.def` md5
-`a127a9c2`) and signed off by `signoff/mirandela_pre_lp.toml`, which
-includes the locked limits of release 2.0 (release 1.0's targets, with the
-power check's window set to the workload's traffic), keeps ports, pins, pin
-order and outline frozen against release 1.1's routed DEF, and has the power
-bound as its goal. Run 012 (`runs/012-power-baseline.rst`) measured release
-1.1 in that window and derived the bound; run 013
-(`runs/013-release-2.0-layout.rst`) built, signed off and checked release 2.0:
-its whole sign-off with `--record` gave SIGNOFF PASS mirandela_pre_lp (29
-checks passed, frozen and goals among them) on the layout that commit
-`7ae04d5` built and `ca429ca` rebuilt the same. The release run of release
-2.0 is still open.
+Release 2.0 is commit `e2f1e8a` (run 014, `runs/014-release-2.0.rst`). A
+clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` as one
+command: it built all three releases (release 1.0 `final.def` md5
+`a667f6e1`, release 1.1 `09dd17c0`, release 2.0 `a127a9c2`, each as before),
+signed off each with the release bars (SIGNOFF PASS for `mirandela_pre`, 29
+checks, `mirandela_pre_eco1`, 30, and `mirandela_pre_lp`, 30, the lock,
+frozen, goals and record among them), ran all nine own checks on the three
+layouts and their views, which passed, and found release 2.0's LEF equal to
+release 1.1's pin by pin. `make check-cases` saw every own check fail its bad
+case. The pending list is empty.
+
+Release 2.0 is built by `make lp-gds` (rules in `lp/lp.mk`) and signed off by
+`signoff/mirandela_pre_lp.toml`, which includes the locked limits of release
+2.0 (release 1.0's targets, with the power check's window set to the
+workload's traffic), keeps ports, pins, pin order and outline frozen against
+release 1.1's routed DEF, and has the power bound as its goal. Run 012
+(`runs/012-power-baseline.rst`) measured release 1.1 in that window and
+derived the bound, run 013 (`runs/013-release-2.0-layout.rst`) records how
+the layout was made, with its whole sign-off with `--record`, and run 014
+the release.
 
 | Figure | Release 1.1 | Release 2.0 | Source |
 |---|---|---|---|
@@ -116,9 +125,9 @@ checks passed, frozen and goals among them) on the layout that commit
 | Synthesized cells, placed instances | 54,305, 64,732 | 38,355, 50,267 | synthesis, sign-off placement |
 | Setup at SS, func and capture | +19.4 ps | +42.9 ps | sign-off, slack |
 | Hold at SS, TT, FF | +28.6, +15.9, +8.2 ps | +25.9, +16.6, +8.9 ps | sign-off, slack |
-| Insertion clk_core, clk_sw (func) | 257.6, 219.8 ps | 304.9, 237.9 ps | own clock report |
-| Skew clk_core, clk_sw | 18.8, 12.5 ps | 25.8, 9.2 ps | own clock report |
-| Gate enables: setup at SS, hold at FF | none | +28.3 ps, +65.2 ps | own clock report |
+| Insertion clk_core, clk_sw (func) | 257.6, 219.8 ps | 303.6, 236.7 ps | own clock report |
+| Skew clk_core, clk_sw | 18.8, 12.5 ps | 25.9, 9.1 ps | own clock report |
+| Gate enables: setup at SS, hold at FF | none | +40.3 ps, +63.9 ps | own clock report |
 | Hold buffers | 4,243 | 6,996 | `make lp-report-gates` |
 | Static IR drop, VDD and VSS | 1.56%, 1.41% | 1.56%, 1.47% | sign-off, ir |
 | SLVT share | 0.80% | 0.89% (449 of 50,267) | own SLVT check |
@@ -130,10 +139,9 @@ sign-offs, with all three configurations' lock, sources and testbench checks
 and release 2.0's synthesis, placement gate and placed-netlist equivalence.
 
 The cells draw 26.7% less than release 1.1's in the traffic window, against
-the quarter asked for. Release 2.0's own clock report figures come from the
-router's extraction (run 013); the abstract comparison finds all 1,522 pins
-of the two LEFs equal, and the views check passes its 93 items on release
-2.0's views.
+the quarter asked for. The figures are run 014's; the own clock report's
+use the sign-off's extraction. Gated and ungated registers of a domain end
+within 3 ps of each other in every mode.
 
 ## Targets and results
 
@@ -180,9 +188,6 @@ report of run 009:
 
 ## Still open or weak
 
-- Release 2.0's release run, from a clean checkout with the release bars, is
-  still open; its layout, its whole sign-off with `--record` and its own
-  checks are in run 013.
 - Release 2.0 meets its power bound by 0.65 mW (80.55 against 81.2 mW).
   263 gates, 1,726 bits, stay open with no traffic, and 2,835 gated bits sit
   behind enables that are high more than half the time in the traffic
@@ -247,7 +252,7 @@ report of run 009:
   after a rising clk_shift edge would pass the model and miss at the mux by
   up to about 95 ps. The 4 ns port budget leaves 5.6 ns before that.
 
-Done for release 2.0, whose release run is open: release 1.1's power by
+Closed in release 2.0: release 1.1's power by
 group, unit and enable in the whole run, the traffic window and with no
 traffic, and the bound derived from it (run 012); synthesis with clock gates
 on `scan_en`, proved equal to the patched RTL; the layout in release 1.1's
@@ -255,7 +260,8 @@ outline and pins with the tree balanced through the gates and each gate
 sized for its load; the whole sign-off with `--record`, its power goal met
 (run 013); the own checks through the gates with their new bad cases; the
 power scripts; the views, their check and the abstract comparison; the review
-rows P1 to P12; CI and `make signoff` for three releases.
+rows P1 to P12; CI and `make signoff` for three releases; the release run
+(run 014).
 
 Closed in release 1.1: the specification and interface of read-and-clear
 (reviewed, R22 to R27, each with a directed test), the RTL and testbench
