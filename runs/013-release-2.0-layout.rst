@@ -114,7 +114,7 @@ with ``--only slack,electrical,clocks,frozen``) gave setup +42.9 ps at SS in
 func and capture and +691.6 ps in shift, hold +25.9, +16.6 and +8.9 ps at SS,
 TT and FF in every mode, and passed the electrical and frozen checks. The
 worst path to a gate's enable is the unpacker's ``clockgate$_2`` at
-+48.2 ps (``runs/reports/lp/setup_gate_func_SS.rpt``).
++48.2 ps (``runs/reports/lp/setup_gate_func_SS.rpt``, cut from run 014).
 
 The power check in the traffic window gave 80.549 mW (a run with ``--only
 power``). The macros take 53.808 mW, against 53.834 mW in release 1.1, and
