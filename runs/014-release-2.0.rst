@@ -68,6 +68,12 @@ otherwise.
    * - Setup at SS: func and capture, shift
      - +19.4, +723.8 ps
      - +42.9, +691.6 ps
+   * - Setup at TT: func and capture, shift
+     - +270.0, +806.3 ps
+     - +246.1, +786.1 ps
+   * - Setup at FF: func and capture, shift
+     - +311.1, +852.0 ps
+     - +294.0, +838.0 ps
    * - Hold at SS, TT, FF, every mode
      - +28.6, +15.9, +8.2 ps
      - +25.9, +16.6, +8.9 ps
@@ -113,6 +119,50 @@ otherwise.
    * - Hold buffers
      - 4,243
      - 6,996
+
+By unit, in mW: registers and the unit's whole power in the traffic window
+(``make power-breakdown``, macros and the gates of the unit included) and
+with no traffic (``make power-idle``, Liberty power of the unit's cells and
+macros, without the configuration's added macro power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Window, release 1.1
+     - Window, release 2.0
+     - Idle, release 1.1
+     - Idle, release 2.0
+   * - ``u_containers``
+     - 10.82, 26.75
+     - 3.74, 20.41
+     - 10.69, 16.33
+     - 1.45, 7.98
+   * - ``u_link``
+     - 2.99, 6.52
+     - 2.54, 6.81
+     - 1.51, 1.51
+     - 1.50, 1.50
+   * - ``u_unpacker``
+     - 1.48, 2.03
+     - 0.89, 1.53
+     - 1.30, 1.30
+     - 0.45, 0.64
+   * - ``u_lookup``
+     - 1.40, 12.43
+     - 1.10, 12.43
+     - 1.06, 6.70
+     - 0.77, 6.73
+   * - ``u_packer``
+     - 0.93, 6.28
+     - 0.36, 5.84
+     - 0.80, 3.62
+     - 0.25, 3.19
+   * - ``u_egress_fifo``
+     - 1.04, 13.57
+     - 0.50, 13.02
+     - 0.89, 9.89
+     - 0.19, 9.23
 
 The clock figures come from the own clock report with the sign-off's
 extraction, at SS with the late derate. Functional and capture insertion are
