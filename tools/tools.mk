@@ -61,12 +61,12 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_FILES) $(wildcard constraints/*.sdc constra
 
 # Equivalence
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
-# so each job runs in the real folder behind build/eqcheck/JOB with its inputs
+# so each job runs in the real folder behind build/equivalence/JOB with its inputs
 # in in/. Only exit 0 is a pass: 2 is no answer, and a real fault can end so.
 # Where the RTL leaves a value open (a read past the end of an array of 24
 # entries, say), an x of the reference may take any value that serves, as the
 # reference's findings ask.
-EQCHECK_DIR ?= build/eqcheck
+EQUIV_DIR ?= build/equivalence
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 3600
 PLACED_NETLIST ?= $(or $(FLOW_DIR),build/flow)/5_stitch.v
@@ -77,10 +77,10 @@ EQCHECK_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYN
 # $(1) job, $(2) candidate netlist, $(3) ports taken off both designs,
 # $(4) extra job line, $(5) hint folder copied to in/stages
 define eqcheck_job
-	@rm -rf $(EQCHECK_DIR)/$(1)
-	@mkdir -p $(EQCHECK_DIR)/$(1)/in
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
 	@echo "== eqcheck $(1)"
-	@job=$$(realpath $(EQCHECK_DIR)/$(1)); \
+	@job=$$(realpath $(EQUIV_DIR)/$(1)); \
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
 	  $(addprefix --remove-port ,$(3)) -o $$job/in/ref.v --findings $$job/in/ref.findings $(SYNTH_FILES) \
 	  > $$job/ref.log 2>&1 || { tail -n 20 $$job/ref.log; exit 1; }; \
@@ -122,10 +122,10 @@ PAIRED_CANDIDATE ?=
 equivalence-paired:
 	@test -f "$(PAIRED_GOLDEN)" || { echo "no golden netlist $(PAIRED_GOLDEN)"; exit 1; }
 	@test -f "$(PAIRED_CANDIDATE)" || { echo "no candidate netlist $(PAIRED_CANDIDATE)"; exit 1; }
-	@rm -rf $(EQCHECK_DIR)/paired
-	@mkdir -p $(EQCHECK_DIR)/paired/in
+	@rm -rf $(EQUIV_DIR)/paired
+	@mkdir -p $(EQUIV_DIR)/paired/in
 	@echo "== eqcheck paired"
-	@job=$$(realpath $(EQCHECK_DIR)/paired); \
+	@job=$$(realpath $(EQUIV_DIR)/paired); \
 	python3 tools/netlist_without_ports.py $(PAIRED_GOLDEN) $$job/in/golden.v scan_out || exit 1; \
 	python3 tools/netlist_without_ports.py $(PAIRED_CANDIDATE) $$job/in/candidate.v scan_out || exit 1; \
 	sed -e "s|TOP|$(SYNTH_TOP)|" -e "s|LIBERTY|$(EQCHECK_LIBERTY)|" -e "s|THREADS|$(EQCHECK_THREADS)|" \
@@ -144,8 +144,8 @@ equivalence-bad-case: $(SYNTH_DIR)/$(SYNTH_TOP).v
 	@cmp -s $< $(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v && { echo "no XOR2 to invert"; exit 1; } || true
 	@status=0; \
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed PLACED_NETLIST=$(SYNTH_DIR)/bad_case/$(SYNTH_TOP).v \
-	  EQCHECK_DIR=$(EQCHECK_DIR)/bad_case SYNTH_DIR=$(SYNTH_DIR) || status=$$?; \
-	if grep -q 'exit 1$$' $(EQCHECK_DIR)/bad_case/placed/eqcheck.time; then \
+	  EQUIV_DIR=$(EQUIV_DIR)/bad_case SYNTH_DIR=$(SYNTH_DIR) || status=$$?; \
+	if grep -q 'exit 1$$' $(EQUIV_DIR)/bad_case/placed/eqcheck.time; then \
 	  echo "eqcheck rejected the bad case"; \
 	else \
 	  echo "eqcheck did not reject the bad case"; exit 1; \
