@@ -83,15 +83,15 @@ eco1-gds: $(ECO1_FLOW)/final.gds
 .PHONY: eco1-equivalence
 eco1-equivalence: $(ECO1_FLOW)/final.v $(ECO1_NETLIST) $(ECO1_DIR)/rtl.f
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(ECO1_SYNTH) \
-	  EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+	  EQUIV_DIR=$(ECO1_DIR)/equivalence
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-paired PAIRED_GOLDEN=$(ECO1_NETLIST) \
-	  PAIRED_CANDIDATE=$(ECO1_FLOW)/final.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+	  PAIRED_CANDIDATE=$(ECO1_FLOW)/final.v EQUIV_DIR=$(ECO1_DIR)/equivalence
 
 # The same two proofs for the patched netlist that the patch script writes,
 # ahead of the layout stage
 .PHONY: eco1-equivalence-patch
 eco1-equivalence-patch: $(ECO1_DIR)/patched.v $(ECO1_NETLIST) $(ECO1_DIR)/rtl.f
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(ECO1_SYNTH) \
-	  EQCHECK_DIR=$(ECO1_DIR)/eqcheck_patch
+	  EQUIV_DIR=$(ECO1_DIR)/equivalence_patch
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-paired PAIRED_GOLDEN=$(ECO1_NETLIST) \
-	  PAIRED_CANDIDATE=$(ECO1_DIR)/patched.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck_patch
+	  PAIRED_CANDIDATE=$(ECO1_DIR)/patched.v EQUIV_DIR=$(ECO1_DIR)/equivalence_patch
