@@ -13,6 +13,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco1.mk
 include lp/lp.mk
+include spare/spare.mk
 include scripts/power.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
@@ -26,7 +27,7 @@ export FLOW_DIR PLATFORM_DIR FLOW_SDC NETLIST
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp \
+.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp picture-spare \
   signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-cases ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -71,7 +72,7 @@ $(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl $(COMMON) $(FLOORPLAN_P
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call run_stage,floorplan,floorplan.tcl)
 
-$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
 
 $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.sum flow/pdn.tcl $(COMMON) FORCE
 	$(content_sum)
@@ -83,9 +84,24 @@ $(FLOW_DIR)/scan.sum: $(FLOW_DIR)/pdn.sum flow/scan_insert.tcl $(COMMON) FORCE
 $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/scan.sum $(FLOW_DIR)/2_pdn.odb
 	$(call run_stage,scan,scan_insert.tcl)
 
-$(FLOW_DIR)/gpl.sum: $(FLOW_DIR)/scan.sum flow/global_place.tcl $(CONSTRAINTS) $(COMMON) FORCE
+# SPARE_GRID, if set, names the grid of spare-cell groups that a stage of its own places
+# before global placement. SCAN_ORDER is location (by default) or gate.
+SPARE_GRID ?=
+SCAN_ORDER ?=
+export SPARE_GRID SCAN_ORDER
+ifneq ($(SPARE_GRID),)
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/scan.sum flow/spares.tcl $(SPARE_GRID) $(COMMON) FORCE
 	$(content_sum)
-$(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/3_spares.odb: $(FLOW_DIR)/spares.sum $(FLOW_DIR)/3_scan.odb
+	$(call run_stage,spares,spares.tcl)
+GPL_FROM := spares
+else
+GPL_FROM := scan
+endif
+
+$(FLOW_DIR)/gpl.sum: $(FLOW_DIR)/$(GPL_FROM).sum flow/global_place.tcl $(CONSTRAINTS) $(COMMON) FORCE
+	$(content_sum)
+$(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/3_$(GPL_FROM).odb
 	$(call run_stage,gpl,global_place.tcl)
 
 $(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/gpl.sum flow/scan_stitch.tcl $(COMMON) FORCE
@@ -124,7 +140,7 @@ $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.sum flow/eco.tcl $(CONSTRAINTS) $(COMMON)
 	$(content_sum)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.sum $(FLOW_DIR)/10_route.odb
 	$(call run_stage,eco,eco.tcl)
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The macros have no layout in
@@ -133,14 +149,18 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
+# $(1) flow folder with final.def, written to final.gds there
+define gds_merge
 	@echo "== gds"
 	@start=$$(date +%s); \
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" \
-	  -rd def_file=$(FLOW_DIR)/final.def -rd top_name=mirandela_pre -rd cell_gds="$(KIT_GDS)" \
-	  -rd allow_empty='fake.*' -rd out_file=$@ -r flow/gds_merge.py > $(FLOW_DIR)/gds.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/gds.time
+	  -rd def_file=$(1)/final.def -rd top_name=mirandela_pre -rd cell_gds="$(KIT_GDS)" \
+	  -rd allow_empty='fake.*' -rd out_file=$(1)/final.gds -r flow/gds_merge.py > $(1)/gds.log 2>&1 \
+	  || { rm -f $(1)/final.gds; tail -n 20 $(1)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee $(1)/gds.time
+endef
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
+	$(call gds_merge,$(FLOW_DIR))
 
 # Clock reports of the routed layout, one session a mode, and the largest difference
 # between functional and capture insertion at any flop
@@ -158,22 +178,26 @@ $(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
 # Each mode's constraints are written as the final layout resolves them, and the timing
 # models are written from a copy without set_driving_cell and with the model's own
 # exceptions (flow/views_sdc.tcl), one session a corner. They come from the newest
-# release, 2.0 (make views-1.0 and views-1.1 write the older releases' into build/views_1.0
-# and build/views_1.1).
+# release, 2.1 (make views-1.0, views-1.1 and views-2.0 write the older releases' into
+# build/views_1.0, build/views_1.1 and build/views_2.0).
 VIEWS_DIR ?= build/views
-VIEW_FLOW ?= $(LP_FLOW)
+VIEW_FLOW ?= $(SPARE_FLOW)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 export VIEWS_DIR
-.PHONY: views-1.0 views-1.1 compare-abstracts
+.PHONY: views-1.0 views-1.1 views-2.0 compare-abstracts
 views-1.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(FLOW_DIR) VIEWS_DIR=build/views_1.0
 views-1.1:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO1_FLOW) VIEWS_DIR=build/views_1.1
+views-2.0:
+	$(MAKE) --no-print-directory views VIEW_FLOW=$(LP_FLOW) VIEWS_DIR=build/views_2.0
 
-# Release 2.0 keeps release 1.1's abstract: both LEFs, pin by pin
+# Releases 2.0 and 2.1 keep release 1.1's abstract: the LEFs pin by pin, 1.1 against 2.0 and
+# 2.0 against 2.1
 compare-abstracts:
-	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
+	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef build/views_2.0/mirandela_pre.lef
+	python3 scripts/compare_abstracts.py build/views_2.0/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
 views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@echo "== views from $(VIEW_FLOW)"
@@ -192,34 +216,63 @@ views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_s
 SIGNOFF_CONFIG := signoff/mirandela_pre.toml
 ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 LP_CONFIG := signoff/mirandela_pre_lp.toml
+SPARE_CONFIG := signoff/mirandela_pre_spare.toml
 
-# Everything from the checkout to GDS for releases 1.0, 1.1 and 2.0, the views of each, then
-# the whole sign-off of each, the own checks on each layout and its views, and the abstracts
-# of 1.1 and 2.0 compared. Releases 1.0 and 1.1 are signed off side by side on seven cores
-# each, then release 2.0 on fourteen while the own checks of the first two run; two whole
-# sign-offs at a time keep the memory within the machine's. Logs are in build/.
-# ECO1_SIGNOFF_ARGS and LP_SIGNOFF_ARGS add to one configuration's run alone.
+# Everything from the checkout to GDS for releases 1.0, 1.1, 2.0 and 2.1, the views of each,
+# then the whole sign-off of each, two at a time on seven cores each (two whole sign-offs
+# at a time keep the memory within the machine's), the own checks on each layout and its
+# views, and the abstracts compared. Releases 1.0 and 1.1 are signed off first, then 2.0
+# and 2.1 while the own checks of the first two run, then the own checks of 2.0 and 2.1.
+# With --release, release 2.1's DRC runs again with four further draws of sampled windows.
+# Logs are in build/. ECO1_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and SPARE_SIGNOFF_ARGS add to one
+# configuration's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds
+SPARE_SIGNOFF_ARGS ?=
+DRC_SEEDS := 1 2 3 4
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds spare-gds
 	$(MAKE) --no-print-directory views-1.0
 	$(MAKE) --no-print-directory views-1.1
+	$(MAKE) --no-print-directory views-2.0
 	$(MAKE) --no-print-directory views
 	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
 	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
 	second=$$?; wait $$first; first=$$?; \
 	cat build/signoff.log build/signoff_eco1.log; test $$first -eq 0 && test $$second -eq 0
-	@echo "== sign-off of $(LP_CONFIG), and the own checks of releases 1.0 and 1.1"
+	@echo "== sign-off of $(LP_CONFIG) and $(SPARE_CONFIG), and the own checks of releases 1.0 and 1.1"
 	@$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory own-checks-eco1 > build/own_checks_eco1.log 2>&1 & second=$$!; \
-	signoff run $(LP_CONFIG) -j 12 $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS) --out build/signoff_lp > build/signoff_lp.log 2>&1; \
-	third=$$?; wait $$first; first=$$?; wait $$second; second=$$?; \
-	cat build/signoff_lp.log build/own_checks.log build/own_checks_eco1.log; \
+	signoff run $(LP_CONFIG) -j 6 $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS) --out build/signoff_lp > build/signoff_lp.log 2>&1 & third=$$!; \
+	signoff run $(SPARE_CONFIG) -j 6 $(SIGNOFF_ARGS) $(SPARE_SIGNOFF_ARGS) --out build/signoff_spare > build/signoff_spare.log 2>&1; \
+	fourth=$$?; wait $$first; first=$$?; wait $$second; second=$$?; wait $$third; third=$$?; \
+	cat build/signoff_lp.log build/signoff_spare.log build/own_checks.log build/own_checks_eco1.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
+	@echo "== own checks of releases 2.0 and 2.1$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and release 2.1's DRC on four more draws)"
+	@$(MAKE) --no-print-directory own-checks-lp > build/own_checks_lp.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory own-checks-spare > build/own_checks_spare.log 2>&1; second=$$?; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory spare-drc-seeds > build/drc_seeds.log 2>&1; third=$$?;,third=0;) \
+	wait $$first; first=$$?; cat build/own_checks_lp.log build/own_checks_spare.log; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),cat build/drc_seeds.log;) \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
-	$(MAKE) --no-print-directory own-checks-lp
 	$(MAKE) --no-print-directory compare-abstracts
+
+# Release 2.1's DRC with four further draws of the sampled windows, two at a time
+.PHONY: spare-drc-seeds
+spare-drc-seeds:
+	@status=0; set -- $(DRC_SEEDS); \
+	while [ $$# -gt 0 ]; do \
+	  pids=""; \
+	  for seed in $$1 $$2; do \
+	    signoff run $(SPARE_CONFIG) -j 4 --only drc --seed $$seed --out build/signoff_spare_drc_$$seed \
+	      > build/signoff_spare_drc_$$seed.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  shift 2; \
+	done; \
+	for seed in $(DRC_SEEDS); do echo "== drc, draw $$seed"; tail -n 4 build/signoff_spare_drc_$$seed.log; done; \
+	exit $$status
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow
 # through global placement with its gate, equivalence of the stitched netlist,
@@ -280,7 +333,7 @@ signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # The stitched netlist and chain description come with the stitch stage
-$(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb
+$(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.odb ;
 
 # Picture of the routed design
 picture: doc/images/layout.png
@@ -311,6 +364,16 @@ doc/images/layout_lp.png: $(LP_FLOW)/final.def scripts/layout_picture.tcl script
 	test -s $(PICTURE_DIR)/layout_lp_full.png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_lp_full.png -rd target=$@ \
 	  -rd marks=$< -rd mark_name='clockgate$$' -r scripts/layout_picture.py
+
+# Release 2.1's layout, its spare cells in red
+picture-spare: doc/images/layout_spare.png
+doc/images/layout_spare.png: $(SPARE_FLOW)/final.def scripts/layout_picture.tcl scripts/layout_picture.py
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/layout_spare_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture_spare.log 2>&1
+	test -s $(PICTURE_DIR)/layout_spare_full.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_spare_full.png -rd target=$@ \
+	  -rd marks=$< -rd mark_name=spare_ -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design
 check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt

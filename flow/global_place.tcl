@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $flow_dir/3_scan.odb
+# With spare cells, the stage after scan insertion is the spares stage
+set spares [expr {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""}]
+load_stage $flow_dir/[expr {$spares ? "3_spares.odb" : "3_scan.odb"}]
 
 global_placement -timing_driven -density $placement_density -skip_io
 

@@ -62,16 +62,103 @@ proc strip_order {insts} {
   return $order
 }
 
-# Chains: equal strips by x inside each domain
+# Order by clock gate (SCAN_ORDER=gate): the registers behind one gate follow each other,
+# and a chain visits each gate's cluster once, because a shift path between two gates'
+# branches misses hold far more often than one inside a branch. Registers on the
+# ungated tree form clusters by tile. Each cluster is climbed or descended with the
+# strip, so the chain still starts and ends at the south edge.
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne "" ? $::env(SCAN_ORDER) : "location"}]
+if {$scan_order ni {location gate}} { error "SCAN_ORDER must be location or gate, not $scan_order" }
+set ungated_tile [expr {round(2 * $scan_band_height * $dbu)}]
+
+proc snake {entries direction} {
+  global scan_band_height dbu
+  set band [expr {round($scan_band_height * $dbu)}]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry item x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $item $row [expr {$row % 2 == 0 ? $x : -$x}]]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 [expr {$direction eq "up" ? "-increasing" : "-decreasing"}] $keyed]
+  lmap entry $keyed { lindex $entry 0 }
+}
+
+proc cluster_of {inst} {
+  global ungated_tile
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne ""} {
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]] && ![string match u_occ_* [path_of $source]]} {
+      return [$source getName]
+    }
+  }
+  lassign [location $inst] x y
+  return "ungated [expr {$x / $ungated_tile}] [expr {$y / $ungated_tile}]"
+}
+
+proc centres {insts} {
+  set members {}
+  foreach inst $insts { dict lappend members [cluster_of $inst] $inst }
+  set centres {}
+  dict for {key cells} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $cells {
+      lassign [location $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    dict set centres $key [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  }
+  list $members $centres
+}
+
+proc gate_order {insts} {
+  lassign [centres $insts] members centres
+  set by_x [lsort -integer -index 1 [lmap {key centre} $centres { list $key {*}$centre }]]
+  set total [llength $insts]
+  set west {}
+  set east {}
+  set count 0
+  foreach entry $by_x {
+    set key [lindex $entry 0]
+    if {$count < $total / 2} { lappend west $entry } else { lappend east $entry }
+    incr count [llength [dict get $members $key]]
+  }
+  set order {}
+  foreach part [list $west $east] direction {up down} {
+    foreach key [snake $part $direction] {
+      set cells [lmap inst [dict get $members $key] { list $inst {*}[location $inst] }]
+      lappend order {*}[snake $cells $direction]
+    }
+  }
+  return $order
+}
+
+# Chains: equal strips by x inside each domain, whole clusters kept together in gate order
 set chains {}
 dict for {domain insts} $cells {
   set count [dict get $split $domain]
-  set sorted [lmap entry [lsort -integer -index 1 [lmap inst $insts { list $inst {*}[location $inst] }]] { lindex $entry 0 }]
+  if {$scan_order eq "gate"} {
+    lassign [centres $insts] members centres
+    set keyed {}
+    dict for {key cluster} $members {
+      set centre_x [lindex [dict get $centres $key] 0]
+      foreach inst $cluster { lappend keyed [list $inst $centre_x [lindex [location $inst] 0] $key] }
+    }
+    set keyed [lsort -index 3 [lsort -integer -index 2 $keyed]]
+    set sorted [lmap entry [lsort -integer -index 1 $keyed] { lindex $entry 0 }]
+  } else {
+    set sorted [lmap entry [lsort -integer -index 1 [lmap inst $insts { list $inst {*}[location $inst] }]] { lindex $entry 0 }]
+  }
   set total [llength $sorted]
   for {set i 0} {$i < $count} {incr i} {
     set first [expr {$i * $total / $count}]
     set last [expr {($i + 1) * $total / $count - 1}]
-    set members [strip_order [lrange $sorted $first $last]]
+    set strip [lrange $sorted $first $last]
+    set members [expr {$scan_order eq "gate" ? [gate_order $strip] : [strip_order $strip]}]
     set sum 0
     foreach inst $members { incr sum [lindex [location $inst] 0] }
     lappend chains [list [expr {$sum / [llength $members]}] $domain $members]
@@ -114,7 +201,7 @@ proc port_net {name} {
 # scan_out was tied low in the RTL: its constant net loses the port and goes if it drives
 # nothing else.
 set description [open $flow_dir/scan_chains.txt w]
-puts $description "# mirandela_pre scan chains, stitched by location after global placement"
+puts $description "# mirandela_pre scan chains, stitched [expr {$scan_order eq "gate" ? "by clock gate" : "by location"}] after global placement"
 puts $description "# Columns: chain, order from scan_in, cell, inversion. Inversion 1 means the cell holds"
 puts $description "# the complement of the bit shifted in at scan_in, because each SDFH passes on its QN."
 set lengths {}

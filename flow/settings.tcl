@@ -71,6 +71,23 @@ set scan_chain_count 16
 set scan_balance_limit 0.10
 set scan_band_height 5.4
 
+# Spare cells
+# Groups on a grid over the standard-cell area, finer in the bank channel over the
+# configuration unit and wider in the link band. The grid is built to a reach of 14 um
+# so that the judged 16 um holds after the cells of a group are set on their rows.
+set spare_pitch 14.0
+set spare_config_pitch 10.0
+set spare_band_pitch 28.0
+set spare_reach 16.0
+set spare_grid_reach 14.0
+set spare_cells {
+  inv0 INVx1_ASAP7_75t_L inv1 INVx1_ASAP7_75t_L nand0 NAND2x1_ASAP7_75t_L nand1 NAND2x1_ASAP7_75t_L
+  nor0 NOR2x1_ASAP7_75t_L nor1 NOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_flop SDFHx1_ASAP7_75t_L
+
 # Placement
 set placement_density 0.60
 

@@ -11,7 +11,7 @@ OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains u
 OWN_CHECKS += pdu_latency
 OWN_CHECKS += views
 
-.PHONY: own-checks own-checks-eco1 own-checks-lp check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+.PHONY: own-checks own-checks-eco1 own-checks-lp own-checks-spare check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
 # Layout under check, release 1.0 unless a target or the command line sets these
 CHECK_FLOW = $(FLOW_DIR)
@@ -97,8 +97,19 @@ own-checks-lp: CHECK_FLOORPLAN = $(FLOW_DIR)/1_floorplan.def
 own-checks-lp: CHECK_FLOORPLAN_REPORTED = build/lp/flow/1_floorplan.def
 own-checks-lp: CHECK_DESIGN = eco/eco1_design.json
 own-checks-lp: CHECK_SIGNOFF = build/signoff_lp
-own-checks-lp: CHECK_VIEWS = build/views
+own-checks-lp: CHECK_VIEWS = build/views_2.0
 own-checks-lp:
+	$(run_own_checks)
+
+# Release 2.1, release 2.0's netlist with spare cells, in the same outline
+own-checks-spare: CHECKS_DIR = build/checks_spare
+own-checks-spare: CHECK_FLOW = build/spare/flow
+own-checks-spare: CHECK_FLOORPLAN = $(FLOW_DIR)/1_floorplan.def
+own-checks-spare: CHECK_FLOORPLAN_REPORTED = build/spare/flow/1_floorplan.def
+own-checks-spare: CHECK_DESIGN = eco/eco1_design.json
+own-checks-spare: CHECK_SIGNOFF = build/signoff_spare
+own-checks-spare: CHECK_VIEWS = build/views
+own-checks-spare:
 	$(run_own_checks)
 
 # Bad cases

@@ -18,7 +18,7 @@ if "marks" in globals() and marks:
     painter = pya.QPainter(small)
     painter.setPen(pya.QPen(pya.QColor(230, 0, 0)))
     painter.setBrush(pya.QBrush(pya.QColor(230, 0, 0)))
-    pattern = re.compile(r"^\s*- (\S*%s\S*) \S+ \+ PLACED \( (\d+) (\d+) \)" % re.escape(mark_name), re.M)
+    pattern = re.compile(r"^\s*- (\S*%s\S*) \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)" % re.escape(mark_name), re.M)
     count = 0
     for name, x, y in pattern.findall(text):
         column = (margin_x + float(x) / units / 0.1) * scale

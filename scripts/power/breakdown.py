@@ -28,6 +28,8 @@ GROUPS = [
     ("clock_gates", "clock tree: clock gates"),
     ("logic", "logic"),
     ("macros", "macros"),
+    ("spare_flops", "spare cells: flops"),
+    ("spare_logic", "spare cells: gates and ties"),
 ]
 CLOCK_TREE = ("clock_ports_root", "clock_controllers", "clock_tree_buffers", "clock_gates")
 
@@ -135,6 +137,8 @@ def group_of(name, cell, roles):
     base = checklib.base_cell(cell)
     if MACRO.match(cell):
         return "macros"
+    if name.startswith("spare_"):
+        return "spare_flops" if SEQUENTIAL.match(base) else "spare_logic"
     if name.startswith("u_occ_"):
         return "clock_controllers"
     if name in roles:
@@ -147,6 +151,8 @@ def group_of(name, cell, roles):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "(spares)"
     return name.split("/", 1)[0] if "/" in name else "(top)"
 
 
@@ -183,6 +189,7 @@ def analyse(verdict, run, netlist_path, config_path, directions):
     groups = defaultdict(lambda: [0.0] * len(COLUMNS))
     counts = defaultdict(int)
     units = defaultdict(lambda: defaultdict(lambda: [0, 0.0]))
+    hold = [0, 0.0]
     missing = []
     for name, cell, values in rows:
         if checklib.is_physical_only(checklib.base_cell(cell)):
@@ -200,6 +207,9 @@ def analyse(verdict, run, netlist_path, config_path, directions):
         entry = units[moved.get(name, unit_of(name))][group]
         entry[0] += 1
         entry[1] += total
+        if group == "logic" and name.startswith("hold"):
+            hold[0] += 1
+            hold[1] += total
     verdict.item(not missing, f"{label} netlist",
                  f"{len(rows)} instances, {len(missing)} not in the netlist or physical cells with power"
                  + (f", first {missing[0]}" if missing else ""))
@@ -216,7 +226,7 @@ def analyse(verdict, run, netlist_path, config_path, directions):
     power_check = report.get("checks", {}).get("power", {})
     stated = [item.get("text", "") for item in power_check.get("items", []) if item.get("name") == "total"]
     stated = ["; ".join(stated + [note for note in power_check.get("notes", []) if "counted from" in note])]
-    return {"run": label, "groups": groups, "counts": counts, "units": units, "total": total,
+    return {"run": label, "groups": groups, "counts": counts, "units": units, "total": total, "hold": hold,
             "stated": stated[0] or "no total item", "workload": window}
 
 
@@ -225,10 +235,13 @@ def write_tables(results, out):
     lines = []
     header = "group".ljust(38) + "".join(f"{result['run'][-24:]:>26}" for result in results)
     lines.append(header)
-    for group, title in GROUPS + [("clock_tree", "clock tree, all"), ("total", "total")]:
+    for group, title in GROUPS + [("hold", "logic: of it hold buffers"), ("clock_tree", "clock tree, all"),
+                                  ("total", "total")]:
         cells = []
         for result in results:
-            if group == "clock_tree":
+            if group == "hold":
+                count, value = result["hold"]
+            elif group == "clock_tree":
                 value = sum(sum(result["groups"][name]) for name in CLOCK_TREE)
                 count = sum(result["counts"][name] for name in CLOCK_TREE)
             elif group == "total":

@@ -1,0 +1,36 @@
+# Spare trial: a few groups on a placed database, each spare flop put at the end of a
+# chain of its domain, so that sign-off can be tried on spares before the layout is built
+
+source [file join [file dirname [info script]] spares.tcl]
+
+set hooked 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set last [[driver_of $net] getInst]
+  while {[is_buffer $last]} {
+    set port [$last findITerm A]
+    set net [$port getNet]
+    set last [[driver_of $net] getInst]
+  }
+  set domain [clock_domain $last]
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_sdf_* [$inst getName]] || [[$inst findITerm SI] getNet] ne "NULL"} { continue }
+    if {[clock_domain $inst] ne $domain} { continue }
+    $port disconnect
+    [$inst findITerm SI] connect $net
+    set next [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    [$inst findITerm QN] connect $next
+    $port connect $next
+    incr hooked
+    puts "chain $chain ($domain) ends on [$inst getName]"
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdf_* [$inst getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    error "[$inst getName] found no chain of its domain"
+  }
+}
+puts "spare flops put at chain ends: $hooked"
+save_stage $spare_to {odb def}

@@ -1,0 +1,52 @@
+# Release 2.1: release 2.0's synthesized netlist, with the same clock gates, laid out anew in
+# the same outline, ports, pins and pin order, with spare-cell groups on a grid and the scan
+# chains ordered by clock gate. Included by the Makefile after lp/lp.mk, whose netlist it takes.
+
+SPARE_DIR := build/spare
+SPARE_FLOW := $(SPARE_DIR)/flow
+SPARE_GRID_FILE := flow/spare_grid.tsv
+
+# The groups' sites and flop domains come from release 2.0's placement. The grid is
+# committed, so a clean checkout does not need release 2.0 built to lay out release 2.1.
+.PHONY: spare-grid spare-place spare-cts spare-global-route spare-gds
+spare-grid: $(LP_FLOW)/6_place.def
+	python3 scripts/spare_grid.py --def $< --settings flow/settings.tcl --out $(SPARE_GRID_FILE)
+
+SPARE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_FLOW) NETLIST=$(LP_NETLIST) FLOORPLAN_PINS_DEF=$(LP_PINS_DEF) \
+  SPARE_GRID=$(SPARE_GRID_FILE) SCAN_ORDER=gate
+spare-place: $(LP_NETLIST) $(LP_PINS_DEF)
+	$(SPARE_MAKE) place
+spare-cts: $(LP_NETLIST) $(LP_PINS_DEF)
+	$(SPARE_MAKE) cts-repair
+spare-global-route: $(LP_NETLIST) $(LP_PINS_DEF)
+	$(SPARE_MAKE) global-route
+spare-gds: $(LP_NETLIST) $(LP_PINS_DEF)
+	$(SPARE_MAKE) gds
+
+# Trial: four groups (tests/cases/spares/trial_grid.tsv) put among release 2.0's placed cells,
+# each spare flop at the end of a chain of its domain, then release 2.0's stages from the
+# tree to GDS, so that sign-off can be tried on spare cells before release 2.1 is laid out
+# (signoff run signoff/mirandela_pre_spare.toml -D release=build/spare/trial).
+SPARE_TRIAL := $(SPARE_DIR)/trial/flow
+SPARE_TRIAL_STAGES := cts cts_repair global_route detail_route eco
+.PHONY: spare-trial
+spare-trial:
+	@test -f $(LP_FLOW)/6_place.odb || { echo "spare-trial needs release 2.0's placement: make lp-place"; exit 1; }
+	@rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)
+	cp $(LP_FLOW)/6_place.odb $(LP_FLOW)/scan_chains.txt $(SPARE_TRIAL)/
+	FLOW_DIR=$(SPARE_TRIAL) SPARE_FROM=6_place SPARE_TO=6_place SPARE_GRID=tests/cases/spares/trial_grid.tsv \
+	  $(PNR) flow/spare_trial.tcl > $(SPARE_TRIAL)/spares.log 2>&1 || { tail -n 20 $(SPARE_TRIAL)/spares.log; exit 1; }
+	@grep -E '^(Spare groups|chain|spare flops)' $(SPARE_TRIAL)/spares.log
+	@for stage in $(SPARE_TRIAL_STAGES); do \
+	  echo "== $$stage"; \
+	  FLOW_DIR=$(SPARE_TRIAL) $(PNR) flow/$$stage.tcl > $(SPARE_TRIAL)/$$stage.log 2>&1 || { tail -n 40 $(SPARE_TRIAL)/$$stage.log; exit 1; }; \
+	done
+	$(call gds_merge,$(SPARE_TRIAL))
+
+# Equivalence of the stitched netlist with the patched RTL, scan held off. The spare cells
+# drive nothing that the RTL has, and the spare flops load a constant.
+.PHONY: spare-equivalence-placed
+spare-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
+	$(SPARE_MAKE) $(SPARE_FLOW)/5_stitch.v
+	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
+	  EQUIV_DIR=$(SPARE_DIR)/equivalence PLACED_NETLIST=$(SPARE_FLOW)/5_stitch.v
