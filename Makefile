@@ -14,6 +14,7 @@ include scripts/checks.mk
 include eco/eco1.mk
 include lp/lp.mk
 include spare/spare.mk
+include scripts/spares.mk
 include scripts/power.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
@@ -43,7 +44,7 @@ route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases \
-  ci-eco1 ci-lp
+  ci-eco1 ci-lp ci-spare
 equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
@@ -300,6 +301,17 @@ ci-lp: eco1-sources
 	@signoff run $(LP_CONFIG) -j 6 --only lock,design,bench --out $(CI_DIR)/signoff_lp > $(CI_DIR)/signoff_lp.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory lp-place && $(LP_MAKE) placement-gate && $(MAKE) --no-print-directory lp-equivalence-placed; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_lp.log; \
+	test $$status -eq 0 && test $$bench_status -eq 0
+# Release 2.1: its own configuration's lock, sources and testbench, then the flow with spare
+# cells through placement with the placement gate, the floorplan check with its spares items
+# and their bad case, and equivalence of the stitched netlist with its spare cells
+.PHONY: ci-spare
+ci-spare: eco1-sources
+	@mkdir -p $(CI_DIR)
+	@signoff run $(SPARE_CONFIG) -j 6 --only lock,design,bench --out $(CI_DIR)/signoff_spare > $(CI_DIR)/signoff_spare.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory spare-place && $(SPARE_MAKE) placement-gate && $(MAKE) --no-print-directory check-floorplan-spares \
+	  && $(MAKE) --no-print-directory check-floorplan-spares-case && $(MAKE) --no-print-directory spare-equivalence-placed; \
+	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_spare.log; \
 	test $$status -eq 0 && test $$bench_status -eq 0
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early

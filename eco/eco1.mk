@@ -61,7 +61,7 @@ $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/stage.sum $(ECO1_DIR)/patch.tcl $(FLOW_DIR)/
 	  $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 || { tail -n 40 $(ECO1_FLOW)/eco1.log; exit 1; }; \
 	echo "eco1 $$(( $$(date +%s) - start )) s" | tee $(ECO1_FLOW)/eco1.time
 	cp -p $(ECO1_DIR)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
-$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb
+$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb ;
 $(ECO1_DIR)/patched.v: $(ECO1_DIR)/patch.tcl
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.odb flow/gds_merge.py

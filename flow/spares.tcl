@@ -66,12 +66,13 @@ proc free {x y width} {
 }
 
 # Flops, tie, inverters and buffer go on the grid point's row and the gates on the row
-# above, left to right, and on to the rows below and above when a row is cut by a macro.
+# above, left to right. Where a row is cut by a macro or taken, the nearest free site
+# eastward on any of the rows around the point serves.
 proc place_cell {inst x_start y_rows} {
   global site taken
   set width [[$inst getMaster] getWidth]
-  foreach y $y_rows {
-    for {set step 0} {$step < 400} {incr step} {
+  for {set step 0} {$step < 400} {incr step} {
+    foreach y $y_rows {
       set x [expr {$x_start + $step * $site}]
       set row [row_at $x $y $width]
       if {$row eq "" || ![free $x $y $width]} { continue }

@@ -97,16 +97,26 @@ def main():
     def blocked(x, y):
         return any(x1 < x < x2 and y1 < y < y2 for x1, y1, x2, y2 in blocks)
 
+    # A group takes about 3.8 um of two rows from its point, so a site keeps that clear of
+    # the halos and the core edge
+    reach_x, reach_y = 2.2, 0.8
+    cleared = [(x1 - reach_x, y1 - reach_y, x2 + reach_x, y2 + reach_y) for x1, y1, x2, y2 in blocks]
+
     def inside_core(x, y):
-        return left <= x <= right and band_top <= y <= top
+        return left + reach_x <= x <= right - reach_x and band_top <= y <= top - reach_y
+
+    def crowded(x, y):
+        return any(x1 < x < x2 and y1 < y < y2 for x1, y1, x2, y2 in cleared)
 
     # Sites in a halo or macro move to the nearest edge outside it
     def clear_site(x, y):
-        for x1, y1, x2, y2 in blocks:
+        x = min(max(x, left + reach_x), right - reach_x)
+        y = min(max(y, band_top), top - reach_y)
+        for x1, y1, x2, y2 in cleared:
             if x1 < x < x2 and y1 < y < y2:
-                moves = [(x - x1, x1 - 0.5, y), (x2 - x, x2 + 0.5, y), (y - y1, x, y1 - 0.5), (y2 - y, x, y2 + 0.5)]
+                moves = [(x - x1, x1, y), (x2 - x, x2, y), (y - y1, x, y1), (y2 - y, x, y2)]
                 for _, new_x, new_y in sorted(moves):
-                    if inside_core(new_x, new_y) and not blocked(new_x, new_y):
+                    if inside_core(new_x, new_y) and not crowded(new_x, new_y):
                         return new_x, new_y
                 return None
         return x, y
@@ -140,7 +150,7 @@ def main():
             if channel[0] <= x <= channel[1] and y < channel_top:
                 continue
             site = clear_site(x, y)
-            if site:
+            if site and not (channel[0] <= site[0] <= channel[1] and site[1] < channel_top):
                 sites.append((*site, "core"))
 
     # Sites that ended closer than half a pitch to another are merged, the channel's kept
@@ -174,7 +184,11 @@ def main():
         distance, point = farthest()
         if distance <= target:
             break
-        sites.append((*point, "fill"))
+        site = clear_site(*point)
+        if site is None or any(abs(site[0] - x) + abs(site[1] - y) < 1.0 for x, y, _ in sites):
+            print(f"FAIL spare_grid run: no site serves the point {point}, {distance:.1f} um from the grid")
+            return 1
+        sites.append((*site, "fill"))
 
     # The link band at a wider pitch, one row at mid height
     band_columns = int(-(-(right - left) // band_pitch))
