@@ -302,13 +302,14 @@ ci-lp: eco1-sources
 	$(MAKE) --no-print-directory lp-place && $(LP_MAKE) placement-gate && $(MAKE) --no-print-directory lp-equivalence-placed; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_lp.log; \
 	test $$status -eq 0 && test $$bench_status -eq 0
-# Release 2.1: its own configuration's lock, sources and testbench, then the flow with spare
-# cells through placement with the placement gate, the floorplan check with its spares items
-# and their bad case, and equivalence of the stitched netlist with its spare cells
+# Release 2.1: its own configuration's lock and sources (its testbench is release 2.0's, which
+# ci-lp runs), then the flow with spare cells through placement with the placement gate, the
+# floorplan check with its spares items and their bad case, and equivalence of the stitched
+# netlist with its spare cells
 .PHONY: ci-spare
 ci-spare: eco1-sources
 	@mkdir -p $(CI_DIR)
-	@signoff run $(SPARE_CONFIG) -j 6 --only lock,design,bench --out $(CI_DIR)/signoff_spare > $(CI_DIR)/signoff_spare.log 2>&1 & bench=$$!; \
+	@signoff run $(SPARE_CONFIG) -j 4 --only lock,design --out $(CI_DIR)/signoff_spare > $(CI_DIR)/signoff_spare.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory spare-place && $(SPARE_MAKE) placement-gate && $(MAKE) --no-print-directory check-floorplan-spares \
 	  && $(MAKE) --no-print-directory check-floorplan-spares-case && $(MAKE) --no-print-directory spare-equivalence-placed; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_spare.log; \
