@@ -5,7 +5,7 @@ POWER_SCRIPTS := scripts/power
 POWER_CASES := tests/cases/power
 
 .PHONY: power-breakdown power-enables power-idle power-liberty power-cases power-idle-case power-breakdown-case \
-  power-enables-case
+  power-enables-case power-ungated power-ungated-case
 
 # Groups and units of sign-off power runs, side by side: release 1.1's whole workload and its
 # traffic window by default. Release 2.0's run is added as POWER_RUNS="... build/lp_power".
@@ -25,6 +25,13 @@ power-enables: $(CHECK_CELLS)
 	  --log $(LP_SYNTH)/synth.log \
 	  $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY),--duty build/power_enables/duty.tsv) \
 	  --except $(foreach pattern,$(POWER_GATING_EXCEPT),'$(pattern)') --out build/power_enables/enables.txt
+
+# Registers of release 2.0's gated netlist that load under an enable but got no gate, by reason,
+# from the netlist, record and log as they stand
+POWER_EXCEPT_WORDS = $(foreach pattern,$(POWER_GATING_EXCEPT),'$(pattern)')
+power-ungated:
+	python3 $(POWER_SCRIPTS)/ungated.py --registers $(LP_SYNTH)/registers.tsv --netlist $(LP_NETLIST) \
+	  --log $(LP_SYNTH)/synth.log --except $(POWER_EXCEPT_WORDS) --out build/power_enables/ungated.txt
 
 # Idle power of a routed layout, release 1.1's unless IDLE_FLOW names another
 # (IDLE_FLOW=build/lp/flow for release 2.0). IDLE_SPEF replaces the layout's final.spef.
@@ -72,7 +79,15 @@ power-enables-case:
 	  --netlist $(LP_NETLIST) --log $(LP_SYNTH)/synth.log --duty build/power_cases/duty_short.tsv \
 	  --out build/power_cases/enables.txt,FAIL power_enables duty:)
 
-power-cases: power-idle-case power-breakdown-case power-enables-case
+# The ungated table must refuse a gating summary that splits its 430 bits as 44 in small sets and
+# 386 untimed, against the 40 and 390 bits of the registers it names. The case reads release
+# 2.0's record and netlist with this edited summary line.
+power-ungated-case:
+	$(call power_case,ungated,python3 $(POWER_SCRIPTS)/ungated.py --registers $(LP_SYNTH)/registers.tsv \
+	  --netlist $(LP_NETLIST) --log $(POWER_CASES)/ungated_split.log --except $(POWER_EXCEPT_WORDS) \
+	  --out build/power_cases/ungated.txt,FAIL power_ungated small sets:)
+
+power-cases: power-idle-case power-breakdown-case power-enables-case power-ungated-case
 
 # Clock energy of a flop and of the clock gate from the TT Liberty
 power-liberty:

@@ -88,6 +88,18 @@ def read_activity(path, gates):
     return duty
 
 
+def read_gating_summary(path):
+    """Gates, gated bits, bits in small sets and late or untimed bits, from the synthesis log."""
+    summary = re.search(r"\[SEQ-011\] (.*)", open(checklib.need_file(path, "synthesis log")).read())
+    if not summary:
+        raise CheckError(f"no clock gating summary (SEQ-011) in {path}")
+    stated = re.search(r"(\d+) clock gates for (\d+) bits.*no gate for (\d+) bits in small sets and (\d+) with",
+                       summary.group(1))
+    if not stated:
+        raise CheckError(f"unreadable clock gating summary: {summary.group(1)}")
+    return tuple(int(value) for value in stated.groups())
+
+
 def body(verdict):
     args = arguments()
     registers = read_record(args.registers)
@@ -138,13 +150,7 @@ def body(verdict):
         if gate:
             gates_per_unit[unit_of(source)].add(gate)
 
-    summary = re.search(r"\[SEQ-011\] (.*)", open(checklib.need_file(args.log, "synthesis log")).read())
-    if not summary:
-        raise CheckError(f"no clock gating summary (SEQ-011) in {args.log}")
-    stated = re.search(r"(\d+) clock gates for (\d+) bits.*no gate for (\d+) bits in small sets and (\d+) with", summary.group(1))
-    if not stated:
-        raise CheckError(f"unreadable clock gating summary: {summary.group(1)}")
-    stated_gates, stated_bits, small, late = (int(value) for value in stated.groups())
+    stated_gates, stated_bits, small, late = read_gating_summary(args.log)
     gated = sum(row["gated"] for row in rows.values())
     verdict.item(stated_gates == len(named) and stated_bits == gated, "synthesis summary",
                  f"{stated_gates} gates for {stated_bits} bits in the log, {len(named)} gates for {gated} bits "
