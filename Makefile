@@ -105,7 +105,13 @@ $(FLOW_DIR)/gpl.sum: $(FLOW_DIR)/$(GPL_FROM).sum flow/global_place.tcl $(CONSTRA
 $(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/3_$(GPL_FROM).odb
 	$(call run_stage,gpl,global_place.tcl)
 
-$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/gpl.sum flow/scan_stitch.tcl $(COMMON) FORCE
+# A scan order other than the default is written to a file of its own, so that a change
+# of order reruns the stitch
+$(FLOW_DIR)/scan_order.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SCAN_ORDER)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/gpl.sum flow/scan_stitch.tcl $(COMMON) $(if $(SCAN_ORDER),$(FLOW_DIR)/scan_order.txt) FORCE
 	$(content_sum)
 $(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/stitch.sum $(FLOW_DIR)/4_gpl.odb
 	$(call run_stage,stitch,scan_stitch.tcl)
@@ -199,6 +205,10 @@ views-2.0:
 compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef build/views_2.0/mirandela_pre.lef
 	python3 scripts/compare_abstracts.py build/views_2.0/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
+# Release 2.1's views build its layout first; the older releases' are built by their own targets
+ifeq ($(VIEW_FLOW),$(SPARE_FLOW))
+views: spare-gds
+endif
 views: $(VIEW_FLOW)/final.odb $(VIEW_FLOW)/final.gds flow/views.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@echo "== views from $(VIEW_FLOW)"
@@ -223,7 +233,8 @@ SPARE_CONFIG := signoff/mirandela_pre_spare.toml
 # then the whole sign-off of each, two at a time on seven cores each (two whole sign-offs
 # at a time keep the memory within the machine's), the own checks on each layout and its
 # views, and the abstracts compared. Releases 1.0 and 1.1 are signed off first, then 2.0
-# and 2.1 while the own checks of the first two run, then the own checks of 2.0 and 2.1.
+# and 2.1 while the own checks of the first two run, then the own checks of 2.0 and 2.1, with
+# the floorplan check's spares items on release 2.1's routed layout.
 # With --release, release 2.1's DRC runs again with four further draws of sampled windows.
 # Logs are in build/. ECO1_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and SPARE_SIGNOFF_ARGS add to one
 # configuration's run alone.
@@ -252,27 +263,28 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(EC
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
 	@echo "== own checks of releases 2.0 and 2.1$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and release 2.1's DRC on four more draws)"
 	@$(MAKE) --no-print-directory own-checks-lp > build/own_checks_lp.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory own-checks-spare > build/own_checks_spare.log 2>&1; second=$$?; \
+	{ $(MAKE) --no-print-directory own-checks-spare && $(MAKE) --no-print-directory check-floorplan-spares-final; } \
+	  > build/own_checks_spare.log 2>&1 & second=$$!; \
 	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory spare-drc-seeds > build/drc_seeds.log 2>&1; third=$$?;,third=0;) \
-	wait $$first; first=$$?; cat build/own_checks_lp.log build/own_checks_spare.log; \
+	wait $$first; first=$$?; wait $$second; second=$$?; cat build/own_checks_lp.log build/own_checks_spare.log; \
 	$(if $(findstring --release,$(SIGNOFF_ARGS)),cat build/drc_seeds.log;) \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
 	$(MAKE) --no-print-directory compare-abstracts
 
-# Release 2.1's DRC with four further draws of the sampled windows, two at a time
+# Release 2.1's DRC with four further draws of the sampled windows, all at once on three
+# cores each; a draw passes only with its drc check passed
 .PHONY: spare-drc-seeds
 spare-drc-seeds:
-	@status=0; set -- $(DRC_SEEDS); \
-	while [ $$# -gt 0 ]; do \
-	  pids=""; \
-	  for seed in $$1 $$2; do \
-	    signoff run $(SPARE_CONFIG) -j 4 --only drc --seed $$seed --out build/signoff_spare_drc_$$seed \
-	      > build/signoff_spare_drc_$$seed.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  shift 2; \
+	@pids=""; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SPARE_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_spare_drc_$$seed \
+	    > build/signoff_spare_drc_$$seed.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for seed in $(DRC_SEEDS); do echo "== drc, draw $$seed"; tail -n 4 build/signoff_spare_drc_$$seed.log; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(DRC_SEEDS); do \
+	  echo "== drc, draw $$seed"; grep -E "drc|markers|windows" build/signoff_spare_drc_$$seed.log; \
+	  grep -q "^PASS  drc" build/signoff_spare_drc_$$seed.log || status=1; \
+	done; \
 	exit $$status
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow
@@ -304,14 +316,15 @@ ci-lp: eco1-sources
 	test $$status -eq 0 && test $$bench_status -eq 0
 # Release 2.1: its own configuration's lock and sources (its testbench is release 2.0's, which
 # ci-lp runs), then the flow with spare cells through placement with the placement gate, the
-# floorplan check with its spares items and their bad case, and equivalence of the stitched
-# netlist with its spare cells
+# floorplan check with its spares items and their bad case, equivalence of the stitched
+# netlist with its spare cells, and the early sign-off on the stitched DEF
 .PHONY: ci-spare
 ci-spare: eco1-sources
 	@mkdir -p $(CI_DIR)
 	@signoff run $(SPARE_CONFIG) -j 4 --only lock,design --out $(CI_DIR)/signoff_spare > $(CI_DIR)/signoff_spare.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory spare-place && $(SPARE_MAKE) placement-gate && $(MAKE) --no-print-directory check-floorplan-spares \
-	  && $(MAKE) --no-print-directory check-floorplan-spares-case && $(MAKE) --no-print-directory spare-equivalence-placed; \
+	  && $(MAKE) --no-print-directory check-floorplan-spares-case && $(MAKE) --no-print-directory spare-equivalence-placed \
+	  && signoff run $(SPARE_CONFIG) --early $(SPARE_FLOW)/5_stitch.def --out $(CI_DIR)/early_spare; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_spare.log; \
 	test $$status -eq 0 && test $$bench_status -eq 0
 ci-early: $(FLOW_DIR)/5_stitch.def

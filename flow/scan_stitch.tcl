@@ -118,15 +118,33 @@ proc centres {insts} {
 proc gate_order {insts} {
   lassign [centres $insts] members centres
   set by_x [lsort -integer -index 1 [lmap {key centre} $centres { list $key {*}$centre }]]
+
+  # The strip is halved at the widest gap between clusters that leaves each half between
+  # 30% and 70% of its cells, so a strip of two separate areas (the clk_sw strip, with the
+  # ingress and the egress FIFO) climbs one and descends the other instead of crossing
   set total [llength $insts]
-  set west {}
-  set east {}
   set count 0
-  foreach entry $by_x {
-    set key [lindex $entry 0]
-    if {$count < $total / 2} { lappend west $entry } else { lappend east $entry }
-    incr count [llength [dict get $members $key]]
+  set split 0
+  set widest -1
+  for {set index 0} {$index < [llength $by_x] - 1} {incr index} {
+    incr count [llength [dict get $members [lindex $by_x $index 0]]]
+    if {$count < 0.3 * $total || $count > 0.7 * $total} { continue }
+    set gap [expr {[lindex $by_x [expr {$index + 1}] 1] - [lindex $by_x $index 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split [expr {$index + 1}]
+    }
   }
+  if {$split == 0} {
+    set count 0
+    foreach entry $by_x {
+      if {$count >= $total / 2} { break }
+      incr count [llength [dict get $members [lindex $entry 0]]]
+      incr split
+    }
+  }
+  set west [lrange $by_x 0 [expr {$split - 1}]]
+  set east [lrange $by_x $split end]
   set order {}
   foreach part [list $west $east] direction {up down} {
     foreach key [snake $part $direction] {

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] spares.tcl]
 
 set hooked 0
+set hooks {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
@@ -24,6 +25,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$inst findITerm SI] connect $before
     [$inst findITerm QN] connect $net
     incr hooked
+    dict set hooks $chain [path_of $inst]
     puts "chain $chain ($domain) ends on [$inst getName]"
     break
   }
@@ -34,4 +36,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "spare flops put at chain ends: $hooked"
+
+# The chain description gains each flop as its chain's last cell, which holds the polarity
+# that scan_out had, and scan_out turns over
+set handle [open $flow_dir/scan_chains.txt r]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set described {}
+set chain ""
+foreach line $lines {
+  if {[regexp {^# chain (\d+) (\S+) cells (\d+) scan_out_inversion ([01])$} $line -> number domain cells inversion]} {
+    if {$chain ne "" && [dict exists $hooks $chain]} { lappend described "$chain $last_order [dict get $hooks $chain] $last_inversion" }
+    set chain $number
+    if {[dict exists $hooks $chain]} {
+      set last_order $cells
+      set last_inversion $inversion
+      set line "# chain $number $domain cells [expr {$cells + 1}] scan_out_inversion [expr {1 - $inversion}]"
+    }
+  }
+  lappend described $line
+}
+if {$chain ne "" && [dict exists $hooks $chain]} { lappend described "$chain $last_order [dict get $hooks $chain] $last_inversion" }
+set handle [open $flow_dir/scan_chains.txt w]
+puts $handle [join $described \n]
+close $handle
 save_stage $spare_to {odb def}

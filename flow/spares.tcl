@@ -168,4 +168,4 @@ foreach region [$block getRegions] {
 }
 puts "Spare groups $groups, flops $flops, cells in band fences $fenced"
 
-save_stage $spare_to
+save_stage $spare_to {odb def}

@@ -67,7 +67,7 @@ proc net_domain {net} {
 
 # The net that feeds a pin, seen through buffers and inverters
 proc source_net {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $net }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -98,7 +98,7 @@ proc clock_route {net} {
 proc spare_fault {item message} {
   global spare_faults
   dict incr spare_faults $item
-  if {[dict get $spare_faults $item] <= 5} { fail spares "$item: $message" }
+  if {[dict get $spare_faults $item] <= 10} { fail spares "$item: $message" }
 }
 
 proc spare_result {item message} {
@@ -106,7 +106,7 @@ proc spare_result {item message} {
   set count [dict get $spare_faults $item]
   if {$count == 0} {
     pass spares "$item: $message"
-  } elseif {$count > 5} {
+  } elseif {$count > 10} {
     fail spares "$item: $count faults in all"
   }
 }
@@ -464,6 +464,8 @@ if {[info exists ::env(CHECK_SPARE_GRID)] && $::env(CHECK_SPARE_GRID) ne ""} {
   set flop_cells {clk_core sdf_core clk_sw sdf_sw}
   set spare_masters [lsort -unique [list {*}[dict values $spare_mix] $mix_flop]]
   set reach_limit 16.0
+  # The link band's groups stand on a wider pitch in one row, and the band is held to its own reach
+  set spare_band_reach 32.0
   set offset_limit 4.0
   set reach_step 0.5
   set spare_faults [dict create groups 0 mix 0 names 0 nets 0 reach 0]
@@ -608,9 +610,42 @@ if {[info exists ::env(CHECK_SPARE_GRID)] && $::env(CHECK_SPARE_GRID) ne ""} {
       spare_fault nets "$group has no tie net"
       continue
     }
+    foreach iterm [$tie_net getITerms] {
+      set other [plain [[$iterm getInst] getName]]
+      if {![string match spare_${group}_* $other] && [$iterm isOutputSignal]} {
+        spare_fault nets "$other/[[$iterm getMTerm] getName] drives the tie net of $group"
+      } elseif {![string match spare_${group}_* $other]} {
+        spare_fault nets "$other/[[$iterm getMTerm] getName] is on the tie net of $group"
+      } elseif {[$iterm isOutputSignal] && $other ne "spare_${group}_tie"} {
+        spare_fault nets "$other/[[$iterm getMTerm] getName] drives the tie net of $group"
+      }
+    }
+    if {[llength [$tie_net getBTerms]] > 0} { spare_fault nets "the tie net of $group reaches a port" }
     dict for {cell inst} $found {
       if {$cell eq "tie"} { continue }
       if {[dict exists $spare_flops $cell]} {
+        set output [$inst findITerm QN]
+        set pending [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? {} : [list [$output getNet]]}]
+        for {set depth 0} {$depth < 64 && [llength $pending] > 0} {incr depth} {
+          set next {}
+          foreach net $pending {
+            foreach bterm [$net getBTerms] {
+              if {![string match scan_out* [$bterm getName]]} {
+                spare_fault nets "spare_${group}_$cell/QN reaches the port [$bterm getName]"
+              }
+            }
+            foreach iterm [$net getITerms] {
+              if {$iterm eq $output || [$iterm isOutputSignal]} { continue }
+              set load [$iterm getInst]
+              if {[is_buffer $load]} {
+                lappend next [[$load findITerm Y] getNet]
+              } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+                spare_fault nets "spare_${group}_$cell/QN loads [plain [$load getName]]/[[$iterm getMTerm] getName], not a scan input"
+              }
+            }
+          }
+          set pending $next
+        }
         set data [$inst findITerm D]
         if {$data eq "NULL" || [$data getNet] ne $tie_net} {
           spare_fault nets "spare_${group}_$cell/D is not on the tie net of $group"
@@ -807,9 +842,14 @@ if {[info exists ::env(CHECK_SPARE_GRID)] && $::env(CHECK_SPARE_GRID) ne ""} {
   } elseif {[dict get $spare_faults reach] == $point_faults} {
     pass spares "reach: every register above the band within $reach_limit um of a spare flop of its domain ([join [dict get $register_text above] {, }])"
   }
-  if {[dict get $spare_faults reach] > 5} { fail spares "reach: [dict get $spare_faults reach] faults in all" }
+  if {[dict get $spare_faults reach] > 10} { fail spares "reach: [dict get $spare_faults reach] faults in all" }
   if {$source_count > 0} {
-    puts "note spares: reach in the band, not judged: [dict get $outside_points band] sample points farther than $reach_limit um from a group, the farthest [dict get $far_text band]"
+    puts "note spares: reach in the band at $reach_limit um: [dict get $outside_points band] sample points farther, the farthest [dict get $far_text band]"
+    if {[lindex [dict get $far band] 0] > $spare_band_reach} {
+      spare_fault reach "a point of the link band lies [dict get $far_text band], beyond the band's $spare_band_reach um"
+    } else {
+      pass spares "reach: every point of the link band within $spare_band_reach um of a group, the farthest [dict get $far_text band]"
+    }
   }
   set band_registers [dict get $register_text band]
   if {[dict get $unclocked band] > 0} { lappend band_registers "[dict get $unclocked band] without a domain" }

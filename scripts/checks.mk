@@ -101,11 +101,12 @@ own-checks-lp: CHECK_VIEWS = build/views_2.0
 own-checks-lp:
 	$(run_own_checks)
 
-# Release 2.1, release 2.0's netlist with spare cells, in the same outline
+# Release 2.1, release 2.0's netlist with spare cells, in the same outline. Utilization is reported
+# from the spares stage, the first with the spare cells in.
 own-checks-spare: CHECKS_DIR = build/checks_spare
 own-checks-spare: CHECK_FLOW = build/spare/flow
 own-checks-spare: CHECK_FLOORPLAN = $(FLOW_DIR)/1_floorplan.def
-own-checks-spare: CHECK_FLOORPLAN_REPORTED = build/spare/flow/1_floorplan.def
+own-checks-spare: CHECK_FLOORPLAN_REPORTED = build/spare/flow/3_spares.def
 own-checks-spare: CHECK_DESIGN = eco/eco1_design.json
 own-checks-spare: CHECK_SIGNOFF = build/signoff_spare
 own-checks-spare: CHECK_VIEWS = build/views
@@ -192,6 +193,21 @@ EXPECT_abstracts := "FAIL abstracts pin names:" "FAIL abstracts pins:" "PASS abs
 compare-abstracts-case:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-cases CASE_CHECKS=abstracts
 
+# The chain check's order by clock gate is tried on release 2.0's chains, stitched by location,
+# with their header claiming the order by gate. Like the views case it needs a routed layout.
+GATE_ORDER_REFERENCE := build/lp/flow/scan_chains.txt
+GATE_ORDER_CASE := $(CASES_DIR)/chains_by_gate.txt
+.PHONY: chains-gate-case
+chains-gate-case:
+	@mkdir -p $(CASES_DIR) && rm -f $(GATE_ORDER_CASE)
+	@if [ -f $(GATE_ORDER_REFERENCE) ]; then \
+	  sed 's/stitched by location/stitched by clock gate/' $(GATE_ORDER_REFERENCE) > $(GATE_ORDER_CASE); \
+	else echo "chains gate case: no $(GATE_ORDER_REFERENCE), run make lp-gds"; fi
+CASE_chains_gate := --netlist build/lp/flow/final.v --chains $(GATE_ORDER_CASE)
+CASE_SCRIPT_chains_gate := $(CHECK_SCRIPTS)/chains.py
+CASE_VERDICT_chains_gate := chains
+EXPECT_chains_gate := "FAIL chains gate order:" "PASS chains chain 0:"
+
 # The capture check's second case has sound controllers and one clock gate that test_mode holds
 # open, so only that gate's probe fails. It needs no layout and runs at zero delay.
 CASE_capture_gate := --sim $(SIM) --netlist $(CHECK_CASES)/open_gate_block.v --cells $(CHECK_CELLS) \
@@ -202,11 +218,12 @@ EXPECT_capture_gate := "FAIL capture_pulses window 2 u_occ_core gated:" "PASS ca
   "PASS capture_pulses window 0 u_occ_core gated:" "PASS capture_pulses window 1 u_occ_sw:"
 
 # CI has no routed views, so it runs the cases of the other checks alone (CASE_CHECKS). The
-# abstracts case goes with the views case and the second capture case with the first.
+# abstracts and gate-order cases go with the views case and the second capture case with the
+# first.
 CASE_CHECKS ?= $(OWN_CHECKS)
 CASE_RUNS = $(filter-out abstracts,$(CASE_CHECKS)) $(if $(filter capture_pulses,$(CASE_CHECKS)),capture_gate) \
-  $(if $(filter views abstracts,$(CASE_CHECKS)),abstracts)
-check-cases: $(if $(filter views,$(CASE_RUNS)),views-case) $(if $(filter abstracts,$(CASE_RUNS)),abstracts-case)
+  $(if $(filter views abstracts,$(CASE_CHECKS)),abstracts) $(if $(filter views,$(CASE_CHECKS)),chains_gate)
+check-cases: $(if $(filter views,$(CASE_RUNS)),views-case chains-gate-case) $(if $(filter abstracts,$(CASE_RUNS)),abstracts-case)
 CASE_views := --timer "$(VIEWS_TIMER)" --views $(VIEWS_CASE) --modes func --corners slow --work $(CASES_DIR)/views_work
 EXPECT_views := "FAIL views lef pin places:" "FAIL views gds pins:" "FAIL views sdc func reads:" \
   "FAIL views sdc func sources:" "FAIL views timing func slow setup budgets:" "FAIL views timing func slow hold budgets:" \

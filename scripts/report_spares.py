@@ -15,6 +15,9 @@ TYPE_OF_CELL = {"inv0": "inv", "inv1": "inv", "nand0": "nand", "nand1": "nand", 
 LEFT_OUT = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 
 
+CHANGE_REACH = 28.0
+
+
 def read_lef(paths):
     sizes = {}
     classes = {}
@@ -186,6 +189,16 @@ def main():
     for row in table:
         lines.append("  ".join(value.ljust(widths[0]) if column == 0 else value.rjust(widths[column])
                                for column, value in enumerate(row)))
+
+    # Room for a larger change: groups (by their tie cells) within 28 um of each register
+    groups = [centre for spare_type, centre, _ in spares.values() if spare_type == "tie"]
+    lines.append("")
+    lines.append(f"groups within {CHANGE_REACH:.0f} um (x + y) of a register of the unit, over its registers")
+    lines.append("unit".ljust(widths[0]) + "  least  5th pct  median")
+    for unit in sorted(registers):
+        counts = sorted(sum(1 for group_x, group_y in groups if abs(group_x - x) + abs(group_y - y) <= CHANGE_REACH)
+                        for x, y in registers[unit])
+        lines.append(unit.ljust(widths[0]) + f"  {counts[0]:5d}  {counts[len(counts) // 20]:7d}  {counts[len(counts) // 2]:6d}")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if args.out:

@@ -121,24 +121,26 @@ def main():
                 return None
         return x, y
 
-    # Bank channel: between the two container banks, over the configuration unit
+    # The configuration unit lies beside the west bank, in the bank channel (release 2.0) or in
+    # the egress channel west of it (most of it in release 2.1's first layouts), so both
+    # channels get the finer pitch from the band to the bank's top.
     banks = sorted((places[name][0], name) for name, master in masters.items() if master == "fakeram_256x128")
+    bank_width, bank_height = MACRO_SIZES["fakeram_256x128"]
     bank_west = places[banks[0][1]]
     bank_east = places[banks[1][1]]
-    channel = (bank_west[0] + MACRO_SIZES["fakeram_256x128"][0] + halo, bank_east[0] - halo)
-    channel_bottom = band_top
-    channel_top = bank_west[1] + MACRO_SIZES["fakeram_256x128"][1] + halo
-
-    config_registers = [places[name] for name, master in masters.items()
-                        if name.startswith("u_config/") and master.startswith(REGISTER_MASTERS)]
+    channel_top = bank_west[1] + bank_height + halo
+    west_edges = [x2 for x1, y1, x2, y2 in blocks if x2 < bank_west[0] and y2 > band_top and y1 < channel_top]
+    channels = [((max(west_edges) + bank_west[0] - halo) / 2, "egress channel"),
+                ((bank_west[0] + bank_width + halo + bank_east[0] - halo) / 2, "bank channel")]
+    # Each channel holds two columns 5.4 um apart, the second half a step higher, so that a
+    # change there finds as many groups within reach as one in the open area
     sites = []
-    count = int(-(-(channel_top - channel_bottom) // config_pitch))
-    step = (channel_top - channel_bottom) / count
-    for index in range(count):
-        y = channel_bottom + (index + 0.5) * step
-        x = (channel[0] + channel[1]) / 2
-        config = any(abs(x - rx) + abs(y - ry) <= reach for rx, ry in config_registers)
-        sites.append((x, y, "config" if config else "bank"))
+    count = int(-(-(channel_top - band_top) // config_pitch))
+    step = (channel_top - band_top) / count
+    for centre, _ in channels:
+        for offset, shift in ((-2.7, 0.25), (2.7, 0.75)):
+            for index in range(count):
+                sites.append((centre + offset, band_top + (index + shift) * step, "config"))
     columns = int(-(-(right - left) // pitch))
     rows = int(-(-(top - band_top) // pitch))
     step_x = (right - left) / columns
@@ -147,13 +149,11 @@ def main():
         for row_index in range(rows):
             x = left + (column + 0.5) * step_x
             y = band_top + (row_index + 0.5) * step_y
-            if channel[0] <= x <= channel[1] and y < channel_top:
-                continue
             site = clear_site(x, y)
-            if site and not (channel[0] <= site[0] <= channel[1] and site[1] < channel_top):
+            if site and not any(abs(site[0] - column) < pitch / 2 and site[1] < channel_top for column, _ in channels):
                 sites.append((*site, "core"))
 
-    # Sites that ended closer than half a pitch to another are merged, the channel's kept
+    # Sites that ended closer than half a pitch to another are merged, the channels' kept
     merged = []
     for x, y, region in sites:
         if all(abs(x - other_x) + abs(y - other_y) >= pitch / 2 for other_x, other_y, _ in merged):

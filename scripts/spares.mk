@@ -13,11 +13,15 @@ SPARE_LEFS = $(addprefix $(SPARE_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef 
 SPARE_CHECK_ENV = CHECK_DEF=$(SPARE_FLOW)/5_stitch.def CHECK_CHAINS=$(SPARE_FLOW)/scan_chains.txt \
   CHECK_SETTINGS=flow/settings.tcl CHECK_SPARE_GRID=$(SPARE_GRID_FILE) CHECK_UTILIZATION=report
 
-.PHONY: check-floorplan-spares check-floorplan-spares-case report-spares
+.PHONY: check-floorplan-spares check-floorplan-spares-final check-floorplan-spares-case report-spares
 
 # Floorplan, scan and spare targets on the stitched design
 check-floorplan-spares: $(SPARE_FLOW)/5_stitch.def $(SPARE_FLOW)/scan_chains.txt $(SPARE_GRID_FILE)
 	$(SPARE_CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The same items on the routed layout, where repair and the tree could have touched the spares
+check-floorplan-spares-final: $(SPARE_FLOW)/final.def $(SPARE_FLOW)/scan_chains.txt $(SPARE_GRID_FILE)
+	$(SPARE_CHECK_ENV) CHECK_DEF=$(SPARE_FLOW)/final.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The same design damaged in the checking session, which the check must reject under
 # every spares item. A run that stops early or never reaches its summary fails here.
@@ -37,6 +41,10 @@ check-floorplan-spares-case: $(SPARE_FLOW)/5_stitch.def $(SPARE_FLOW)/scan_chain
 	@for item in $(SPARE_ITEMS); do \
 	  grep -q "^FAIL spares: $$item:" $(SPARE_CHECKS)/check_spares_case.log \
 	    || { echo "check_floorplan missed the spares $$item fault"; exit 1; }; \
+	done
+	@for fault in "is on the tie net of" "drives the tie net of" "not a scan input" "beyond the band's"; do \
+	  grep -q "^FAIL spares: .*$$fault" $(SPARE_CHECKS)/check_spares_case.log \
+	    || { echo "check_floorplan missed the spares fault '$$fault'"; exit 1; }; \
 	done
 	@echo "check_floorplan rejected the spares bad case under every spares item"
 

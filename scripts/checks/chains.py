@@ -102,6 +102,27 @@ def body(verdict):
                                                 f"{chain.domain}, stitched and inverted as described")
         lengths.setdefault(chain.domain, []).append(len(chain.cells))
 
+    # Order by clock gate: a chain stitched so visits each gate's registers in one run
+    if any("stitched by clock gate" in line for line in open(chains_path) if line.startswith("#")):
+        revisits = []
+        runs = 0
+        for port, chain in sorted(chains.items()):
+            seen = set()
+            last = None
+            for order, path, _ in chain.cells:
+                name = by_path.get(path)
+                gates = checklib.clock_source(netlist, drivers, name, cache)[1] if name else ()
+                gate = gates[0] if gates else None
+                if gate != last and gate is not None:
+                    runs += 1
+                    if gate in seen:
+                        revisits.append(f"chain {port} returns to {gate} at cell {order}")
+                    seen.add(gate)
+                last = gate
+        verdict.item(not revisits, "gate order",
+                     f"{runs} runs of gated registers, {len(revisits)} of them a gate's second visit in its chain"
+                     + (f", first: {revisits[0]}" if revisits else ""))
+
     # Balance inside each domain
     for domain, counts in sorted(lengths.items()):
         shortest, longest = min(counts), max(counts)

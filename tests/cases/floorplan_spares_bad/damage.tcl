@@ -136,6 +136,46 @@ proc damage_spares {} {
   set group [next_group $block $groups used inv1]
   [[spare $block $group inv1] findITerm Y] connect [odb::dbNet_create $block damage_spare_output]
   puts "damage: nets, spare_${group}_inv1/Y drives damage_spare_output"
+
+  # Nets: a function input on a tie net, a function output driving another, and a function
+  # input on a spare flop's output
+  set function {}
+  foreach inst [$block getInsts] {
+    if {[string match u_packer/* [string map {\\ ""} [$inst getName]]] && [regexp {^(AND2|OR2)x2} [[$inst getMaster] getName]]} {
+      lappend function $inst
+      if {[llength $function] == 3} { break }
+    }
+  }
+  if {[llength $function] < 3} { error "damage: too few two-input gates in the packer" }
+  lassign $function first second third
+  set group [next_group $block $groups used tie]
+  set pin [$first findITerm A]
+  $pin disconnect
+  $pin connect [[[spare $block $group tie] findITerm L] getNet]
+  puts "damage: nets, [$first getName]/A on the tie net of $group"
+  set group [next_group $block $groups used tie]
+  set pin [$second findITerm Y]
+  $pin disconnect
+  $pin connect [[[spare $block $group tie] findITerm L] getNet]
+  puts "damage: nets, [$second getName]/Y drives the tie net of $group"
+  set group [next_group $block $groups used sdf_core]
+  set pin [$third findITerm B]
+  $pin disconnect
+  $pin connect [[[spare $block $group sdf_core] findITerm QN] getNet]
+  puts "damage: nets, [$third getName]/B on the output of spare_${group}_sdf_core"
+
+  # Reach: the link band's groups removed
+  set band_groups {}
+  foreach group $groups {
+    if {[$block findInst spare_${group}_tie] eq "NULL"} { continue }
+    lassign [[spare $block $group tie] getLocation] x y
+    if {$y < $band_top} {
+      lappend band_groups $group
+      lappend used $group
+      foreach inst [group_cells $block $group] { odb::dbInst_destroy $inst }
+    }
+  }
+  puts "damage: reach, the band's groups removed: $band_groups"
 }
 
 damage_spares
