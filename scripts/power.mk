@@ -81,10 +81,14 @@ power-enables-case:
 
 # The ungated table must refuse a gating summary that splits its 430 bits as 44 in small sets and
 # 386 untimed, against the 40 and 390 bits of the registers it names. The case reads release
-# 2.0's record and netlist with this edited summary line.
+# 2.0's record and netlist with a copy of its synthesis log edited so.
 power-ungated-case:
+	@mkdir -p build/power_cases
+	sed -f $(POWER_CASES)/ungated_split.sed $(LP_SYNTH)/synth.log > build/power_cases/ungated_split.log
+	@if cmp -s $(LP_SYNTH)/synth.log build/power_cases/ungated_split.log; then \
+	  echo "ungated case: $(POWER_CASES)/ungated_split.sed left the log unchanged"; exit 1; fi
 	$(call power_case,ungated,python3 $(POWER_SCRIPTS)/ungated.py --registers $(LP_SYNTH)/registers.tsv \
-	  --netlist $(LP_NETLIST) --log $(POWER_CASES)/ungated_split.log --except $(POWER_EXCEPT_WORDS) \
+	  --netlist $(LP_NETLIST) --log build/power_cases/ungated_split.log --except $(POWER_EXCEPT_WORDS) \
 	  --out build/power_cases/ungated.txt,FAIL power_ungated small sets:)
 
 power-cases: power-idle-case power-breakdown-case power-enables-case power-ungated-case

@@ -13,6 +13,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import checklib  # noqa: E402
 from checklib import CheckError  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools"))
+import synth_log  # noqa: E402
+
 BEHIND = re.compile(r"behind the clock gate (\S+)")
 # Register types of the record: an E in the type is an enable (DFFE, SDFFE, SDFFCE)
 ENABLE_TYPE = re.compile(r"\$_S?DFFC?E_")
@@ -90,14 +93,10 @@ def read_activity(path, gates):
 
 def read_gating_summary(path):
     """Gates, gated bits, bits in small sets and late or untimed bits, from the synthesis log."""
-    summary = re.search(r"\[SEQ-011\] (.*)", open(checklib.need_file(path, "synthesis log")).read())
-    if not summary:
-        raise CheckError(f"no clock gating summary (SEQ-011) in {path}")
-    stated = re.search(r"(\d+) clock gates for (\d+) bits.*no gate for (\d+) bits in small sets and (\d+) with",
-                       summary.group(1))
-    if not stated:
-        raise CheckError(f"unreadable clock gating summary: {summary.group(1)}")
-    return tuple(int(value) for value in stated.groups())
+    try:
+        return synth_log.gating_summary(open(checklib.need_file(path, "synthesis log")).read())
+    except ValueError as error:
+        raise CheckError(f"{path}: {error}")
 
 
 def body(verdict):
