@@ -16,14 +16,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set domain [clock_domain $last]
   foreach inst [$block getInsts] {
-    if {![string match spare_*_sdf_* [$inst getName]] || [[$inst findITerm SI] getNet] ne "NULL"} { continue }
-    if {[clock_domain $inst] ne $domain} { continue }
+    if {![string match spare_*_sdf_* [$inst getName]]} { continue }
+    set loop [[$inst findITerm QN] getNet]
+    if {[[$inst findITerm SI] getNet] ne $loop || [clock_domain $inst] ne $domain} { continue }
     set output [driver_of $net]
     set before [odb::dbNet_create $block "[$inst getName]_scan_d"]
     $output disconnect
     $output connect $before
+    [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $before
+    [$inst findITerm QN] disconnect
     [$inst findITerm QN] connect $net
+    odb::dbNet_destroy $loop
     incr hooked
     dict set hooks $chain [path_of $inst]
     puts "chain $chain ($domain) ends on [$inst getName]"
@@ -31,7 +35,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match spare_*_sdf_* [$inst getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+  if {[string match spare_*_sdf_* [$inst getName]] && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
     error "[$inst getName] found no chain of its domain"
   }
 }

@@ -131,6 +131,9 @@ while {[gets $grid line] >= 0} {
       set domain [expr {$cell eq "sdf_core" ? "clk_core" : "clk_sw"}]
       connect $inst D $tie_net
       connect $inst SE $scan_enable
+      set output [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      connect $inst QN $output
+      connect $inst SI $output
       connect $inst CLK [dict get $roots $domain]
       dict incr flops $domain
     } else {
@@ -167,5 +170,9 @@ foreach region [$block getRegions] {
   }
 }
 puts "Spare groups $groups, flops $flops, cells in band fences $fenced"
+
+# As with the other scan cells, SI loops back to the flop's own QN until the stitch, and
+# the new cells join the supplies
+global_connect
 
 save_stage $spare_to {odb def}

@@ -50,3 +50,8 @@ spare-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
 	$(SPARE_MAKE) $(SPARE_FLOW)/5_stitch.v
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
 	  EQUIV_DIR=$(SPARE_DIR)/equivalence PLACED_NETLIST=$(SPARE_FLOW)/5_stitch.v
+
+# Release 2.1's gates against their registers, hold buffers by class, macro clocks
+.PHONY: spare-report-gates
+spare-report-gates:
+	python3 scripts/report_gates.py --def $(SPARE_FLOW)/final.def
