@@ -43,13 +43,18 @@ spare-trial:
 	done
 	$(call gds_merge,$(SPARE_TRIAL))
 
-# Equivalence of the stitched netlist with the patched RTL, scan held off. The spare cells
-# drive nothing that the RTL has, and the spare flops load a constant.
+# Equivalence of the stitched netlist with the patched RTL, scan held off. The spare cells are
+# left out of a copy of the netlist, each spare flop bypassed on its chain: with their 164
+# flops in, the proof was still searching after 20 minutes, and without them it takes half
+# a minute. The sign-off's equiv check proves the routed netlist with its spares.
+SPARE_FUNCTION := $(SPARE_DIR)/function/5_stitch.v
 .PHONY: spare-equivalence-placed
 spare-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
 	$(SPARE_MAKE) $(SPARE_FLOW)/5_stitch.v
+	@mkdir -p $(dir $(SPARE_FUNCTION))
+	python3 scripts/netlist_without_spares.py $(SPARE_FLOW)/5_stitch.v $(SPARE_FUNCTION)
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
-	  EQUIV_DIR=$(SPARE_DIR)/equivalence PLACED_NETLIST=$(SPARE_FLOW)/5_stitch.v
+	  EQUIV_DIR=$(SPARE_DIR)/equivalence PLACED_NETLIST=$(SPARE_FUNCTION)
 
 # Release 2.1's gates against their registers, hold buffers by class, macro clocks
 .PHONY: spare-report-gates
