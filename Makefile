@@ -399,7 +399,7 @@ doc/images/layout_spare.png: $(SPARE_FLOW)/final.def scripts/layout_picture.tcl 
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture_spare.log 2>&1
 	test -s $(PICTURE_DIR)/layout_spare_full.png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_spare_full.png -rd target=$@ \
-	  -rd marks=$< -rd mark_name=spare_ -r scripts/layout_picture.py
+	  -rd marks=$< -rd mark_name=spare_g -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design
 check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt

@@ -15,7 +15,12 @@ RTL, by a reviewer who had no part in the change. P1 to P4 came from a
 reading of the plan for release 2.0 (clock gates for power) against the
 requirements and the released scripts, constraints and run records, and the
 rows after them from a reading of release 2.0's synthesis settings, tree
-script, constraints and own-check changes once its layout was routed.
+script, constraints and own-check changes once its layout was routed. S1 to
+S4 came from a reading of the plan for release 2.1 (spare cells and scan
+order by clock gate) against the requirements, the plan and release 2.0's
+scripts and run records, and the rows after them from a reading of release
+2.1's spare stage, chain order, floorplan check and configuration once its
+layout was routed.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The former runs
 ``reset_core``, ``reset_sw`` and ``reset_both`` are parts of ``resets`` now. Flow steps are
@@ -397,3 +402,132 @@ named by stage or by the sign-off group that judges them.
      - Two sign-offs at a time (1.0 and 1.1, then 2.0 beside the first two's
        own checks). The README covers the three releases.
      - the release run of release 2.0
+   * - S1
+     - Release 2.1 plan: each FIFO channel holds clk_sw write logic beside
+       clk_core read logic, so with one flop per group taken from the
+       channel's write side a new clk_core register there finds its nearest
+       clk_core spare 29 to 32 um away.
+     - medium
+     - Each group's flops take the domains of the registers within 16 um of
+       its site in release 2.0's placement, and a group with both domains in
+       reach carries one flop of each (26 groups).
+     - the floorplan check's reach item per domain (clk_core 13.66 um,
+       clk_sw 12.58 um, run 015); ``make report-spares`` by unit and domain
+   * - S2
+     - Release 2.1 plan: on a 14 um grid the farthest point is 14 um away,
+       so a dropped site breaks the reach, and the bank channel's 761
+       registers lay 26 um or more from a group.
+     - medium
+     - Sites inside a halo move to its edge and keep a group's two rows clear
+       of it, the bank channel has its own column, the grid is built to 14 um
+       and judged at 16 um, and the band's reach is stated apart.
+     - the floorplan check's groups and reach items (farthest point
+       14.88 um, run 015); its bad case, groups removed, fails both
+   * - S3
+     - Release 2.1 plan: about eight groups lie within 28 um of a point,
+       some 56 usable gates, far below ECO 1's 528 cells.
+     - medium
+     - Eleven gates a group, LVT, two staggered columns at 9.77 um in each
+       channel beside the configuration unit, and the change that the spares
+       serve stated with its measured room; a change the size of ECO 1 needs
+       base layers.
+     - ``make report-spares``: groups within 28 um of each unit's registers
+       (median 10 in the configuration unit, 8 in the containers, packer and
+       lookup, run 015)
+   * - S4
+     - Release 2.1 plan: the spare flops and their tree sinks cost more power
+       than the removed hold buffers save, against a 0.65 mW margin.
+     - low
+     - Both measured apart on the first layout with the full grid (129
+       groups, 153 flops): spare flops +0.179 mW, tree buffers +0.083 mW,
+       hold buffers -0.176 mW, block +0.229 mW.
+     - ``make power-breakdown`` on the power runs of release 2.0 and 2.1
+       (run 015); the sign-off's power goal
+   * - S5
+     - Release 2.1 review: the configuration unit moved from the bank channel
+       into the egress channel in release 2.1's layout, so the column over
+       its release 2.0 place left its registers a median of 6 groups within
+       28 um.
+     - medium
+     - Two staggered columns in each channel beside the west bank (36 groups).
+     - ``make report-spares`` (median 10, least 5, run 015)
+   * - S6
+     - Release 2.1 review: the spares items passed a function input on a tie
+       net, a function output driving one and a function input on a spare
+       flop's output.
+     - medium
+     - The nets item fails a tie net with any driver or load outside its
+       group and a spare flop whose output reaches anything but scan inputs
+       and ``scan_out``.
+     - ``make check-floorplan-spares-case`` names each of the three faults
+   * - S7
+     - Release 2.1 review: nothing checked the spares on the routed layout,
+       and there the scan-enable trace gave up after 16 buffers (the tree is
+       19 deep).
+     - medium
+     - The trace follows 64 buffers, and ``make signoff`` runs the spares
+       items on the routed layout (``check-floorplan-spares-final``).
+     - ``make check-floorplan-spares-final`` (14 items pass, run 015)
+   * - S8
+     - Release 2.1 review: ``make lp-gds views``, the README's build of
+       release 2.0, wrote release 2.1's views or failed without its layout.
+     - medium
+     - ``make views`` builds release 2.1 first, and release 2.0's views are
+       ``make views-2.0``, as the README says.
+     - the release run of release 2.1
+   * - S9
+     - Release 2.1 review: the integration notes gave release 1.0's chain
+       lengths and shift count, 9 cycles short of release 2.1's longest
+       chain.
+     - medium
+     - The notes give each release's chains and tell the tester to shift the
+       longest chain in ``scan_chains.txt``.
+     - the integration notes' test section (890 cells, run 015)
+   * - S10
+     - Release 2.1 review: the single clk_sw chain crossed the block 13 times
+       between the two FIFOs.
+     - low
+     - A strip is halved at its widest gap between clusters.
+     - run 015: one hop over 50 um on the clk_sw chain (8 in release 2.0)
+   * - S11
+     - Release 2.1 review: the own utilization check printed release 2.0's
+       figure for release 2.1, without the spares.
+     - low
+     - The spares stage writes a DEF, and release 2.1's utilization is
+       reported from it.
+     - ``make own-checks-spare``
+   * - S12
+     - Release 2.1 review: the link band's reach was neither stated nor
+       bounded.
+     - low
+     - The band is judged at 32 um.
+     - the floorplan check's band item; its bad case removes the band's
+       groups
+   * - S13
+     - Release 2.1 review: the trial's chain description left out the flops
+       put at the chain ends.
+     - low
+     - The trial lists each such flop and turns its chain's ``scan_out``
+       polarity over.
+     - the chain check on the trial (run 015)
+   * - S14
+     - Release 2.1 review: nothing judged the order by clock gate, and the
+       order was not among the stitch's inputs.
+     - low
+     - The chain check fails a chain that returns to a gate it has left, when
+       the description claims the order, and a non-default order is part of
+       the stitch's sums.
+     - ``make check-cases``: release 2.0's chains under that claim fail
+       (5,328 returns)
+   * - S15
+     - Release 2.1 review: CI ran no early sign-off on release 2.1.
+     - low
+     - ``ci-spare`` runs it on the stitched DEF.
+     - CI
+   * - S16
+     - Release 2.1 review: ``spare_`` also matches functional registers of the
+       container manager (``spare_q``).
+     - low
+     - The spares are queried as ``spare_g*`` at the top level, as the
+       floorplan document says.
+     - the floorplan check's names item

@@ -796,3 +796,142 @@ select latches. With the 14,019 scan cells that makes the 14,067
 registers that the sign-off counts. Because ``SDFH`` has only a QN output,
 the data inverts at every cell, and the chain description lists the
 inversion at each position.
+
+Release 2.1: chains by clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 stitched its chains by location, so a shift path often ran from a
+register behind one clock gate to one behind another. Before hold repair
+(release 2.0's tree stage, FF, the flow's constraints) 4,832 scan inputs had
+less than the 10 ps hold margin, and every one of them was fed from another
+gate's branch or from the ungated tree: not one was fed from a register of
+its own gate. Inside one gate the common clock path runs down to the gate and
+the shift path's own 30 ps or so covers what is left. Run 015 gives the
+paths.
+
+With ``SCAN_ORDER=gate`` the stitch step keeps the registers of one gate
+together. Each domain's cells are sorted by the centre of their gate's
+cluster and cut into equal strips as before. Each strip visits its clusters in
+a snake, up its west part and down its east part, with a cluster's own cells
+in the same snake. The strip is halved at the widest gap between clusters that
+leaves 30% to 70% of its cells on each side, so the clk_sw chain climbs the
+ingress side and comes down the egress side, crossing between them once.
+Registers on the ungated tree, the spare flops among them, form clusters by
+10.8 um tile. The chains keep their ports, their split (15 + 1) and their ends
+at the south edge, and the chain check fails a chain that comes back to a
+gate it has left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 015)
+     - Release 2.0
+     - Release 2.1
+   * - Shift links inside one gate's cluster
+     - 4,176
+     - 9,853
+   * - Links between gates or between a gate and the ungated tree
+     - 7,644
+     - 1,851
+   * - Links on the ungated tree
+     - 2,184
+     - 2,464
+   * - Scan inputs under the 10 ps margin before repair (FF)
+     - 4,832
+     - 1,486
+   * - Chain lengths (cells)
+     - 877 to 878 on clk_core, 860 on clk_sw
+     - 886 to 887 on clk_core, 890 on clk_sw
+   * - Chain wire, x plus y between cells
+     - 29,932 um (clk_sw chain 2,803 um, 8 hops over 50 um)
+     - 34,023 um (clk_sw chain 2,509 um, 1 hop over 50 um)
+   * - Hold buffers on scan inputs, routed
+     - 3,284
+     - 1,223
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 carries 138 groups of spare cells, so that a later change of
+function can be made in metal alone. A group holds two INVx1, two NAND2x1,
+two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an AO22x1, a BUFx2, a TIELOx1
+and one SDFHx1 for each domain it serves, all LVT. Every input is on the
+group's tie net (``spare_<group>_low``) and every output is open. The flop's D
+is on the tie net, its SE on ``scan_en``, its scan pins on a chain of its
+domain, and its clock on the domain's root net before the tree is built, so
+that the tree builder takes it as a sink of an ungated leaf. A change that
+takes a spare flop therefore needs no new clock wire. Instances are named
+``spare_g<number>_<cell>`` at the top level (``spare_g042_nand1``,
+``spare_g042_sdf_sw``). Query them as ``spare_g*`` at the top, because the
+container manager has functional registers named ``spare_q`` and
+``spare_valid_q``.
+
+The grid (``flow/spare_grid.tsv``, written by ``make spare-grid`` from release
+2.0's placement) has these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Pitch
+   * - Standard-cell area above the band
+     - 90
+     - 13.93 x 13.43 um (16 columns by 8 rows)
+   * - The egress and bank channels beside the west bank, where the configuration unit lies
+     - 36
+     - two staggered columns in each channel, 5.4 um apart, each at 9.77 um
+   * - Points the grid left farther than 14 um away
+     - 4
+     - at those points
+   * - Link band
+     - 8
+     - 27.86 um, one row at mid height
+
+A site that falls in a macro or its halo moves to the nearest edge, and every
+site keeps 2.2 um (x) and 0.8 um (y) from a halo and from the core edge,
+because a group takes about 3.8 um of two rows. The grid is built to a reach
+of 14 um, so that the placed groups still meet the judged 16 um. Each group's
+flops take the domains of the registers within 16 um of its site in release
+2.0's placement: 108 groups carry a clk_core flop, 4 a clk_sw flop and 26 one
+of each, which is 134 clk_core and 30 clk_sw flops.
+
+The configuration unit, where the block's one change of function so far was
+made, is why the channels get the finer pitch. Release 2.0 placed it in the
+bank channel, and release 2.1's first layouts put 267 of its 428 registers in
+the egress channel west of the bank, with the other 161 in the bank channel.
+A single column in the bank channel left those registers with a median of 6
+groups within 28 um, so both channels got two columns.
+
+The groups are fixed before global placement (the spares stage, after scan
+insertion), so the placer works around them, the stitch puts their flops on
+the chains, and the tree builder reaches their clock pins from the root net.
+Gates and tie cells are set dont_touch, so repair leaves them, and it reports
+the tie outputs as kept. Measured on release 2.1's stitched and routed
+layouts by the floorplan check and by ``make report-spares`` (run 015):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups, cells, area
+     - 138 groups, 1,820 cells, 218.7 um2
+   * - Farthest cell from its grid point
+     - 1.79 um
+   * - Farthest point of the standard-cell area above the band from a group
+     - 14.88 um (x plus y), judged at 16 um
+   * - Farthest register from a spare flop of its domain, above the band
+     - 13.66 um on clk_core, 12.58 um on clk_sw, judged at 16 um
+   * - Link band
+     - farthest point 30.73 um, judged at 32 um; farthest link register 28.51 um
+   * - Groups within 28 um of a register, median (least)
+     - configuration unit 10 (5), container manager 8 (4), lookup 8 (5), packer 8 (4), unpacker 8 (6), link 1 (0)
+   * - Utilization, routed
+     - 48.13% with the spares, 47.42% without
+
+So a change of about 90 gates and 8 flops can be made within 28 um of most
+registers above the band, and over the configuration unit with room to spare.
+The link band, with one group every 28 um, serves only a few gates at a point.
+A change the size of ECO 1 (528 cells, 518 of them in the configuration unit)
+still needs new base layers.

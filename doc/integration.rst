@@ -14,10 +14,21 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the routed
-database of the newest release, release 2.0, and ``make check-views`` reads
-each one back against that layout. ``make views-1.1`` and ``make views-1.0``
-write the older releases' views into ``build/views_1.1/`` and
-``build/views_1.0/``.
+database of the newest release, release 2.1, and ``make check-views`` reads
+each one back against that layout. ``make views-2.0``, ``make views-1.1`` and
+``make views-1.0`` write the older releases' views into ``build/views_2.0/``,
+``build/views_1.1/`` and ``build/views_1.0/``.
+
+Release 2.1 is release 2.0's netlist laid out anew in the same outline with
+spare cells and with the scan chains ordered by clock gate. Nothing changes in
+the abstract: ``make compare-abstracts`` finds release 2.1's LEF equal to
+release 2.0's in size, in all 1,522 pins and in the obstructions, as release
+2.0's is to release 1.1's. Behind it the GDS, the netlist, the SPEF, the scan
+chain description, the timing models and SDCs change, with the insertion,
+power and current given in their sections below. The SDCs keep every budget,
+and the port budgets refer to the register at the mean clock arrival of this
+layout (``u_link/data_east_q[481]`` for clk_core and ``u_egress_fifo/queue_data[1][94]`` for clk_sw in func and capture, ``u_unpacker/checkpoints[5][1]`` in shift, each the clock pin of that register). ``make check-views`` passes 93 items on release 2.1's views (run 015). The spare cells are described below, for a later change made in metal
+alone.
 
 Release 2.0 is release 1.1's function with clock gates, laid out anew in the
 same outline. The top takes it with release 1.1's abstract: ``make
@@ -166,6 +177,12 @@ idle power script. The static drop of release 2.0 at its windowed power is
 VDD 1.56% and VSS 1.47% (run 014), within the same 2%. The top's power
 budget and its current into this block can take release 2.0's figures, and
 its drop budget for the block stays 2%.
+
+Release 2.1 keeps the grid and supply pins again. In the same window it draws
+81.14 mW at TT, about 116 mA from 0.7 V, and 65.83 mW (94 mA) with no traffic
+(run 015). The spare flops take 0.19 mW of that and the spare gates and ties
+leakage alone. The static drop is VDD 1.56% and VSS 1.25%. The top's budgets
+should take release 2.1's figures.
 
 Routing over the block
 ----------------------
@@ -333,7 +350,36 @@ extraction, SS with the late derate):
    * - shift
      - ``clk_shift``, switch registers
      - 223.2 ps
-     - 9.2 ps The link's neighbours on ``clk_core`` must be balanced to the
+     - 9.2 ps
+
+Release 2.1 has its own tree, with the spare flops among its sinks, and the
+top must balance it to these figures (run 015, as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Insertion
+     - Skew
+   * - func, capture
+     - ``clk_core``
+     - 310.6 ps
+     - 31.0 ps
+   * - func, capture
+     - ``clk_sw``
+     - 227.1 ps
+     - 7.7 ps
+   * - shift
+     - ``clk_shift``, core registers
+     - 296.9 ps
+     - 31.0 ps
+   * - shift
+     - ``clk_shift``, switch registers
+     - 212.4 ps
+     - 7.7 ps
+
+The link's neighbours on ``clk_core`` must be balanced to the
 block's ``clk_core`` latency, since the link budgets assume it.
 
 Resets
@@ -386,9 +432,36 @@ fabric on both sides must ignore ``noc_e_data`` and ``noc_w_credit``.
 Test
 ----
 
-Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``. Fifteen are on the
-clk_core registers (877 or 878 cells) and chain 1 is on the clk_sw registers
-(860 cells). The scan cells pass on their inverted output, so each cell holds
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, fifteen on the
+clk_core registers and one on the clk_sw registers. Their lengths and the
+clk_sw chain's number differ between releases, so the tester takes them from
+the release's ``scan_chains.txt`` (its ``# chain`` lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - clk_core chains
+     - clk_sw chain
+     - Shift cycles
+   * - 1.0
+     - 877 or 878 cells
+     - chain 1, 860 cells
+     - 878
+   * - 1.1
+     - 877 or 878 cells
+     - chain 1, 860 cells
+     - 878
+   * - 2.0
+     - 877 or 878 cells
+     - chain 15, 860 cells
+     - 878
+   * - 2.1
+     - 886 or 887 cells (spare flops among them)
+     - chain 15, 890 cells (27 spare flops among them)
+     - 890
+
+The scan cells pass on their inverted output, so each cell holds
 the complement of the bit before it, and ``scan_chains.txt`` gives the
 inversion at every cell and at each ``scan_out``. Both domains shift on
 ``clk_shift`` together, and each capture pulses one domain. Each pattern runs
@@ -397,7 +470,7 @@ as follows:
 1. Hold both resets high and ``test_mode`` high, and set ``scan_en`` high
    while ``clk_shift`` is low. Both clock controllers then select
    ``clk_shift``.
-2. Shift 878 cycles of ``clk_shift``, the length of the longest chain. The
+2. Shift as many cycles of ``clk_shift`` as the longest chain has cells. The
    tester's ``scan_in`` and ``scan_out`` timing may use 4 ns outside the
    block.
 3. Stop ``clk_shift`` low. Set exactly one of ``test_capture_core`` and
@@ -415,6 +488,31 @@ fall. The block's constraints bound it to that, counting its 4 ns outside the
 block. After the last pattern, lower ``test_mode`` and then reset both
 domains before functional traffic starts, because scan leaves every register
 in an arbitrary state.
+
+Spare cells
+-----------
+
+Release 2.1 carries 138 groups of spare cells (1,820 cells, 218.7 um2), all
+LVT, on a grid of about 14 um over the block, two staggered columns at
+9.77 um in each channel beside the west container bank, where the
+configuration unit lies, and one row at 28 um in the link band. A group holds
+two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an
+AO22x1, a BUFx2 and one SDFHx1 for each domain within its reach, with every
+input on the group's TIELOx1 and every output open. The groups are
+``spare_g000`` to ``spare_g137`` at the top level, with cells named
+``spare_g<number>_<cell>`` (``inv0``, ``nand1``, ``sdf_core``, ``sdf_sw`` and
+so on), and ``flow/spare_grid.tsv`` gives each group's point, region and
+flop domains.
+
+A spare flop holds D at 0, takes ``scan_en`` on SE, sits on a chain of its
+domain and is clocked from an ungated leaf of that domain, so a change that
+uses it needs no clock wire and leaves the tree alone. Every point of the
+standard-cell area above the band lies within 16 um (x plus y) of a group,
+every register above the band within 16 um of a spare flop of its domain, and
+a register of the configuration unit has a median of 10 groups within 28 um
+(run 015). The top sees the spares only as cells in the GDS and netlist. A
+change in metal alone reconnects them and is signed off like ECO 1, with its
+own configuration's frozen base layers.
 
 Read-and-clear of the counters
 ------------------------------

@@ -62,7 +62,8 @@ Sign-off
 
 The whole sign-off ran on this layout in 53 minutes (``make signoff-full``).
 It ended ``SIGNOFF FAIL`` with 18 checks passed. Every layout check passed:
-placement, routing (0 router violations), grid, macros, DRC (0 violations;
+placement, routing (0 router violations), grid, macros, DRC (0 violations in
+the deck's sample of the die's 10 um windows, which its report states;
 27,608 markers in rules that stock blocks break too), LVS, clocks, electrical,
 parasitics, corners, sdc, constrained and exceptions.
 

@@ -93,4 +93,4 @@ checks passed (54 of 54 slack items, 19 of 19 electrical items)::
 
 Shift-mode hold at FF went from +4.0 ps on run 003 to +7.9 ps here. Not run
 on this layout: the other sign-off checks, among them clocks, DRC and LVS,
-which passed on run 003.
+which passed on run 003 (DRC on the sign-off's sample of 10 um windows).

@@ -13,7 +13,8 @@ It ended ``SIGNOFF FAIL`` with 26 checks passed and two failed::
             fail drop/VDD: 7.5774 % (at most 2), 53 mV at u_ingress_fifo/u_high/u_macro (6.34, 125.76)
             fail drop/VSS: 4.4891 % (at most 2), 31.4 mV at clkbuf_leaf_290__2884_ (205.848, 32.4)
 
-Timing passed in every mode at SS, TT and FF, as did the clock tree, DRC,
+Timing passed in every mode at SS, TT and FF, as did the clock tree, DRC
+(the deck runs on a sample of the die's 10 um windows, as its report notes),
 LVS, routing, crossings, equivalence and the RTL comparison.
 
 .. list-table::

@@ -236,7 +236,9 @@ It took 69 minutes beside the release run's first steps::
     SIGNOFF PASS mirandela_pre_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its frozen figures: 528 cells added, 3 removed, 4 resized, 0 moved, 830 nets
-rerouted.
+rerouted. The drc lines above are the deck on the sign-off's sample of the
+die's 10 um windows (69 of 345 in this release's reports), not on the whole
+die.
 
 The release run
 ---------------

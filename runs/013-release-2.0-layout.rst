@@ -238,7 +238,10 @@ Left open
 
 - 478 register bits with an enable but no gate are not yet explained bit by
   bit (among them the ingress FIFO's 384 side bits, read under a crossing
-  exception, and 216 fill counters).
+  exception, and 216 fill counters). Corrected in run 015's time by ``make
+  power-ungated``: the 384 side bits are among synthesis's 390 untimed bits,
+  because their enable comes straight from ``s_axis_tvalid``, and a run
+  without the crossing exceptions changed nothing.
 - The gates' enables that stay high with no traffic (263 gates) are listed
   for a later release.
 - Gate placement is reported, not judged.

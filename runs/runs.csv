@@ -27,3 +27,8 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 013c,2026-12-26,7ae04d5,release 2.0 to GDS (gates sized by load after a first tree),26.5,0.0,261.6,9.6,0,0,30695.0,50267,final.def md5 a127a9c2; gates x1 393 x2 1310 x3 17 x4 17 x5 2; 6996 hold buffers
 013,2026-12-26,7ae04d5,whole sign-off of 013c with --record,42.9,0.0,,8.9,,0,30695.0,50267,power 80.549 mW in the traffic window (goal 81.2); own checks pass with the router's extraction; views 93 items
 014,2026-12-26,e2f1e8a,release 2.0: clean checkout; make signoff SIGNOFF_ARGS=--release for all three configurations,42.9,0.0,,8.9,,0,30695.0,50267,SIGNOFF PASS --release mirandela_pre (29) mirandela_pre_eco1 (30) mirandela_pre_lp (30 incl. lock frozen goals record); own checks pass on three layouts; abstracts equal; every case fails; layouts a667f6e1 09dd17c0 a127a9c2
+015a,2026-12-26,cb466c6,spare trial: 4 groups on release 2.0's placement to GDS,,,,,,,30695.0,,structure design equiv rtl lvs pass after the tie-net name and the trial's chain hook were fixed
+015b,2026-12-26,cb466c6,release 2.1 first layout (129 groups; chains by gate),87.1,0.0,281.3,9.9,0,,30695.0,,hold buffers 4602 (876 on scan inputs; 3284 in release 2.0); power 80.778 mW; spares measured apart (flops +0.179 mW)
+015c,2026-12-26,ef737f2,release 2.1 layout (122 groups; sites clear of halos),33.6,0.0,280.6,9.6,0,,30695.0,,every cell within 1.8 um of its point; configuration unit moved into the egress channel (6 groups within 28 um)
+015d,2026-12-26,720412f,release 2.1 layout (138 groups; two columns per channel) and whole sign-off with --record,54.3,0.0,,8.4,,0,30695.0,,final.def fd728cab; SIGNOFF FAIL on the power goal (81.439 mW); 379 clock buffers
+015,2026-12-27,4e7817e,release 2.1 layout 015e (spare SI loops and supplies at their stage) and whole sign-off with --record,75.7,0.0,,9.2,,0,30695.0,50828,final.def 8d4f1e6b; SIGNOFF PASS 29 checks; power 81.137 mW (goal 81.2); hold buffers 5442 (1223 on scan inputs); own checks pass

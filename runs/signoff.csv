@@ -56,3 +56,22 @@ mirandela_pre_lp,setup_slack_ns,0.042855
 mirandela_pre_lp,synth_cells,38346
 mirandela_pre_lp,timed_endpoints,109924
 mirandela_pre_lp,wire_length_um,464275
+mirandela_pre_spare,bench_egress_gbps,80
+mirandela_pre_spare,bench_ingress_gbps,80
+mirandela_pre_spare,bench_pdu_beats_per_cycle,1
+mirandela_pre_spare,bench_rules_per_cycle,0.9977
+mirandela_pre_spare,bench_workload_end_ns,11705.2
+mirandela_pre_spare,bench_workload_start_ns,2105.2
+mirandela_pre_spare,cell_area_um2,8922.96
+mirandela_pre_spare,core_area_um2,30695
+mirandela_pre_spare,die_area_um2,32271.5
+mirandela_pre_spare,excepted_endpoints,32166
+mirandela_pre_spare,exceptions,22
+mirandela_pre_spare,hold_slack_ns,0.009209
+mirandela_pre_spare,max_delays_ns,42.6
+mirandela_pre_spare,period_ns,1
+mirandela_pre_spare,power_mw,81.1374
+mirandela_pre_spare,setup_slack_ns,0.075746
+mirandela_pre_spare,synth_cells,38346
+mirandela_pre_spare,timed_endpoints,110580
+mirandela_pre_spare,wire_length_um,472355

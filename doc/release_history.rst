@@ -1,0 +1,366 @@
+Mirandela-PRE release history
+=============================
+
+Releases 1.0 to 2.0 are signed off and stay buildable by make from the
+checkout, each to the same ``final.def`` as at its release. This page keeps
+what the README said of each when it was the newest, with the figures of its
+release run, and the items that each release closed. Release 2.1, the newest,
+is in the README, which also gives today's build commands: the commands and
+folders named below are those of their time (release 2.0's views, for
+example, are now ``make views-2.0`` into ``build/views_2.0``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``ac21dc5``, with the RTL frozen at ``19c8ea6``. A clean
+checkout of it ran ``make signoff SIGNOFF_ARGS=--release`` (synthesis, the flow
+to GDS, the views, the whole sign-off with the release bars compared with
+``runs/signoff.csv``, then the own checks) and ``make check-cases``. The result
+is run 009 (``runs/009-release.rst``): SIGNOFF PASS with the release bars (29
+checks passed, the lock and the record among them; frozen, antenna, rebuilt,
+levels and faults not applicable), all nine own checks passed on the same
+layout and views, and every own check failed its bad case. The pending list
+is empty. Since run 008 the layout has not changed (``final.def`` md5
+``a667f6e1``); the testbench, the own checks and the views have.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 plus ECO 1, a read-and-clear command for the event
+counters (opcode 4 on table 4, specified in ``doc/specification.rst`` and
+``doc/interface.rst``), made as a functional ECO on release 1.0's routed
+database.
+
+Release 1.1 is commit ``ded9c2d`` (run 011,
+``runs/011-release-1.1.rst``). A clean checkout built both layouts from the RTL
+(release 1.0's came out the same as before, ``final.def`` md5 ``a667f6e1``;
+release 1.1's is ``09dd17c0``), and the whole sign-off of each configuration
+with the release bars (the steps of ``make signoff SIGNOFF_ARGS=--release``,
+run one at a time after the ECO's figures were recorded in a run of their
+own, since the sign-off records nothing in a release run) gave SIGNOFF PASS: 29 checks for release 1.0 and 30
+for ECO 1 (``mirandela_pre_eco1``), the lock, frozen, goals and record among
+them. All nine own checks passed on both layouts and their views, and every
+own check failed its bad case. The pending list is empty. Setup at SS is
++19.4 ps (release 1.0: +40.4 ps), hold at FF +8.2 ps, power 89.5 mW and
+static drop VDD 1.56%, VSS 1.41%, as in release 1.0.
+
+ECO 1 leaves the frozen ``rtl/`` and ``tb/`` as they are: ``eco/eco1_rtl.patch``
+and ``eco/eco1_tb.patch`` are applied by make to a copy in ``build/eco1/src``,
+``flow/eco_patch.py`` makes the logic patch from the release netlist and the
+resynthesized one, ``flow/eco1.tcl`` applies it on the routed database, and
+``signoff/mirandela_pre_eco1.toml`` signs it off with the same locked limits,
+a ``[frozen]`` table and goals on the cells added and nets rerouted. Run 010
+(``runs/010-eco1.rst``) records the first trials, run 011
+(``runs/011-release-1.1.rst``) the patch that closed timing, the stage that
+keeps the old wires, and the release run.
+
+.. figure:: images/layout_eco1.png
+
+   ECO 1's routed layout with the patch's 527 new gates in red
+
+The patch is 528 cells: one gate in the unpacker's opcode decode takes
+read-and-clear as a counter read (4 cells), the container manager replies to
+it (6 cells, with the added register), and the configuration unit clears
+each counter at the early inputs of its D gates (518 cells). It is proved
+equal to the patched RTL, before and after the layout stage. The stage adds
+no buffer, moves no old cell and no old wire, and swaps the threshold of
+four old cells; the patch's nets are routed while every other net is held.
+
+Each release builds by make from this checkout: ``make gds views-1.0`` builds
+release 1.0 exactly (``final.def`` md5 ``a667f6e1``), ``make eco1-gds views-1.1``
+builds release 1.1 on top of it (``09dd17c0``) and ``make lp-gds views`` builds
+release 2.0 (``a127a9c2``), each rebuilt so in run 014's clean checkout. ``make
+signoff`` builds all three, signs off each and runs the own checks on each
+layout (``own-checks``, ``own-checks-eco1``, ``own-checks-lp``).
+
+``make views`` delivers the hand-off views into ``build/views/`` from the newest
+database (release 2.0's; ``make views-1.1`` and ``make views-1.0`` write the older
+releases' into ``build/views_1.1/`` and ``build/views_1.0/``): the GDS, the LEF,
+a Liberty timing model for each mode (func, shift, capture) and corner
+(slow, typical, fast), the SDC of each mode, the routed netlist, its SPEF and
+the scan chain description. ``make check-views`` reads every one of them back
+against the routed layout. ``doc/integration.rst`` tells the SoC top how to
+place, power, connect, time and test the block.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function with clock gates for power. Synthesis
+turns register enables into the library's integrated clock gates, with
+``scan_en`` on every gate's test enable, and the block is laid out anew in
+release 1.1's outline with its pins, so the SoC top keeps release 1.1's
+abstract. Releases 1.0 and 1.1 stay as they were.
+
+.. figure:: images/layout_lp.png
+
+   Release 2.0's routed layout with its 1,739 clock gates in red
+
+Release 2.0 is commit ``e2f1e8a`` (run 014, ``runs/014-release-2.0.rst``). A
+clean checkout of it ran ``make signoff SIGNOFF_ARGS=--release`` as one
+command: it built all three releases (release 1.0 ``final.def`` md5
+``a667f6e1``, release 1.1 ``09dd17c0``, release 2.0 ``a127a9c2``, each as before),
+signed off each with the release bars (SIGNOFF PASS for ``mirandela_pre``, 29
+checks, ``mirandela_pre_eco1``, 30, and ``mirandela_pre_lp``, 30, the lock,
+frozen, goals and record among them), ran all nine own checks on the three
+layouts and their views, which passed, and found release 2.0's LEF equal to
+release 1.1's pin by pin. ``make check-cases`` saw every own check fail its bad
+case. The pending list is empty.
+
+Release 2.0 is built by ``make lp-gds`` (rules in ``lp/lp.mk``) and signed off by
+``signoff/mirandela_pre_lp.toml``, which includes the locked limits of release
+2.0 (release 1.0's targets, with the power check's window set to the
+workload's traffic), keeps ports, pins, pin order and outline frozen against
+release 1.1's routed DEF, and has the power bound as its goal. Run 012
+(``runs/012-power-baseline.rst``) measured release 1.1 in that window and
+derived the bound, run 013 (``runs/013-release-2.0-layout.rst``) records how
+the layout was made, with its whole sign-off with ``--record``, and run 014
+the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+     - Source
+   * - Power on the workload at TT, traffic window
+     - 90.33 mW (cells 36.50, macros 53.83)
+     - 80.55 mW (cells 26.74, macros 53.81)
+     - sign-off, power; goal 81.2 mW
+   * - Power with no traffic, clocks running
+     - 78.09 mW
+     - 65.27 mW
+     - ``make power-idle``
+   * - Clock gates, gated register bits
+     - none
+     - 1,739 gates, 11,601 of 14,052 bits
+     - synthesis
+   * - Synthesized cells, placed instances
+     - 54,305, 64,732
+     - 38,355, 50,267
+     - synthesis, sign-off placement
+   * - Setup at SS, func and capture
+     - +19.4 ps
+     - +42.9 ps
+     - sign-off, slack
+   * - Hold at SS, TT, FF
+     - +28.6, +15.9, +8.2 ps
+     - +25.9, +16.6, +8.9 ps
+     - sign-off, slack
+   * - Insertion clk_core, clk_sw (func)
+     - 257.6, 219.8 ps
+     - 303.6, 236.7 ps
+     - own clock report
+   * - Skew clk_core, clk_sw
+     - 18.8, 12.5 ps
+     - 25.9, 9.1 ps
+     - own clock report
+   * - Gate enables: setup at SS, hold at FF
+     - none
+     - +40.3 ps, +63.9 ps
+     - own clock report
+   * - Hold buffers
+     - 4,243
+     - 6,996
+     - ``make lp-report-gates``
+   * - Static IR drop, VDD and VSS
+     - 1.56%, 1.41%
+     - 1.56%, 1.47%
+     - sign-off, ir
+   * - SLVT share
+     - 0.80%
+     - 0.89% (449 of 50,267)
+     - own SLVT check
+   * - Utilization
+     - 47.96% (judged, release 1.0)
+     - 44.25% (reported)
+     - own utilization check
+
+
+CI (``make ci``, through ``.ci/run``) passed in a clean clone with an empty HOME
+in 37 minutes on commit ``e2f1e8a``, beside the release run's builds and
+sign-offs, with all three configurations' lock, sources and testbench checks
+and release 2.0's synthesis, placement gate and placed-netlist equivalence.
+
+The cells draw 26.7% less than release 1.1's in the traffic window, against
+the quarter asked for. The figures are run 014's; the own clock report's
+use the sign-off's extraction. Gated and ungated registers of a domain end
+within 3 ps of each other in every mode.
+
+Targets and results
+-------------------
+
+Figures come from run 009 on a clean checkout of ``ac21dc5`` (release 1.0),
+unless a row names another source. Release 1.1's figures, from run 011, are
+in that run's before-and-after table; they meet every target below, setup
+with +19.4 ps at SS. Timing through the SRAMs rests on their typical-only
+models with a 10% derate, so those paths and the macro power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Measured
+     - Source
+   * - Setup, SS 0.63 V 100 C, 5% OCV, all modes
+     - slack >= 0
+     - +40.4 ps func and capture, +723.8 ps shift
+     - sign-off, slack
+   * - Hold, SS and FF, all modes
+     - slack >= 0
+     - +28.6 ps at SS, +8.2 ps at FF, every mode
+     - sign-off, slack
+   * - Uncertainty, port budgets, drivers, loads
+     - as specified
+     - met
+     - sign-off, sdc
+   * - Clock insertion, controller included, every mode
+     - <= 350 ps
+     - 257.6 ps clk_core, 220.0 ps clk_sw (SS, late); per mode below
+     - own clock report
+   * - Skew within a domain
+     - <= 80 ps
+     - 18.7 ps clk_core, 12.5 ps clk_sw
+     - own clock report
+   * - Insertion, func against capture
+     - <= 20 ps
+     - 0.0 ps at every register
+     - own clock report
+   * - Clock-gating checks of both controllers, all modes, SS and FF
+     - slack >= 0
+     - select at the mux: setup 4,594.0 ps, hold 27.7 ps (FF); gate enable: setup 820.0 ps, hold 46.5 ps (FF), held open in func
+     - own clock report
+   * - Pulses per capture window
+     - exactly 2
+     - 2 from the selected controller and 0 from the other in 7 windows, at zero delay and with the routed SS and FF delays
+     - own two-pulse simulation
+   * - PDU route, FIFO read to container write, uncontended
+     - <= 12 cycles
+     - 11 (one-beat PDU), 12 (252-byte PDU spanning two FIFO beats); a signal rule reaches its reservation in 11
+     - own latency check on the RTL
+   * - SLVT share
+     - <= 25% of cells
+     - 0.80% (515 of 64,207)
+     - own SLVT check
+   * - Starting utilization
+     - 48%
+     - 47.96%
+     - own utilization check
+   * - Outline
+     - 227.232 x 142.020 um
+     - 32,271.5 um2
+     - sign-off, goals
+   * - Static IR drop per rail
+     - <= 2%
+     - VDD 1.56%, VSS 1.41%
+     - sign-off, ir
+   * - Scan chains
+     - 16, one domain each, within 10%
+     - 15 x 877 to 878 on clk_core, 1 x 860 on clk_sw
+     - own chain and shift checks
+   * - Ingress rate, workload
+     - >= 80 Gb/s
+     - 80.0 Gb/s in, 80.0 Gb/s out
+     - bench, ``+test=workload``
+   * - Per-cycle rates at equal clock periods
+     - 1 beat and 1 rule per cycle
+     - 1.000 beats, 0.998 rules (4,320 in 4,330 cycles)
+     - bench, ``+test=stress``
+   * - Testbench
+     - 12 runs
+     - 12 pass; 99.74% of lines, 99.23% of branches; 29 of 30 and 18 of 20 control mutants caught (27 and 15 before)
+     - sign-off, bench, coverage, mutants
+   * - Hand-off views against the layout
+     - as the views check states
+     - 93 items pass: 1,520 LEF pins within 5 nm of the DEF, M1 to M8 obstructed over the die and M9 clear of the supply straps, 1,522 GDS pin shapes and labels, 3 SDCs with no empty query, 9 models within 6.5 ps of the flat design at every budgeted port and 0.2 ps of its insertion
+     - own views check
+   * - DRC, LVS, routing
+     - clean
+     - 0 router violations, DRC (the deck on 69 of the die's 345 10 um windows that the sign-off samples) and LVS pass
+     - sign-off
+   * - Placed instances
+     - about 48,000 (estimate)
+     - 64,207 at 24 containers, the lowest count accepted
+     - sign-off, placement
+
+
+Clock insertion and skew at SS with the late derate, from the own clock
+report of run 009:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Insertion
+     - Skew
+   * - func
+     - clk_core
+     - 257.6 ps
+     - 18.7 ps
+   * - func
+     - clk_sw
+     - 220.0 ps
+     - 12.5 ps
+   * - capture
+     - clk_core
+     - 257.6 ps
+     - 18.7 ps
+   * - capture
+     - clk_sw
+     - 220.0 ps
+     - 12.5 ps
+   * - shift
+     - clk_shift at the clk_core registers
+     - 243.6 ps
+     - 18.7 ps
+   * - shift
+     - clk_shift at the clk_sw registers
+     - 205.3 ps
+     - 12.5 ps
+
+
+RTL freeze
+----------
+
+The RTL is frozen at ``19c8ea6`` with 24 containers: 54,239 synthesized cells
+(14,067 registers), 64,207 placed instances, and an outline of 227.232 x
+142.020 um (32,271 um2) with a core of 222.912 x 137.700 um at 47.96%
+utilization. The outline is fixed in ``flow/settings.tcl`` and is a goal of the
+locked limits. The specification gives the derivation.
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
+No SDC limits the slew on clock paths, so no own clock-slew check runs; the
+sign-off's clock-pin slew bar (60 ps at TT) applies.
+
+Closed items
+------------
+
+Closed in release 2.0: release 1.1's power by
+group, unit and enable in the whole run, the traffic window and with no
+traffic, and the bound derived from it (run 012); synthesis with clock gates
+on ``scan_en``, proved equal to the patched RTL; the layout in release 1.1's
+outline and pins with the tree balanced through the gates and each gate
+sized for its load; the whole sign-off with ``--record``, its power goal met
+(run 013); the own checks through the gates with their new bad cases; the
+power scripts; the views, their check and the abstract comparison; the review
+rows P1 to P12; CI and ``make signoff`` for three releases; the release run
+(run 014).
+
+Closed in release 1.1: the specification and interface of read-and-clear
+(reviewed, R22 to R27, each with a directed test), the RTL and testbench
+patches with coverage and mutants on the patched RTL, the ECO's sign-off
+configuration with its frozen table and goals, logic patch (528 cells),
+layout stage, views and equivalence proofs, the ECO's timing (every slack
+item at every mode and corner), the own checks on either layout with the
+clock report timed by the layout tool, the hold-padding finding of the
+release ECO stage, the measured floorplan document, and the release run.
+
+Closed in release 1.0: the specification, the reference model and the
+testbench (12 runs, test mode and every reset crossing cycle included), the
+full RTL at 24 containers, constraints for the three modes, the flow from
+synthesis to GDS with the hand-off views and their check, the placement gate,
+equivalence of the synthesized and placed netlists, the nine own checks with
+their bad cases, the integration notes, and the release run.
+
