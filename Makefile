@@ -229,8 +229,8 @@ ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 LP_CONFIG := signoff/mirandela_pre_lp.toml
 SPARE_CONFIG := signoff/mirandela_pre_spare.toml
 
-# Everything from the checkout to GDS for releases 1.0, 1.1, 2.0 and 2.1, the views of each,
-# then the whole sign-off of each, two at a time on seven cores each (two whole sign-offs
+# Everything from the checkout to GDS for releases 1.0, 1.1, 2.0 and 2.1, the views of each
+# (side by side, one session a mode and corner each), then the whole sign-off of each, two at a time on seven cores each (two whole sign-offs
 # at a time keep the memory within the machine's), the own checks on each layout and its
 # views, and the abstracts compared. Releases 1.0 and 1.1 are signed off first, then 2.0
 # and 2.1 while the own checks of the first two run, then the own checks of 2.0 and 2.1, with
@@ -244,10 +244,14 @@ LP_SIGNOFF_ARGS ?=
 SPARE_SIGNOFF_ARGS ?=
 DRC_SEEDS := 1 2 3 4
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds spare-gds
-	$(MAKE) --no-print-directory views-1.0
-	$(MAKE) --no-print-directory views-1.1
-	$(MAKE) --no-print-directory views-2.0
-	$(MAKE) --no-print-directory views
+	@echo "== views of the four releases"
+	@$(MAKE) --no-print-directory views-1.0 > build/views_1.0.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory views-1.1 > build/views_1.1.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory views-2.0 > build/views_2.0.log 2>&1 & third=$$!; \
+	$(MAKE) --no-print-directory views > build/views.log 2>&1; fourth=$$?; \
+	wait $$first; first=$$?; wait $$second; second=$$?; wait $$third; third=$$?; \
+	tail -n 3 build/views_1.0.log build/views_1.1.log build/views_2.0.log build/views.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
 	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
 	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
