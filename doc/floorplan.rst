@@ -898,8 +898,9 @@ of each, which is 134 clk_core and 30 clk_sw flops.
 
 The configuration unit, where the block's one change of function so far was
 made, is why the channels get the finer pitch. Release 2.0 placed it in the
-bank channel, and release 2.1's first layouts put 267 of its 428 registers in
-the egress channel west of the bank, with the other 161 in the bank channel.
+bank channel, and release 2.1's layouts put about 270 of its 428 registers
+west of the bank, in and beside the egress channel, and the rest in the bank
+channel.
 A single column in the bank channel left those registers with a median of 6
 groups within 28 um, so both channels got two columns.
 

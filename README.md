@@ -9,7 +9,7 @@ pipeline stages. The block is one flat level in ASAP7 at a 1.0 GHz core clock,
 with nine SRAM macros, two clock controllers, clock gates on its register
 enables and three modes (func, shift, capture).
 
-![Release 2.1's routed layout, link band along the south edge, its 122 spare-cell groups in red](doc/images/layout_spare.png)
+![Release 2.1's routed layout, link band along the south edge, its 138 spare-cell groups in red](doc/images/layout_spare.png)
 
 Release 2.1 is the hand-off base. It is release 2.0's function and netlist
 (release 1.1's function with 1,739 clock gates), laid out anew in the same
