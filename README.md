@@ -65,9 +65,14 @@ release 2.0's power bound as its goal. Run 015
 2.0's shift paths, the spare trial on release 2.0's placement, four layouts
 and the power of the spares measured apart, and the whole sign-off of the
 last with `--record` (`final.def` md5 `8d4f1e6b`, SIGNOFF PASS with 29
-checks). The release run of release 2.1, a clean checkout running `make signoff
-SIGNOFF_ARGS=--release` for all four configurations, is run 016; until its
-record lands it is listed below as open.
+checks). The release run (run 016, `runs/016-release-2.1.rst`), a clean checkout of
+`fe13988` running `make signoff SIGNOFF_ARGS=--release`, rebuilt all four
+layouts to the same md5 (`a667f6e1`, `09dd17c0`, `a127a9c2`, `8d4f1e6b`) and
+gave SIGNOFF PASS with the release bars for all four configurations (release
+2.1 with 30 checks, its record comparison among them). Its last phase (the
+own checks of releases 2.0 and 2.1, the four further DRC draws, the abstract
+comparison) and the cases had not ended when its record was written, so
+release 2.1 is not yet released.
 
 The spares stage places 138 groups as fixed cells before global placement,
 from `flow/spare_grid.tsv`, which `make spare-grid` writes from release 2.0's
@@ -132,7 +137,9 @@ each step.
 
 ## Still open or weak
 
-- The release run of release 2.1 (run 016) is open until its record lands.
+- Release 2.1 is not yet released: run 016's last phase (own checks of
+  releases 2.0 and 2.1 in the clean checkout, four further DRC draws, the
+  abstract comparison) and `make check-cases` had not ended at its record.
 - Release 2.1 meets release 2.0's power bound by 0.06 mW (81.14 mW against
   81.2 mW). Two layouts with the same chains (run 015) drew 81.44 and 81.14 mW,
   most of it because the tree builder gave one 379 clock buffers and the other 288, so
