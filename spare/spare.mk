@@ -60,3 +60,10 @@ spare-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
 .PHONY: spare-report-gates
 spare-report-gates:
 	python3 scripts/report_gates.py --def $(SPARE_FLOW)/final.def
+
+# Clock tree buffers of releases 2.0 and 2.1 by domain, trunk and leaves, and what each leaf drives.
+# CLOCK_LEAVES_EXTRA adds LABEL=DEF pairs, such as a saved layout of an earlier run.
+CLOCK_LEAVES_EXTRA ?=
+.PHONY: spare-report-clock-leaves
+spare-report-clock-leaves:
+	python3 scripts/clock_leaves.py release_2.0=$(LP_DIR)/flow/final.def $(CLOCK_LEAVES_EXTRA) release_2.1=$(SPARE_FLOW)/final.def
