@@ -51,10 +51,13 @@ equivalence-placed: $(FLOW_DIR)/5_stitch.v
 # A stage runs again only when the content of one of its inputs changes. Each
 # sum file holds the md5 of the stage's inputs, the previous stage's sum
 # among them, and is rewritten only when that content differs.
+# The new sum goes to a file named by the shell's process, so that makes that run side by
+# side (make signoff writes four releases' views at once, and each checks the shared sums)
+# never take each other's file; the rename is atomic.
 define content_sum
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; md5sum $(filter-out FORCE,$^) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Stage run, timed, with its log in the flow folder
@@ -109,8 +112,8 @@ $(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/3_$(GPL_FROM).odb
 # of order reruns the stitch
 $(FLOW_DIR)/scan_order.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(SCAN_ORDER)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo "$(SCAN_ORDER)" > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/gpl.sum flow/scan_stitch.tcl $(COMMON) $(if $(SCAN_ORDER),$(FLOW_DIR)/scan_order.txt) FORCE
 	$(content_sum)
 $(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/stitch.sum $(FLOW_DIR)/4_gpl.odb

@@ -27,8 +27,7 @@ ECO1_SYNTH := $(ECO1_DIR)/synth
 ECO1_NETLIST := $(ECO1_SYNTH)/$(SYNTH_TOP).v
 $(ECO1_DIR)/rtl.f: $(ECO1_SRC)/applied eco/eco1_design.json
 	python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("models/")))' \
-	  eco/eco1_design.json > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  eco/eco1_design.json > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 # Synthesis reads only the patched RTL, so a bench change leaves it alone
 $(ECO1_DIR)/rtl_sources.sum: $(wildcard rtl/*.sv rtl/cells/*.sv rtl/mem/*.sv) $(wildcard eco/eco1_rtl.patch) FORCE
 	$(content_sum)
