@@ -32,4 +32,4 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 015c,2026-12-26,ef737f2,release 2.1 layout (122 groups; sites clear of halos),33.6,0.0,280.6,9.6,0,,30695.0,,every cell within 1.8 um of its point; configuration unit moved into the egress channel (6 groups within 28 um)
 015d,2026-12-26,720412f,release 2.1 layout (138 groups; two columns per channel) and whole sign-off with --record,54.3,0.0,,8.4,,0,30695.0,,final.def fd728cab; SIGNOFF FAIL on the power goal (81.439 mW); 379 clock buffers
 015,2026-12-27,4e7817e,release 2.1 layout 015e (spare SI loops and supplies at their stage) and whole sign-off with --record,75.7,0.0,,9.2,,0,30695.0,50828,final.def 8d4f1e6b; SIGNOFF PASS 29 checks; power 81.137 mW (goal 81.2); hold buffers 5442 (1223 on scan inputs); own checks pass
-016,2026-12-27,fe13988,release 2.1: clean checkout; make signoff SIGNOFF_ARGS=--release for all four configurations (last phase still running at this record),75.7,0.0,,9.2,,0,30695.0,50828,SIGNOFF PASS --release mirandela_pre (29) eco1 (30) lp (30) spare (30 incl. frozen goals record); layouts a667f6e1 09dd17c0 a127a9c2 8d4f1e6b; own checks of 2.0/2.1 and DRC draws not seen
+016,2026-12-27,b0edcc0,release 2.1: clean checkout; make signoff SIGNOFF_ARGS=--release for all four configurations then the cases,75.7,0.0,,9.2,,0,30695.0,50828,SIGNOFF PASS --release mirandela_pre (29) eco1 (30) lp (30) spare (30 incl. frozen goals record); layouts a667f6e1 09dd17c0 a127a9c2 8d4f1e6b; own checks of all four pass; DRC draws 1-4 pass (0 violations); check-cases all fail as expected; 13681 s

@@ -26,8 +26,11 @@ release history (`release_history.rst`). Run records are in `runs/`.
 
 Figures of release 2.1 come from run 015 (`runs/015-release-2.1-layout.rst`):
 the layout of commit `4e7817e` (`final.def` md5 `8d4f1e6b`), its whole
-sign-off with `--record` and its own checks. Timing through the SRAMs rests on their typical-only models with a
-10% derate, so those paths and the macro power are estimates.
+sign-off with `--record` and its own checks. The release run (run 016) rebuilt
+the same layout from a clean checkout, and its sign-off matched those figures
+(the record comparison, 21 items). Timing through the SRAMs rests on their
+typical-only models with a 10% derate, so those paths and the macro power are
+estimates.
 
 | Target | Required | Release 2.1 | Source |
 |---|---|---|---|
@@ -65,14 +68,17 @@ release 2.0's power bound as its goal. Run 015
 2.0's shift paths, the spare trial on release 2.0's placement, four layouts
 and the power of the spares measured apart, and the whole sign-off of the
 last with `--record` (`final.def` md5 `8d4f1e6b`, SIGNOFF PASS with 29
-checks). The release run (run 016, `runs/016-release-2.1.rst`), a clean checkout of
-`fe13988` running `make signoff SIGNOFF_ARGS=--release`, rebuilt all four
-layouts to the same md5 (`a667f6e1`, `09dd17c0`, `a127a9c2`, `8d4f1e6b`) and
-gave SIGNOFF PASS with the release bars for all four configurations (release
-2.1 with 30 checks, its record comparison among them). Its last phase (the
-own checks of releases 2.0 and 2.1, the four further DRC draws, the abstract
-comparison) and the cases had not ended when its record was written, so
-release 2.1 is not yet released.
+checks). Release 2.1 is commit `b0edcc0`. Its release run (run 016,
+`runs/016-release-2.1.rst`), a clean checkout of that commit with an empty
+`build/` and HOME running `make signoff SIGNOFF_ARGS=--release` as one
+command, rebuilt all four layouts to the same md5 (`a667f6e1`, `09dd17c0`,
+`a127a9c2`, `8d4f1e6b`) and gave SIGNOFF PASS with the release bars for all
+four configurations (release 2.1 with 30 checks, its frozen table, power goal
+and record comparison among them). Every own check passed on the four
+layouts and their views, as did the spares check on the routed layout,
+release 2.1's DRC on four further draws of sampled windows (0 violations in
+each) and the LEF comparison; `make check-cases` then saw every own check
+fail its bad case.
 
 The spares stage places 138 groups as fixed cells before global placement,
 from `flow/spare_grid.tsv`, which `make spare-grid` writes from release 2.0's
@@ -97,12 +103,10 @@ layout of release 1.1 through its ECO stage, release 2.0's synthesis with
 clock gates and placement, and release 2.1's placement with the placement gate
 and the floorplan check's spare items and bad case, with the equivalence of
 each stitched or routed netlist with its RTL, and every own check on its bad
-case except those that need routed views. A clean clone of
-`720412f` with an empty HOME ran `.ci/run` through everything before
-release 2.1's placement gate in 46 minutes, which then found the spare flops'
-scan inputs and supplies open at global placement (fixed in `4e7817e`); `make
-ci-spare` alone then passed in a clean clone of `14e717b` in 8 minutes. The
-whole of `.ci/run` on the final commit has not been rehearsed.
+case except those that need routed views. CI's run of
+`.ci/run` on `fc57411` passed in 2,675 s (44.6 minutes); the commits after it
+add a report target and make the content sums safe for makes that run side
+by side.
 
 Each release builds by make from this checkout, to the same `final.def` as at
 its release:
@@ -137,13 +141,18 @@ each step.
 
 ## Still open or weak
 
-- Release 2.1 is not yet released: run 016's last phase (own checks of
-  releases 2.0 and 2.1 in the clean checkout, four further DRC draws, the
-  abstract comparison) and `make check-cases` had not ended at its record.
 - Release 2.1 meets release 2.0's power bound by 0.06 mW (81.14 mW against
   81.2 mW). Two layouts with the same chains (run 015) drew 81.44 and 81.14 mW,
-  most of it because the tree builder gave one 379 clock buffers and the other 288, so
-  the margin is smaller than that spread. 263 of release 2.0's gates stay open
+  most of it because the tree builder gave one 379 clock buffers and the other
+  288, so the margin is smaller than that spread. `make
+  spare-report-clock-leaves` places the spread: both trees have the same 190
+  leaves at registers, but one got 141 leaves at clock gates (median 13
+  gates each) and the other 64 (median 31), and 21 against 8 trunk buffers,
+  though 1,657 of the 1,739 gates and 12,945 of the 14,052 registers stood in
+  the same place in both and none more than 3.6 um apart (run 016). The tree builder picks that
+  clustering itself; a fixed `-sink_clustering_size` or
+  `-sink_clustering_max_diameter` for the gates' leaves is the next thing to
+  try, and was not tried. 263 of release 2.0's gates stay open
   with no traffic, and 2,835
   gated bits sit behind enables that are high more than half the time in the
   traffic window (run 013). Narrowing those enables needs an RTL change.
@@ -208,8 +217,9 @@ routed layout, and the spare report by unit; the spares' power and the hold
 buffers' measured apart; the configuration `mirandela_pre_spare` with its
 figures recorded; four releases in `make signoff`; `EQUIV_DIR` in place of
 the tool's name; DRC's sampling stated; the 908 ungated enable bits by
-class; review rows S1 to S16. The items closed by releases 1.0 to 2.0 are in
-the release history.
+class; review rows S1 to S16; the release run of all four releases from a
+clean checkout (run 016). The items closed by releases 1.0 to 2.0 are in the
+release history.
 
 ## Repository
 
