@@ -474,7 +474,7 @@ named by stage or by the sign-off group that judges them.
      - medium
      - ``make views`` builds release 2.1 first, and release 2.0's views are
        ``make views-2.0``, as the README says.
-     - the release run of release 2.1
+     - the release run of release 2.1 (run 016: views of all four releases built side by side, views check 93 items each)
    * - S9
      - Release 2.1 review: the integration notes gave release 1.0's chain
        lengths and shift count, 9 cycles short of release 2.1's longest
@@ -531,3 +531,14 @@ named by stage or by the sign-off group that judges them.
      - The spares are queried as ``spare_g*`` at the top level, as the
        floorplan document says.
      - the floorplan check's names item
+   * - S17
+     - Release 2.1 release run: ``make signoff`` builds the four releases'
+       views side by side, and two of those makes checked release 1.0's
+       content sums at once and took each other's temporary file, which
+       stopped the run at the views.
+     - medium
+     - Each temporary sum file is named after the shell that writes it, and
+       the rename is atomic; ``make signoff`` builds every layout before its
+       side-by-side steps.
+     - eight makes of releases 1.0 and 1.1 side by side on a built tree
+       (no stage run, no error); run 016 from a clean checkout

@@ -29,7 +29,7 @@ Two earlier attempts did not reach the end:
   on the working tree, whose release 1.0 was stale from the stitch on, each
   ran those stages at once (to the same md5, but by chance). ``make
   signoff`` builds all four layouts before its side-by-side steps, so these
-  only check sums.
+  only check sums (review row S17).
 
 The run took 3 h 48 min (13,681 s) on the machine's 15 cores, from 05:35:
 the four layouts to 05:58, their views to 06:00, releases 1.0 and 1.1 signed

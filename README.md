@@ -217,7 +217,7 @@ routed layout, and the spare report by unit; the spares' power and the hold
 buffers' measured apart; the configuration `mirandela_pre_spare` with its
 figures recorded; four releases in `make signoff`; `EQUIV_DIR` in place of
 the tool's name; DRC's sampling stated; the 908 ungated enable bits by
-class; review rows S1 to S16; the release run of all four releases from a
+class; review rows S1 to S17; the release run of all four releases from a
 clean checkout (run 016). The items closed by releases 1.0 to 2.0 are in the
 release history.
 
