@@ -104,9 +104,9 @@ clock gates and placement, and release 2.1's placement with the placement gate
 and the floorplan check's spare items and bad case, with the equivalence of
 each stitched or routed netlist with its RTL, and every own check on its bad
 case except those that need routed views. CI's run of
-`.ci/run` on `fc57411` passed in 2,675 s (44.6 minutes); the commits after it
-add a report target and make the content sums safe for makes that run side
-by side.
+`.ci/run` on `fc57411` passed in 2,675 s (44.6 minutes). A clean clone of
+`0e96cc2` (release 2.1 and its record) with an empty HOME ran `.ci/run` to
+exit 0 in 3,387 s (56.5 minutes), over the aim of about 45.
 
 Each release builds by make from this checkout, to the same `final.def` as at
 its release:
