@@ -141,6 +141,8 @@ each step.
 
 ## Still open or weak
 
+- CI took 56.5 minutes in its last rehearsal (clean clone of `0e96cc2`),
+  over the aim of about 45; the run before it took 44.6.
 - Release 2.1 meets release 2.0's power bound by 0.06 mW (81.14 mW against
   81.2 mW). Two layouts with the same chains (run 015) drew 81.44 and 81.14 mW,
   most of it because the tree builder gave one 379 clock buffers and the other
