@@ -280,6 +280,12 @@ Clocks
      - 10 ns
      - test controller
 
+``clk_shift`` must be low at least once after power-up, before the resets
+are first asserted, and must idle low or run in functional mode, because
+the clock controllers' select latches have no reset. A latch that powered
+up at 1 would otherwise keep its domain on the stopped ``clk_shift``, the
+link stages included for ``clk_core``, and no reset recovers from that.
+
 The three clocks are asynchronous to each other. The table gives the
 insertion delay from each clock pin to the registers, the block's clock
 controller included, and the skew between registers, at SS with the late
@@ -398,13 +404,17 @@ reset of either domain also empties both crossing FIFOs.
      - At the ports
    * - ``rst_sw_n`` alone
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall within three clk_sw
-       cycles. The offered egress beat is dropped, and the switch starts new
-       frames on both streams after the reset. Open containers and queued
-       frames are kept and leave afterwards.
+       cycles. The egress path (68 beats, the offered beat included) is
+       emptied, the frames that the drain had taken are abandoned and
+       counted, and the switch starts new frames on both streams after the
+       reset. Open containers and frames still queued are kept and leave
+       afterwards. The interface description's Resets table gives the
+       details.
    * - ``rst_core_n`` alone
      - ``s_axis_tready`` falls within three clk_sw cycles. A beat already
        offered on ``m_axis`` is held until it is accepted, and one closing
-       beat (``tuser[0]`` high) follows if its frame was open. The rest of an
+       beat (``tuser[0]`` high) follows if the frame on ``m_axis`` was still
+       open. The rest of an
        ingress frame that the reset cut is accepted and dropped up to its
        ``tlast``. The route table is cleared, so routes must be written
        again.

@@ -272,7 +272,10 @@ in one of three ways:
 - Full. The fill is 253 or more, so no PDU can fit.
 - Expiry. The slot's timeout is not 0, and 16 times the timeout in core
   cycles have passed since the first append after the slot opened. A timeout
-  of 62 retires the slot 992 ns after its first append at the earliest.
+  of 62 retires the slot 992 ns after its first append at the earliest. The
+  first append is the reservation (cycle 7) of the slot's first item, 9 to 11
+  core cycles after its first beat is accepted on ``s_axis`` when nothing is
+  ahead of it, and three cycles later for a signal PDU.
 
 The scheduler retires one full or expired slot per core cycle, so the expiry
 time is a lower bound on the retirement. A slot whose previous frame has not finished draining is not
@@ -360,13 +363,14 @@ the index is 0x23 ^ 0x01 ^ 0x00 ^ 0x55 = 0x77.
      - the route's rules run on the payload
      - 4 for each skipped rule
 
-A PDU counts once in counters 0 to 3, however many destinations it has. An
-entry may name one container more than once, and that container then gets
-two copies back to back.
+A PDU counts once in each of counters 0 to 3 that applies (a padded PDU also
+in counter 0, 1 or 2), however many destinations it has. An entry may name
+one container more than once, and that container then gets two copies back
+to back.
 
-A core reset clears both ways. For 256 core cycles after the reset ends the
-engine reads nothing from the ingress FIFO, although ``s_axis_tready`` may
-already be high.
+A core reset clears both ways to zero. For 256 core cycles after the reset
+ends the engine reads nothing from the ingress FIFO, although
+``s_axis_tready`` may already be high.
 
 The entry that routes PDU 0x000123 on bus 1 to containers 5 and 9 is
 0x0000_0092_A800_091B.
@@ -618,10 +622,10 @@ outcome could still be in doubt.
    * - read and clear and a switch reset before its status frame is accepted
      - A command still in the ingress FIFO is dropped, nothing is cleared and
        no frame comes. A frame still queued in the engine survives. A frame
-       already taken for the egress FIFO (in the FIFO, its port queue or
-       offered on ``m_axis``) is dropped with its count although the counter
-       was cleared, and nothing tells the engine. The first and the last look
-       the same at the ports.
+       already taken for the egress FIFO (in the egress packer, the FIFO, its
+       port queue or offered on ``m_axis``) is dropped with its count
+       although the counter was cleared, and nothing tells the engine. The
+       first and the last look the same at the ports.
    * - counter event and core reset in one cycle
      - The reset wins, the counter reads 0.
    * - counter at 0xFFFFFFFF and one more event
@@ -651,19 +655,29 @@ be held low for at least 16 ns. Either may be asserted at any time.
        reset
      - both FIFOs empty
    * - ``rst_sw_n`` alone
-     - The switch starts a new frame after the reset. A PDU that the engine
-       was reading is padded and counted (counter 3), and the engine reads
-       nothing until the next start of frame.
-     - The offered beat is dropped. The switch starts a new frame after the
-       reset.
-     - The frame being drained is abandoned (counter 6). Open containers and
-       queued frames are kept and leave after the reset.
+     - The switch starts a new frame after the reset. The engine uses up the
+       beats that it has read from the FIFO and ends the frame after the last
+       of them, as a ``tlast`` there would. A PDU cut there is padded and
+       counted (counter 3), and a cut PDU header or command is discarded and
+       counted in counter 7. The engine then reads nothing until the next
+       start of frame.
+     - The whole egress path is emptied, the offered beat included: the
+       egress packer's output register, the 64-beat egress FIFO and the port
+       stage of up to three beats, 68 beats in all. A frame whose last beat
+       has entered the egress FIFO is lost without a count. The switch
+       starts a new frame after the reset.
+     - Every frame that the drain has taken from its queue and whose last
+       beat has not yet entered the egress FIFO is abandoned and counts once
+       in counter 6, at most four per reset. Frames still in the queue and
+       open containers are kept and leave after the reset.
    * - ``rst_core_n`` alone
      - After the reset ends, the rest of an ingress frame that the reset cut
        is accepted and discarded up to and including its ``tlast``.
      - A beat offered with ``m_axis_tready`` low is held until accepted. If
-       its frame was still open, one closing beat follows: ``tdata`` 0,
-       ``tkeep`` 0x0001, ``tlast`` 1, ``tuser[0]`` 1.
+       the frame on ``m_axis`` is still open after the held beat, if any (a
+       beat of it accepted or held, none with ``tlast``), one closing beat
+       follows: ``tdata`` 0, ``tkeep`` 0x0001, ``tlast`` 1, ``tuser[0]`` 1.
+       A switch reset drops a closing beat that has not been accepted.
      - The route table is cleared in the 256 core cycles after the reset.
        Every container is invalidated and queued frames are dropped.
        Counters and container registers take their reset values, and the
@@ -716,12 +730,21 @@ Test ports and modes
      - falls, then free
      - two pulses of clk_core or clk_sw, one domain at a time
 
-``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``. Chains 0 to
-13 hold clk_core flops and chains 14 and 15 hold clk_sw flops. Until scan
-insertion the RTL ties ``scan_out`` low and leaves ``scan_in`` unread. Each
-controller gives exactly two pulses of its functional clock per capture
-window, and only when its ``test_capture_*`` input is high. The sequence
-that the tester must follow is in the integration notes.
+The clock controllers' select latches have no reset and take ``test_mode``
+and ``scan_en`` only while ``clk_shift`` is low. ``clk_shift`` must be low
+at least once after power-up, before the resets are first asserted, and
+must idle low or run in functional mode. A latch that powered up at 1 and
+never opened would keep its domain on the stopped ``clk_shift``, and no
+reset recovers from that.
+
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``. In release
+2.1, chains 0 to 14 hold clk_core flops and chain 15 holds the clk_sw
+flops. Each release's split, chain lengths and cell order are in its scan
+chain description (``scan_chains.txt``). Until scan insertion the RTL ties
+``scan_out`` low and leaves ``scan_in`` unread. Each controller gives
+exactly two pulses of its functional clock per capture window, and only when
+its ``test_capture_*`` input is high. The sequence that the tester must
+follow is in the integration notes.
 
 Edge cases
 ----------

@@ -169,8 +169,9 @@ Software computes the index and writes entries by way and index.
    * - 63:59
      - reserved, stored and read back
 
-A core reset clears both ways. The clear takes 256 cycles after the reset
-ends, and the engine reads nothing from the ingress FIFO until it is done.
+A core reset clears both ways to zero. The clear takes 256 cycles after the
+reset ends, and the engine reads nothing from the ingress FIFO until it is
+done.
 
 Rule store
 ~~~~~~~~~~
@@ -262,7 +263,8 @@ Eight 32-bit counters wrap at 2^32 and are cleared by a core reset.
    * - 7
      - malformed frames and commands
 
-A PDU with several destinations counts once in counters 0 to 3. A copy or a
+A PDU counts once in each of counters 0 to 3 that applies (a padded PDU also
+in counter 0, 1 or 2), however many destinations it has. A copy or a
 rule whose destination is CONTAINERS or more (the 5-bit fields can name 32
 slots, and 24 exist) is dropped: the copy counts as malformed, the rule as
 skipped. Such a rule still raises the highest offset of its route.
@@ -359,10 +361,10 @@ command still in the engine gives no frame. A switch reset alone has three
 outcomes for a read and clear. A command still in the ingress FIFO is dropped
 with the FIFO, so nothing is cleared and no frame comes. A status frame still
 queued in ``u_config`` survives. A status beat that ``u_egress`` has taken and
-the switch has not yet accepted (in the egress FIFO, in its port queue or
-offered on ``m_axis``) is dropped, and the count it returned is lost although
-the counter was cleared. The first and the last cannot be told apart at the
-ports.
+the switch has not yet accepted (in ``u_egress``'s output register, in the
+egress FIFO, in its port queue or offered on ``m_axis``) is dropped, and the
+count it returned is lost although the counter was cleared. The first and
+the last cannot be told apart at the ports.
 
 Pipeline
 --------
@@ -763,20 +765,36 @@ write through both synchronizer stages to the read. The beat is either read
 before the reset reaches the reading side or dropped with the FIFO.
 
 ``rst_sw_n`` alone is the switch port's own reset, so the switch starts new
-frames on both streams after it. The output beat on ``m_axis`` is dropped. The
-core side ends the frame it was reading: a cut PDU is padded and counted, and
-nothing more is read until a start-of-frame beat. A container that the core
-was draining is abandoned (its blocks return to the free list) and counted.
-Open containers and queued frames are kept.
+frames on both streams after it. The whole egress path is emptied:
+``u_egress``'s output register, the 64-beat egress FIFO and the port stage
+(the port register and its two-entry queue), 68 beats in all, the beat on
+``m_axis`` included. The unpacker uses up the beats that it has already read
+from the ingress FIFO (up to four, in its prefetch queue) and ends the frame
+after the last of them, as a ``tlast`` there would. A PDU cut there is
+padded and counted (counter 3), a cut PDU header or command is discarded and
+counted as malformed (counter 7), and nothing more is read until a
+start-of-frame beat.
+
+The container manager counts the frames in transit, from the drain queue pop
+to the write of the frame's last beat into the egress FIFO
+(``egress_frame_done``). There are at most four: the frame that the drain
+has taken and is reading, up to two in the two-row read buffer and one in
+``u_egress``. A switch reset abandons each of them and counts it once in
+counter 6, one per cycle, and the blocks of the frame being read return to
+the free list. A frame whose last beat has entered the egress FIFO is
+dropped with the FIFO and not counted. Frames still in the drain queue and
+open containers are kept and leave after the reset.
 
 ``rst_core_n`` alone clears the route table, invalidates every container and
 drops every queued frame, and clears the counters. The rule store keeps its
 contents. On the switch side, a beat already offered on ``m_axis`` with
 ``m_axis_tready`` low is held unchanged until it is accepted, as AXI4-Stream
-requires. If the frame was still open, one closing beat follows (``tdata``
-zero, ``tkeep`` 0x0001, ``tlast`` 1, ``tuser[0]`` 1). An ingress frame cut by
-the reset is dropped up to and including its ``tlast``: those beats are
-accepted and discarded once the reset has ended.
+requires. If the frame on ``m_axis`` is still open after the held beat, if
+any (a beat of it accepted or held, none with ``tlast``), one closing beat
+follows (``tdata`` zero, ``tkeep`` 0x0001, ``tlast`` 1, ``tuser[0]`` 1). A
+switch reset drops a closing beat that has not been accepted. An ingress
+frame cut by the reset is dropped up to and including its ``tlast``: those
+beats are accepted and discarded once the reset has ended.
 
 A reset acts at the ports within three clk_sw cycles of its assertion
 (two-flop synchronizer and output register), and the closing beat after
@@ -806,11 +824,17 @@ of the engine never drops a flit or a credit.
 Scan
 ----
 
-Sixteen chains are stitched by location after global placement, each within
-one domain and balanced within 10% inside it. The clock controllers' flops and
-the first stage of every synchronizer are left off the chains, and no chain
-ends on a synchronizer's first stage. SDFH has only QN, so the chain
-description lists the inversion at each cell.
+Sixteen chains are stitched after global placement, each within one domain
+and balanced within 10% inside it. In release 2.1, chains 0 to 14 hold the
+clk_core flops and chain 15 the clk_sw flops. The chains are ordered by
+clock gate: the registers behind one gate follow each other and a chain
+visits each gate's cluster once, because a shift path between two gates'
+branches misses hold far more often than one inside a branch. Registers on
+the ungated tree are grouped by 10.8 um tile, and the floorplan document
+gives the order in full. The clock controllers' flops and the first stage of every
+synchronizer are left off the chains, and no chain ends on a synchronizer's
+first stage. SDFH has only QN, so the chain description lists the inversion
+at each cell.
 
 Floorplan and power
 -------------------
