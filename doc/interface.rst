@@ -600,6 +600,16 @@ outcome could still be in doubt.
    * - PDU behind a multi-destination PDU
      - It follows the last copy. It is read again from the FIFO, never dropped
        or duplicated.
+   * - switch reset during a multi-destination PDU, from the first beat of
+       its first pass to the last beat of its last copy
+     - Every destination still gets one copy, in the entry's order. A copy
+       whose bytes the reset removed is completed with zero bytes to the
+       PDU's length, and a copy that the engine had not started is the PDU's
+       header followed by zero bytes. The PDU counts once in counter 3 if any
+       copy was padded. What the engine had read behind the PDU comes out
+       after its last copy, a PDU cut there padded and counted (counter 3).
+       The rest of the frame is dropped with the FIFO. A reset before the
+       engine has read the PDU's header leaves no copy.
    * - read and clear of a stream counter (0 to 4, 7) and the items next to it
      - The item directly ahead of the command is in the returned count, the
        item directly behind it in the new count. The engine sends nothing
