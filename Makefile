@@ -14,6 +14,7 @@ include scripts/checks.mk
 include eco/eco1.mk
 include lp/lp.mk
 include spare/spare.mk
+include eco/eco2.mk
 include scripts/spares.mk
 include scripts/power.mk
 
@@ -43,8 +44,12 @@ global-route: $(FLOW_DIR)/9_global_route.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-ci: ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases \
-  ci-eco1 ci-lp ci-spare
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci: $$step $$(( $$(date +%s) - start )) s"; \
+	done
 equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
@@ -188,27 +193,34 @@ $(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
 # Each mode's constraints are written as the final layout resolves them, and the timing
 # models are written from a copy without set_driving_cell and with the model's own
 # exceptions (flow/views_sdc.tcl), one session a corner. They come from the newest
-# release, 2.1 (make views-1.0, views-1.1 and views-2.0 write the older releases' into
-# build/views_1.0, build/views_1.1 and build/views_2.0).
+# release, 2.2 (make views-1.0, views-1.1, views-2.0 and views-2.1 write the older releases'
+# into build/views_1.0, build/views_1.1, build/views_2.0 and build/views_2.1).
 VIEWS_DIR ?= build/views
-VIEW_FLOW ?= $(SPARE_FLOW)
+VIEW_FLOW ?= $(ECO2_FLOW)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 export VIEWS_DIR
-.PHONY: views-1.0 views-1.1 views-2.0 compare-abstracts
+.PHONY: views-1.0 views-1.1 views-2.0 views-2.1 compare-abstracts
 views-1.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(FLOW_DIR) VIEWS_DIR=build/views_1.0
 views-1.1:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO1_FLOW) VIEWS_DIR=build/views_1.1
 views-2.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(LP_FLOW) VIEWS_DIR=build/views_2.0
+views-2.1:
+	$(MAKE) --no-print-directory views VIEW_FLOW=$(SPARE_FLOW) VIEWS_DIR=build/views_2.1
 
-# Releases 2.0 and 2.1 keep release 1.1's abstract: the LEFs pin by pin, 1.1 against 2.0 and
-# 2.0 against 2.1
+# Releases 2.0 to 2.2 keep release 1.1's abstract: the LEFs pin by pin, each release against
+# the one before
 compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef build/views_2.0/mirandela_pre.lef
-	python3 scripts/compare_abstracts.py build/views_2.0/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
-# Release 2.1's views build its layout first; the older releases' are built by their own targets
+	python3 scripts/compare_abstracts.py build/views_2.0/mirandela_pre.lef build/views_2.1/mirandela_pre.lef
+	python3 scripts/compare_abstracts.py build/views_2.1/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
+# The newest release's views build its layout first; the older releases' are built by their
+# own targets
+ifeq ($(VIEW_FLOW),$(ECO2_FLOW))
+views: eco2-gds
+endif
 ifeq ($(VIEW_FLOW),$(SPARE_FLOW))
 views: spare-gds
 endif
@@ -231,30 +243,33 @@ SIGNOFF_CONFIG := signoff/mirandela_pre.toml
 ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 LP_CONFIG := signoff/mirandela_pre_lp.toml
 SPARE_CONFIG := signoff/mirandela_pre_spare.toml
+ECO2_CONFIG := signoff/mirandela_pre_eco2.toml
 
-# Everything from the checkout to GDS for releases 1.0, 1.1, 2.0 and 2.1, the views of each
-# (side by side, one session a mode and corner each), then the whole sign-off of each, two at a time on seven cores each (two whole sign-offs
-# at a time keep the memory within the machine's), the own checks on each layout and its
-# views, and the abstracts compared. Releases 1.0 and 1.1 are signed off first, then 2.0
-# and 2.1 while the own checks of the first two run, then the own checks of 2.0 and 2.1, with
-# the floorplan check's spares items on release 2.1's routed layout.
-# With --release, release 2.1's DRC runs again with four further draws of sampled windows.
-# Logs are in build/. ECO1_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and SPARE_SIGNOFF_ARGS add to one
-# configuration's run alone.
+# Everything from the checkout to GDS for releases 1.0 to 2.2, the views of each (side by
+# side, one session a mode and corner each), then the whole sign-off of each, the own checks
+# on each layout and its views, and the abstracts compared. Two whole sign-offs at a time keep
+# the memory within the machine's: releases 1.0 and 1.1 first, then 2.0 and 2.1 beside the own
+# checks of the first two, then 2.2 beside the own checks of 2.0 and 2.1, then the own checks
+# of 2.2. The floorplan check's spares items run on the routed layouts of 2.1 and 2.2.
+# With --release, release 2.2's DRC runs again with four further draws of sampled windows.
+# Logs are in build/. ECO1_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, SPARE_SIGNOFF_ARGS and
+# ECO2_SIGNOFF_ARGS add to one configuration's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 SPARE_SIGNOFF_ARGS ?=
+ECO2_SIGNOFF_ARGS ?=
 DRC_SEEDS := 1 2 3 4
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds spare-gds
-	@echo "== views of the four releases"
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds spare-gds eco2-gds
+	@echo "== views of the five releases"
 	@$(MAKE) --no-print-directory views-1.0 > build/views_1.0.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory views-1.1 > build/views_1.1.log 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory views-2.0 > build/views_2.0.log 2>&1 & third=$$!; \
-	$(MAKE) --no-print-directory views > build/views.log 2>&1; fourth=$$?; \
-	wait $$first; first=$$?; wait $$second; second=$$?; wait $$third; third=$$?; \
-	tail -n 3 build/views_1.0.log build/views_1.1.log build/views_2.0.log build/views.log; \
-	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
+	$(MAKE) --no-print-directory views-2.1 > build/views_2.1.log 2>&1 & fourth=$$!; \
+	$(MAKE) --no-print-directory views > build/views.log 2>&1; fifth=$$?; \
+	wait $$first; first=$$?; wait $$second; second=$$?; wait $$third; third=$$?; wait $$fourth; fourth=$$?; \
+	tail -n 3 build/views_1.0.log build/views_1.1.log build/views_2.0.log build/views_2.1.log build/views.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0
 	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
 	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
@@ -268,36 +283,50 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(EC
 	fourth=$$?; wait $$first; first=$$?; wait $$second; second=$$?; wait $$third; third=$$?; \
 	cat build/signoff_lp.log build/signoff_spare.log build/own_checks.log build/own_checks_eco1.log; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
-	@echo "== own checks of releases 2.0 and 2.1$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and release 2.1's DRC on four more draws)"
+	@echo "== sign-off of $(ECO2_CONFIG), and the own checks of releases 2.0 and 2.1"
 	@$(MAKE) --no-print-directory own-checks-lp > build/own_checks_lp.log 2>&1 & first=$$!; \
 	{ $(MAKE) --no-print-directory own-checks-spare && $(MAKE) --no-print-directory check-floorplan-spares-final; } \
 	  > build/own_checks_spare.log 2>&1 & second=$$!; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory spare-drc-seeds > build/drc_seeds.log 2>&1; third=$$?;,third=0;) \
-	wait $$first; first=$$?; wait $$second; second=$$?; cat build/own_checks_lp.log build/own_checks_spare.log; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),cat build/drc_seeds.log;) \
+	signoff run $(ECO2_CONFIG) -j 9 $(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS) --out build/signoff_eco2 > build/signoff_eco2.log 2>&1; \
+	third=$$?; wait $$first; first=$$?; wait $$second; second=$$?; \
+	cat build/signoff_eco2.log build/own_checks_lp.log build/own_checks_spare.log; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	@echo "== own checks of release 2.2$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and its DRC on four more draws)"
+	@{ $(MAKE) --no-print-directory own-checks-eco2 && $(MAKE) --no-print-directory check-floorplan-spares-final SPARE_FLOW=$(ECO2_FLOW); } \
+	  > build/own_checks_eco2.log 2>&1 & first=$$!; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory eco2-drc-seeds > build/drc_seeds.log 2>&1; second=$$?;,second=0;) \
+	wait $$first; first=$$?; cat build/own_checks_eco2.log; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),cat build/drc_seeds.log;) \
+	test $$first -eq 0 && test $$second -eq 0
 	$(MAKE) --no-print-directory compare-abstracts
 
-# Release 2.1's DRC with four further draws of the sampled windows, all at once on three
-# cores each; a draw passes only with its drc check passed
-.PHONY: spare-drc-seeds
-spare-drc-seeds:
+# Further draws of the sampled DRC windows of one release, all at once on three cores each; a
+# draw passes only with its drc check passed. Release 2.1's were drawn at its release.
+define drc_seeds
 	@pids=""; \
 	for seed in $(DRC_SEEDS); do \
-	  signoff run $(SPARE_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_spare_drc_$$seed \
-	    > build/signoff_spare_drc_$$seed.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run $(1) -j 3 --only drc --seed $$seed --out build/signoff_$(2)_drc_$$seed \
+	    > build/signoff_$(2)_drc_$$seed.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(DRC_SEEDS); do \
-	  echo "== drc, draw $$seed"; grep -E "drc|markers|windows" build/signoff_spare_drc_$$seed.log; \
-	  grep -q "^PASS  drc" build/signoff_spare_drc_$$seed.log || status=1; \
+	  echo "== drc, draw $$seed"; grep -E "drc|markers|windows" build/signoff_$(2)_drc_$$seed.log; \
+	  grep -q "^PASS  drc" build/signoff_$(2)_drc_$$seed.log || status=1; \
 	done; \
 	exit $$status
+endef
+.PHONY: spare-drc-seeds eco2-drc-seeds
+spare-drc-seeds:
+	$(call drc_seeds,$(SPARE_CONFIG),spare)
+eco2-drc-seeds:
+	$(call drc_seeds,$(ECO2_CONFIG),eco2)
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow
 # through global placement with its gate, equivalence of the stitched netlist,
 # the early sign-off on the placed DEF and the floorplan and own-check cases
 CI_DIR := build/ci
+CI_STEPS := ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases \
+  ci-cases ci-eco1 ci-lp ci-spare ci-eco2
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
@@ -333,6 +362,19 @@ ci-spare: eco1-sources
 	  && $(MAKE) --no-print-directory check-floorplan-spares-case && $(MAKE) --no-print-directory spare-equivalence-placed \
 	  && signoff run $(SPARE_CONFIG) --early $(SPARE_FLOW)/5_stitch.def --out $(CI_DIR)/early_spare; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_spare.log; \
+	test $$status -eq 0 && test $$bench_status -eq 0
+# Release 2.2: its own configuration's lock, sources and testbench (ECO 2's test among its runs),
+# then its flow through placement with the placement gate, the floorplan check with its spares
+# items, equivalence of the stitched netlist with the patched RTL, and the early sign-off
+.PHONY: ci-eco2
+ci-eco2: eco2-sources
+	@mkdir -p $(CI_DIR)
+	@signoff run $(ECO2_CONFIG) -j 4 --only lock,design,bench --out $(CI_DIR)/signoff_eco2 > $(CI_DIR)/signoff_eco2.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory eco2-place && $(ECO2_MAKE) placement-gate \
+	  && $(MAKE) --no-print-directory check-floorplan-spares SPARE_FLOW=$(ECO2_FLOW) \
+	  && $(MAKE) --no-print-directory eco2-equivalence-placed \
+	  && signoff run $(ECO2_CONFIG) --early $(ECO2_FLOW)/5_stitch.def --out $(CI_DIR)/early_eco2; \
+	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_eco2.log; \
 	test $$status -eq 0 && test $$bench_status -eq 0
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
