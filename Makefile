@@ -29,7 +29,7 @@ export FLOW_DIR PLATFORM_DIR FLOW_SDC NETLIST
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp picture-spare \
+.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp picture-spare picture-eco2 \
   signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-cases ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -292,7 +292,7 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(EC
 	cat build/signoff_eco2.log build/own_checks_lp.log build/own_checks_spare.log; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
 	@echo "== own checks of release 2.2$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and its DRC on four more draws)"
-	@{ $(MAKE) --no-print-directory own-checks-eco2 && $(MAKE) --no-print-directory check-floorplan-spares-final SPARE_FLOW=$(ECO2_FLOW); } \
+	@{ $(MAKE) --no-print-directory own-checks-eco2 && $(MAKE) --no-print-directory check-floorplan-spares-final SPARE_FLOW=$(ECO2_FLOW) SPARE_GRID_FILE=$(ECO2_GRID_FILE); } \
 	  > build/own_checks_eco2.log 2>&1 & first=$$!; \
 	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory eco2-drc-seeds > build/drc_seeds.log 2>&1; second=$$?;,second=0;) \
 	wait $$first; first=$$?; cat build/own_checks_eco2.log; \
@@ -371,7 +371,7 @@ ci-eco2: eco2-sources
 	@mkdir -p $(CI_DIR)
 	@signoff run $(ECO2_CONFIG) -j 4 --only lock,design,bench --out $(CI_DIR)/signoff_eco2 > $(CI_DIR)/signoff_eco2.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory eco2-place && $(ECO2_MAKE) placement-gate \
-	  && $(MAKE) --no-print-directory check-floorplan-spares SPARE_FLOW=$(ECO2_FLOW) \
+	  && $(MAKE) --no-print-directory check-floorplan-spares SPARE_FLOW=$(ECO2_FLOW) SPARE_GRID_FILE=$(ECO2_GRID_FILE) \
 	  && $(MAKE) --no-print-directory eco2-equivalence-placed \
 	  && signoff run $(ECO2_CONFIG) --early $(ECO2_FLOW)/5_stitch.def --out $(CI_DIR)/early_eco2; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_eco2.log; \
@@ -449,6 +449,18 @@ doc/images/layout_spare.png: $(SPARE_FLOW)/final.def scripts/layout_picture.tcl 
 	test -s $(PICTURE_DIR)/layout_spare_full.png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_spare_full.png -rd target=$@ \
 	  -rd marks=$< -rd mark_name=spare_g -r scripts/layout_picture.py
+
+# Release 2.2 with ECO 2's registers in red: the copy fill in the lookup and the fill item in
+# the unpacker
+ECO2_MARKS := u_lookup\/fill_,u_lookup\/pdu_header,u_lookup\/pdu_length,u_lookup\/pdu_counted,u_unpacker\/fill_,u_unpacker\/copies_lost
+picture-eco2: doc/images/layout_eco2.png
+doc/images/layout_eco2.png: $(ECO2_FLOW)/final.def scripts/layout_picture.tcl scripts/layout_picture.py
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/layout_eco2_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture_eco2.log 2>&1
+	test -s $(PICTURE_DIR)/layout_eco2_full.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_eco2_full.png -rd target=$@ \
+	  -rd marks=$< -rd 'mark_name=$(ECO2_MARKS)' -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design
 check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt

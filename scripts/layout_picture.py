@@ -1,5 +1,6 @@
 # Reduce the full-scale layout picture to README size (klayout -zz -rd source=... -rd target=...).
-# With -rd marks=DEF, the cells of that DEF whose names hold -rd mark_name are drawn in red.
+# With -rd marks=DEF, the cells of that DEF whose names hold -rd mark_name (or one of its
+# comma-separated parts) are drawn in red.
 import re
 import pya
 
@@ -18,7 +19,8 @@ if "marks" in globals() and marks:
     painter = pya.QPainter(small)
     painter.setPen(pya.QPen(pya.QColor(230, 0, 0)))
     painter.setBrush(pya.QBrush(pya.QColor(230, 0, 0)))
-    pattern = re.compile(r"^\s*- (\S*%s\S*) \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)" % re.escape(mark_name), re.M)
+    parts = "|".join(re.escape(part) for part in mark_name.split(","))
+    pattern = re.compile(r"^\s*- (\S*(?:%s)\S*) \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)" % parts, re.M)
     count = 0
     for name, x, y in pattern.findall(text):
         column = (margin_x + float(x) / units / 0.1) * scale
