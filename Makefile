@@ -45,11 +45,18 @@ route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 ci:
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	  echo "ci: $$step $$(( $$(date +%s) - start )) s"; \
-	done
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_PREPARE) || { echo "ci: prepare failed"; exit 1; }; \
+	echo "ci: prepare $$(( $$(date +%s) - start )) s"
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/times.txt; pids=""; \
+	for job in $(CI_JOBS); do \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory $$job > $(CI_DIR)/$$job.log 2>&1; status=$$?; \
+	    echo "ci: $$job $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_DIR)/times.txt; exit $$status ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for job in $(CI_JOBS); do echo "== $$job"; cat $(CI_DIR)/$$job.log; done; \
+	cat $(CI_DIR)/times.txt; exit $$status
 equivalence-placed: $(FLOW_DIR)/5_stitch.v
 
 # Content sums
@@ -325,8 +332,14 @@ eco2-drc-seeds:
 # through global placement with its gate, equivalence of the stitched netlist,
 # the early sign-off on the placed DEF and the floorplan and own-check cases
 CI_DIR := build/ci
-CI_STEPS := ci-signoff placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases \
-  ci-cases ci-eco1 ci-lp ci-spare ci-eco2
+# CI builds what its jobs share first (release 1.0 to GDS, the patched sources, release 2.0's
+# netlist, the cell models), one make at a time, so that the jobs side by side only check
+# those stages' content sums (review row S17). The jobs then run at once, each with its log
+# in the CI folder, and the times of each are printed at the end.
+CI_PREPARE := $(FLOW_DIR)/final.gds eco1-sources eco2-sources $(LP_NETLIST) $(CHECK_CELLS)
+CI_JOBS := ci-signoff ci-flow ci-eco1 ci-lp ci-spare ci-eco2
+.PHONY: ci-flow
+ci-flow: placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
