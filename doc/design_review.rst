@@ -20,7 +20,9 @@ S4 came from a reading of the plan for release 2.1 (spare cells and scan
 order by clock gate) against the requirements, the plan and release 2.0's
 scripts and run records, and the rows after them from a reading of release
 2.1's spare stage, chain order, floorplan check and configuration once its
-layout was routed.
+layout was routed. E1 to E4 were found by release 2.2's own runs (ECO 2,
+copies of a multi-destination PDU across a switch reset): its new test, CI,
+the equivalence proof and the sign-off's mutation check.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The former runs
 ``reset_core``, ``reset_sw`` and ``reset_both`` are parts of ``resets`` now. Flow steps are
@@ -542,3 +544,41 @@ named by stage or by the sign-off group that judges them.
        side-by-side steps.
      - eight makes of releases 1.0 and 1.1 side by side on a built tree
        (no stage run, no error); run 016 from a clean checkout
+   * - E1
+     - The first version of ECO 2 counted a copy that a switch reset cut in
+       counter 3 only when the unpacker's queue ran dry inside it, not when
+       the cut fell where the unpacker ends the frame, so a PDU whose last
+       copy was cut there was not counted (36 trials of the new test).
+     - medium
+     - A copy cut while the cut is pending counts as padded, and the lookup
+       counts a PDU once however many of its copies say so.
+     - ``+test=resets`` (the copies sweep checks counter 3 in every trial)
+   * - E2
+     - CI's floorplan check on release 2.2's placement: on release 2.1's
+       spare grid, seven registers stood more than 16 um from a spare flop
+       of their domain, because the grid's flop domains follow release
+       2.0's placement and the new netlist put some registers elsewhere.
+     - medium
+     - Release 2.2's grid takes each site's domains from release 2.0's
+       placement and from the new netlist placed on release 2.1's grid
+       (``make eco2-spare-grid``).
+     - the floorplan check's spares items on release 2.2's stitched layout
+       in CI and on its routed layout in ``make signoff`` (run 017)
+   * - E3
+     - The stitched netlist of release 2.2 against the patched RTL in one
+       proof gave no answer (no relation found between the registers),
+       where release 2.1's takes 37 s.
+     - medium
+     - Two proofs, the synthesized netlist against the RTL and the stitched
+       one against the synthesized one register by register, as for ECO 1.
+     - ``make eco2-equivalence-placed`` in CI (14 s and 5 s)
+   * - E4
+     - The sign-off's mutation check left mutant 104 alive, the fill item
+       also popping the checkpoint queue: the test held the switch reset
+       well past the cut copy, and the queue is cleared for as long as the
+       reset lasts.
+     - low
+     - The copies sweep also holds the reset for the minimum 16 ns and
+       stalls the egress across it, so the fill item leaves after the reset
+       has ended.
+     - mutants check (104 caught by ``+test=resets``)

@@ -14,10 +14,20 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the routed
-database of the newest release, release 2.1, and ``make check-views`` reads
-each one back against that layout. ``make views-2.0``, ``make views-1.1`` and
-``make views-1.0`` write the older releases' views into ``build/views_2.0/``,
-``build/views_1.1/`` and ``build/views_1.0/``.
+database of the newest release, release 2.2, and ``make check-views`` reads
+each one back against that layout. ``make views-2.1``, ``make views-2.0``,
+``make views-1.1`` and ``make views-1.0`` write the older releases' views into
+``build/views_2.1/``, ``build/views_2.0/``, ``build/views_1.1/`` and
+``build/views_1.0/``.
+
+Release 2.2 is release 2.1's function with ECO 2 (copies of a
+multi-destination PDU across a switch reset, below), synthesized with the same
+clock gates and laid out anew in the same outline, with the same pins, spare
+grid points and chain order. ``make compare-abstracts`` finds its LEF equal to
+release 2.1's in size, in all 1,522 pins and in the obstructions. Its GDS,
+netlist, SPEF, scan chain description, timing models and SDCs change, as
+release 2.1's did, and the figures below give release 2.2's beside the older
+ones where they differ.
 
 Release 2.1 is release 2.0's netlist laid out anew in the same outline with
 spare cells and with the scan chains ordered by clock gate. Nothing changes in
@@ -183,6 +193,11 @@ Release 2.1 keeps the grid and supply pins again. In the same window it draws
 (run 015). The spare flops take 0.19 mW of that and the spare gates and ties
 leakage alone. The static drop is VDD 1.56% and VSS 1.25%. The top's budgets
 should take release 2.1's figures.
+
+Release 2.2 keeps the grid and supply pins. In the same window it draws
+80.89 mW at TT (cells 27.09 mW, macros 53.80 mW), about 116 mA from 0.7 V,
+and 65.47 mW (94 mA) with no traffic (run 017). The static drop is VDD 1.56%
+and VSS 1.02%. The top's budgets should take release 2.2's figures.
 
 Routing over the block
 ----------------------
@@ -385,6 +400,33 @@ top must balance it to these figures (run 015, as above):
      - 212.4 ps
      - 7.7 ps
 
+Release 2.2's tree is built anew for its netlist, and the top must balance
+it to these figures (run 017, as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Insertion
+     - Skew
+   * - func, capture
+     - ``clk_core``
+     - 301.4 ps
+     - 25.5 ps
+   * - func, capture
+     - ``clk_sw``
+     - 229.8 ps
+     - 11.7 ps
+   * - shift
+     - ``clk_shift``, core registers
+     - 286.7 ps
+     - 25.5 ps
+   * - shift
+     - ``clk_shift``, switch registers
+     - 215.7 ps
+     - 11.7 ps
+
 The link's neighbours on ``clk_core`` must be balanced to the
 block's ``clk_core`` latency, since the link budgets assume it.
 
@@ -468,8 +510,12 @@ the release's ``scan_chains.txt`` (its ``# chain`` lines):
      - 878
    * - 2.1
      - 886 or 887 cells (spare flops among them)
-     - chain 15, 890 cells (27 spare flops among them)
+     - chain 15, 890 cells (30 spare flops among them)
      - 890
+   * - 2.2
+     - 890 or 891 cells (spare flops among them)
+     - chain 15, 895 cells (35 spare flops among them)
+     - 895
 
 The scan cells pass on their inverted output, so each cell holds
 the complement of the bit before it, and ``scan_chains.txt`` gives the
@@ -512,7 +558,10 @@ input on the group's TIELOx1 and every output open. The groups are
 ``spare_g000`` to ``spare_g137`` at the top level, with cells named
 ``spare_g<number>_<cell>`` (``inv0``, ``nand1``, ``sdf_core``, ``sdf_sw`` and
 so on), and ``flow/spare_grid.tsv`` gives each group's point, region and
-flop domains.
+flop domains. Release 2.2 has the same 138 groups at the same points. Seven
+of them hold a flop of the other domain as well and one has a clk_sw flop in
+place of its clk_core one (1,827 cells, 221.3 um2, 136 clk_core and 35 clk_sw
+flops), as ``flow/spare_grid_eco2.tsv`` gives.
 
 A spare flop holds D at 0, takes ``scan_en`` on SE, sits on a chain of its
 domain and is clocked from an ungated leaf of that domain, so a change that
@@ -523,6 +572,22 @@ a register of the configuration unit has a median of 10 groups within 28 um
 (run 015). The top sees the spares only as cells in the GDS and netlist. A
 change in metal alone reconnects them and is signed off like ECO 1, with its
 own configuration's frozen base layers.
+
+Copies across a switch reset
+----------------------------
+
+Release 2.2 changes what a switch reset does to a PDU with several
+destinations. Every destination still gets one copy, in the entry's order,
+although the reset empties the ingress FIFO from which the engine reads the
+PDU again for each copy. A copy whose bytes the reset removed is completed
+with zero bytes to the PDU's length, and a copy that the engine had not yet
+started is the PDU's header followed by zero bytes. The PDU counts once in
+counter 3 (padded PDUs), so software that must tell a zero-filled copy from a
+PDU of zeros reads that counter after a switch reset. PDUs that the engine
+had read behind it come out after its last copy. Releases 1.0 to 2.1 gave only
+the copies read before the reset, counted none of the others and let the PDU
+behind pass them. The interface description gives the outcome in its "Where
+requests meet" table.
 
 Read-and-clear of the counters
 ------------------------------

@@ -748,7 +748,7 @@ never opened would keep its domain on the stopped ``clk_shift``, and no
 reset recovers from that.
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``. In release
-2.1, chains 0 to 14 hold clk_core flops and chain 15 holds the clk_sw
+2.2, chains 0 to 14 hold clk_core flops and chain 15 holds the clk_sw
 flops. Each release's split, chain lengths and cell order are in its scan
 chain description (``scan_chains.txt``). Until scan insertion the RTL ties
 ``scan_out`` low and leaves ``scan_in`` unread. Each controller gives

@@ -1,13 +1,13 @@
 Mirandela-PRE release history
 =============================
 
-Releases 1.0 to 2.0 are signed off and stay buildable by make from the
+Releases 1.0 to 2.1 are signed off and stay buildable by make from the
 checkout, each to the same ``final.def`` as at its release. This page keeps
 what the README said of each when it was the newest, with the figures of its
-release run, and the items that each release closed. Release 2.1, the newest,
+release run, and the items that each release closed. Release 2.2, the newest,
 is in the README, which also gives today's build commands: the commands and
-folders named below are those of their time (release 2.0's views, for
-example, are now ``make views-2.0`` into ``build/views_2.0``).
+folders named below are those of their time (release 2.1's views, for
+example, are now ``make views-2.1`` into ``build/views_2.1``).
 
 Release 1.0
 -----------
@@ -186,6 +186,168 @@ The cells draw 26.7% less than release 1.1's in the traffic window, against
 the quarter asked for. The figures are run 014's; the own clock report's
 use the sign-off's extraction. Gated and ungated registers of a domain end
 within 3 ps of each other in every mode.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function and netlist (release 1.1's function with
+1,739 clock gates), laid out anew in the same outline with the same pins, with
+spare cells on a grid for later changes made in metal alone and with the scan
+chains ordered by clock gate. The SoC top keeps the abstract of releases 1.1
+and 2.0.
+
+.. figure:: images/layout_spare.png
+
+   Release 2.1's routed layout, link band along the south edge, its 138
+   spare-cell groups in red
+
+Release 2.1 is built by ``make spare-gds`` (rules in ``spare/spare.mk``) and
+signed off by ``signoff/mirandela_pre_spare.toml``, which includes release
+2.0's locked limits, points at the patched RTL and testbench, keeps ports,
+pins, pin order and outline frozen against release 2.0's routed DEF and has
+release 2.0's power bound as its goal. Run 015
+(``runs/015-release-2.1-layout.rst``) records how the layout was made: release
+2.0's shift paths, the spare trial on release 2.0's placement, four layouts
+and the power of the spares measured apart, and the whole sign-off of the
+last with ``--record`` (``final.def`` md5 ``8d4f1e6b``, SIGNOFF PASS with 29
+checks). Release 2.1 is commit ``b0edcc0``. Its release run (run 016,
+``runs/016-release-2.1.rst``), a clean checkout of that commit with an empty
+``build/`` and HOME running ``make signoff SIGNOFF_ARGS=--release`` as one
+command, rebuilt all four layouts to the same md5 (``a667f6e1``, ``09dd17c0``,
+``a127a9c2``, ``8d4f1e6b``) and gave SIGNOFF PASS with the release bars for all
+four configurations (release 2.1 with 30 checks, its frozen table, power goal
+and record comparison among them). Every own check passed on the four
+layouts and their views, as did the spares check on the routed layout,
+release 2.1's DRC on four further draws of sampled windows (0 violations in
+each) and the LEF comparison; ``make check-cases`` then saw every own check
+fail its bad case.
+
+The spares stage places 138 groups as fixed cells before global placement,
+from ``flow/spare_grid.tsv``, which ``make spare-grid`` writes from release 2.0's
+placement. The stitch orders the chains by clock gate (``SCAN_ORDER=gate``).
+``make check-floorplan-spares`` holds the groups to the grid, their mix, names,
+tie nets, clocks and reach, and ``make report-spares`` gives the spares in
+reach of each unit. The floorplan document gives the grid and the chain order
+with their measured figures, the integration notes what changes at the SoC
+top (nothing in the abstract; the timing models, power and current, and the
+spare cells), and the release history what releases 1.0 to 2.0 were.
+
+Figures of release 2.1 come from run 015 (``runs/015-release-2.1-layout.rst``):
+the layout of commit ``4e7817e`` (``final.def`` md5 ``8d4f1e6b``), its whole
+sign-off with ``--record`` and its own checks. The release run (run 016) rebuilt
+the same layout from a clean checkout, and its sign-off matched those figures
+(the record comparison, 21 items). Timing through the SRAMs rests on their
+typical-only models with a 10% derate, so those paths and the macro power are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 2.1
+     - Source
+   * - Setup, SS 0.63 V 100 C, 5% OCV, all modes
+     - slack >= 0
+     - +75.7 ps func and capture, +692.7 ps shift
+     - sign-off, slack (run 015)
+   * - Hold, SS, TT and FF, all modes
+     - slack >= 0
+     - +27.4 ps at SS, +17.0 ps at TT, +9.2 ps at FF, every mode
+     - sign-off, slack (run 015)
+   * - Uncertainty, port budgets, drivers, loads
+     - as specified
+     - met
+     - sign-off, sdc (run 015)
+   * - Clock insertion, controller included, every mode
+     - <= 350 ps
+     - 310.6 ps clk_core, 227.1 ps clk_sw (func and capture); 296.9 and 212.4 ps in shift
+     - own clock report (run 015)
+   * - Skew within a domain
+     - <= 80 ps
+     - 31.0 ps clk_core, 7.7 ps clk_sw; the latest gated and ungated registers within 3.4 ps of each other
+     - own clock report (run 015)
+   * - Insertion, func against capture
+     - <= 20 ps
+     - 0.0 ps at every register
+     - own clock report (run 015)
+   * - Clock-gating checks, both controllers and all 1,739 gates
+     - slack >= 0
+     - gate enables: setup +94.3 ps at SS, hold +63.9 ps at FF; test enables held in func and shift, +1,907.3 ps in capture
+     - own clock report (run 015)
+   * - Pulses per capture window
+     - exactly 2
+     - 2 from the selected controller and 0 from the other, gated registers too, at zero delay and with the routed delays
+     - own two-pulse simulation (run 015)
+   * - PDU route, FIFO read to container write
+     - <= 12 cycles
+     - 11 (one-beat PDU), 12 (252-byte PDU)
+     - own latency check on the patched RTL (run 015)
+   * - SLVT share
+     - <= 25% of cells
+     - 0.93% (473 of 50,828)
+     - own SLVT check (run 015)
+   * - Utilization
+     - 48% at the frozen outline
+     - 47.96% (release 1.0's floorplan, judged); 44.96% with the spares at release 2.1's spares stage, reported
+     - own utilization check (run 015)
+   * - Outline, ports, pins, pin order
+     - release 2.0's
+     - equal
+     - sign-off, frozen (run 015)
+   * - Static IR drop per rail
+     - <= 2%
+     - VDD 1.56%, VSS 1.25%
+     - sign-off, ir (run 015)
+   * - Power on the workload at TT, traffic window
+     - <= 81.2 mW (release 2.0's bound)
+     - 81.14 mW (cells 27.31, macros 53.82); 65.83 mW with no traffic (``make power-idle``)
+     - sign-off, power and goals (run 015)
+   * - Scan chains
+     - 16, one domain each, within 10%
+     - 15 x 886 to 887 on clk_core, 1 x 890 on clk_sw, each gate's registers in one run
+     - own chain and shift checks (run 015)
+   * - Spare cells
+     - about 100 groups, 14 um (10 um over the configuration unit), 16 um reach
+     - 138 groups; farthest point 14.88 um, farthest register 13.66 um from a flop of its domain
+     - floorplan check (run 015)
+   * - Hold buffers on scan inputs
+     - about half of release 2.0's 3,284 or fewer
+     - 1,223
+     - ``make spare-report-gates`` (run 015)
+   * - Ingress rate, workload
+     - >= 80 Gb/s
+     - 80.0 Gb/s in, 80.0 Gb/s out
+     - sign-off, bench (run 015)
+   * - Testbench
+     - 12 runs
+     - 12 pass; coverage and mutants within the bars
+     - sign-off, bench, coverage, mutants (run 015)
+   * - Hand-off views against the layout
+     - as the views check states
+     - 93 items pass; LEF equal to release 2.0's pin by pin
+     - own views check, ``make compare-abstracts`` (run 015)
+   * - DRC, LVS, routing on M1 to M7
+     - clean
+     - 0 router violations, shorts or opens; DRC passes on the sign-off's sample of 69 of the die's 345 10 um windows; LVS passes
+     - sign-off (run 015)
+   * - Placed instances
+     - about 48,000 (estimate)
+     - 50,828 at 24 containers, the spares included
+     - sign-off, placement (run 015)
+
+Closed in release 2.1: the shift paths of release 2.0 read before repair, and
+the chains ordered by clock gate (scan-input hold buffers 3,284 to 1,223); the
+spare trial on release 2.0's placement through the sign-off's structure,
+design, equiv, rtl and lvs checks; spare groups on the grid with the floorplan
+check's spares items and their bad case, on the stitched and the routed
+layout, and the spare report by unit; the spares' power and the hold buffers'
+measured apart; the configuration ``mirandela_pre_spare`` with its figures
+recorded; four releases in ``make signoff``; ``EQUIV_DIR`` in place of the
+tool's name; DRC's sampling stated; the 908 ungated enable bits by class;
+review rows S1 to S17; the release run of all four releases from a clean
+checkout (run 016). The items closed by releases 1.0 to 2.0 are in the release
+history.
 
 Targets and results
 -------------------

@@ -838,7 +838,7 @@ Scan
 ----
 
 Sixteen chains are stitched after global placement, each within one domain
-and balanced within 10% inside it. In release 2.1, chains 0 to 14 hold the
+and balanced within 10% inside it. In release 2.2, chains 0 to 14 hold the
 clk_core flops and chain 15 the clk_sw flops. The chains are ordered by
 clock gate: the registers behind one gate follow each other and a chain
 visits each gate's cluster once, because a shift path between two gates'

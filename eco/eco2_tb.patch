@@ -1,6 +1,6 @@
 diff -ruN a/tb/mirandela_pre_tb.sv b/tb/mirandela_pre_tb.sv
---- a/tb/mirandela_pre_tb.sv	2026-12-27 19:43:26.295235948 +0000
-+++ b/tb/mirandela_pre_tb.sv	2026-12-27 19:44:08.544861953 +0000
+--- a/tb/mirandela_pre_tb.sv	2026-12-27 22:22:57.854171472 +0000
++++ b/tb/mirandela_pre_tb.sv	2026-12-27 22:22:57.856966624 +0000
 @@ -239,6 +239,10 @@
    int           closing_beats = 0;
    bit           closing_due = 0;
@@ -35,8 +35,8 @@ diff -ruN a/tb/mirandela_pre_tb.sv b/tb/mirandela_pre_tb.sv
      finish_run();
    end
 diff -ruN a/tb/pre_model_pkg.sv b/tb/pre_model_pkg.sv
---- a/tb/pre_model_pkg.sv	2026-12-27 19:43:26.295755702 +0000
-+++ b/tb/pre_model_pkg.sv	2026-12-27 19:43:44.614159922 +0000
+--- a/tb/pre_model_pkg.sv	2026-12-27 22:22:57.854349286 +0000
++++ b/tb/pre_model_pkg.sv	2026-12-27 22:22:57.857087270 +0000
 @@ -249,6 +249,7 @@
      bit configuration;
      bit rule_writes;
@@ -84,9 +84,9 @@ diff -ruN a/tb/pre_model_pkg.sv b/tb/pre_model_pkg.sv
          end
          count_high[COUNT_PADDED]++;
 diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
---- a/tb/runs_resets.svh	2026-12-27 19:43:26.296254407 +0000
-+++ b/tb/runs_resets.svh	2026-12-27 19:55:14.133544935 +0000
-@@ -573,10 +573,240 @@
+--- a/tb/runs_resets.svh	2026-12-27 22:22:57.854594145 +0000
++++ b/tb/runs_resets.svh	2026-12-27 22:22:57.857268450 +0000
+@@ -573,10 +573,344 @@
    flush_and_check();
  endtask
  
@@ -101,6 +101,9 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +localparam logic [23:0] COPIES_ID = 24'h0E0042;
 +localparam int COPIES_LENGTH = 200;
 +localparam int BEHIND_LENGTH = 20;
++
++// Release of the long hold, in core cycles after the first beat
++localparam int COPIES_RELEASE = 56;
 +
 +// Payload bytes that a received PDU kept before its zero padding, -1 when a
 +// byte after the cut is not zero, -2 when the frame is not this one PDU.
@@ -123,7 +126,25 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +  return kept < 0 ? "-" : $sformatf("%0d", kept);
 +endfunction
 +
-+task automatic copies_trial(int destinations, int d, output string outcome, output bit whole, output bit arrived);
++function automatic bit copies_slot(int slot);
++  return slot >= COPY_SLOT && slot <= COPY_SLOT + 5;
++endfunction
++
++task automatic egress_quiet(int limit);
++  int quiet = 0;
++  for (int waited = 0; quiet < 40 && waited < limit; waited++) begin
++    quiet = m_axis_tvalid ? 0 : quiet + 1;
++    @(posedge clk_sw);
++  end
++endtask
++
++// One trial. The pin rises release_cycles + 0.1 core cycles after the first
++// beat, and never less than 16 ns after it fell, so 0 gives the shortest
++// reset. With stalled at 0 or more, m_axis_tready is low from before the
++// frame until well after the reset, and the copy for slot COPY_SLOT +
++// stalled stalls the engine for all of that time.
++task automatic copies_trial(int destinations, int d, int release_cycles, int stalled, output string outcome,
++                            output bit whole, output bit arrived);
 +  frame_builder frame = new(24'h000E10, 2'd0);
 +  frame_builder probe = new(24'h000E11, 2'd0);
 +  frame_builder timeouts = new(CONFIG_ID);
@@ -144,8 +165,9 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +  real pin;
 +  real release_ns;
 +  int replies;
-+  int quiet = 0;
 +
++  if (release_cycles == 0) what = {what, ", held 16 ns"};
++  if (stalled >= 0) what = {what, $sformatf(", copy %0d stalled", stalled)};
 +  frame.add_pdu(COPIES_ID, copied);
 +  frame.add_pdu(single_id(COPY_SLOT + 4), behind);
 +  probe.add_pdu(single_id(COPY_SLOT + 5), probed);
@@ -155,27 +177,67 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +  end
 +  restore.add_read_clear(COUNT_PADDED);
 +
-+  // Frame and reset. Every frame ahead has been read by the core, so the
-+  // model takes only this one as cut.
++  // Stall. Full frames for the 18 other slots fill the egress path and
++  // queue up in the drain, and a full frame of the stalled slot waits behind
++  // them. The 64 bytes left in that slot make its copy misfit, and a misfit
++  // on a slot whose frame still waits stalls the engine. Those 18 frames are
++  // more than the reset can drop or abandon and the egress path can take
++  // again, so the stall outlasts the reset.
 +  kept_frames.delete();
 +  keep_frames = 1;
++  if (stalled >= 0) begin
++    frame_builder waiting = new(24'h000E12, 2'd0);
++    int others[$];
++    egress_hold = 1;
++    for (int c = 0; c < CONTAINERS; c++) if (!copies_slot(c)) others.push_back(c);
++    for (int i = 0; i < others.size(); i += 3) begin
++      frame_builder full = new(24'h000E12, 2'd0);
++      for (int j = i; j < i + 3 && j < others.size(); j++) full.add_pdu(single_id(others[j]), payload(252));
++      send(full);
++    end
++    waiting.add_pdu(single_id(COPY_SLOT + stalled), payload(252));
++    waiting.add_pdu(single_id(COPY_SLOT + stalled), payload(60));
++    send(waiting);
++    ingress_idle();
++    sw_cycles(100);
++  end
++
++  // Frame and reset. Every frame ahead has been read by the core, so the
++  // model takes only this one as cut.
 +  model.settled_beat = ingress_beats;
 +  while (sw_edges % 5 != 0) @(posedge clk_sw);
 +  send(frame);
 +  crossing_edge(0, accept);
 +  #((d + 0.1) * core_period);
 +  pin = $realtime;
++
++  // A stuck drain of full frames may have up to four of them in transit
++  if (stalled >= 0) begin
++    model.egress_mode = EGRESS_BLOCKED;
++    model.abandoned_high += 3;
++  end
 +  sw_change_ns = pin;
 +  rst_sw_n = 0;
-+  release_ns = accept + 56.1 * core_period;
++  release_ns = accept + (release_cycles + 0.1) * core_period;
 +  if (release_ns < pin + 16.0 * core_period) release_ns = pin + 16.0 * core_period;
 +  #(release_ns - $realtime);
 +  sw_change_ns = $realtime;
 +  rst_sw_n = 1;
++  model.egress_mode = EGRESS_MOVING;
 +
-+  // A frame for the next slot, then timeouts of 1 to retire the open
-+  // containers and 0 again. The read and clear returns the padded count.
++  // A frame for the next slot. Under a stall m_axis_tready rises 250 switch
++  // cycles later, and the egress must drain before the timeouts go in,
++  // because a timeout of 1 that the restore cuts short would leave a slot
++  // open that the scheduler held back.
 +  send(probe);
++  if (stalled >= 0) begin
++    sw_cycles(250);
++    egress_hold = 0;
++    egress_quiet(4000);
++  end
++
++  // Timeouts of 1 to retire the open containers, and 0 again. The read and
++  // clear returns the padded count.
 +  send(timeouts);
 +  ingress_idle();
 +  sw_cycles(60);
@@ -183,13 +245,11 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +  send(restore);
 +  ingress_idle();
 +  wait_status(replies + 1);
-+  for (int waited = 0; quiet < 40 && waited < 2000; waited++) begin
-+    quiet = m_axis_tvalid ? 0 : quiet + 1;
-+    @(posedge clk_sw);
-+  end
++  egress_quiet(2000);
 +  keep_frames = 0;
 +
-+  // Sort the frames by slot
++  // Sort the frames by slot. Under a stall the frames of the setup are the
++  // model's to check.
 +  foreach (kept_frames[f]) begin
 +    byte unsigned bytes[$] = kept_frames[f];
 +    logic [31:0] header = get32(bytes, 0);
@@ -200,6 +260,11 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +        count_seen = 1;
 +      end
 +      continue;
++    end
++    if (stalled >= 0 && header[23:0] < CONTAINERS && (!copies_slot(header[23:0]) || slot == stalled) &&
++        bytes.size() > 8) begin
++      logic [31:0] first = get32(bytes, 4);
++      if (first[23:0] == single_id(header[23:0]) && (first[31:24] == 252 || first[31:24] == 60)) continue;
 +    end
 +    if (header[23:0] >= CONTAINERS || slot < 0 || slot > 5) begin
 +      model.error($sformatf("%s: a frame for container %06h, which the case does not use", what, header[23:0]));
@@ -259,51 +324,86 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +  arrived = present.size() > 0;
 +endtask
 +
-+// One sweep of d for a route of 2 to 4 destinations, from before the first
-+// read of M to past the read of its last copy. A copy is 13 beats and the
-+// rewind ahead of it takes a few cycles more, so each copy after the first
-+// adds 16 to the sweep, and the end leaves a margin. The log gives each range
-+// of d with one outcome, as payload bytes kept per copy and by P ("-" for
-+// none).
-+//
-+// Nothing of M may come out only while the reset is early enough to stop the
-+// first beat before the engine reads it. From 8 core cycles on, the beat's
-+// crossing (three core edges) and the reset's synchronizer (two) have surely
-+// passed, and a reset that came later than one that let M through must do
-+// the same.
-+task automatic copies_sweep(int destinations);
++task automatic copies_route(int destinations);
 +  frame_builder frame = new(CONFIG_ID);
-+  int last = 44 + 16 * (destinations - 1);
-+  string outcome;
-+  string previous = "";
-+  int from = 0;
-+  int first_arrival = -1;
-+  bit whole;
-+  bit arrived;
 +  int replies = model.status_checked;
 +  frame.add_write(TABLE_WAY1, route_index(0, COPIES_ID),
 +                  pdu_route(0, COPIES_ID, destinations, COPY_SLOT, COPY_SLOT + 1, COPY_SLOT + 2, COPY_SLOT + 3));
 +  frame.add_read(TABLE_WAY1, route_index(0, COPIES_ID));
 +  send(frame);
 +  wait_status(replies + 1);
++endtask
++
++// One sweep of d for a route of 2 to 4 destinations. The log gives each
++// range of d with one outcome, as payload bytes kept per copy and by P ("-"
++// for none).
++//
++// With the long hold the sweep runs from before the first read of M to past
++// the read of its last copy. A copy is 13 beats and the rewind ahead of it
++// takes a few cycles more, so each copy after the first adds 16 to the
++// sweep, and the end leaves a margin. A 16-ns reset leaves the engine the
++// least time to finish the cut copy and send the fill item before the
++// reset ends. From d = COPIES_RELEASE - 16 on, the long hold is already that
++// short, so the sweep with a 16-ns reset stops there.
++//
++// Nothing of M may come out only while the reset is early enough to stop the
++// first beat before the engine reads it. From 8 core cycles on, the beat's
++// crossing (three core edges) and the reset's synchronizer (two) have surely
++// passed, and a reset that came later than one that let M through must do
++// the same.
++task automatic copies_sweep(int destinations, int release_cycles);
++  int last = release_cycles > 0 ? 44 + 16 * (destinations - 1) : COPIES_RELEASE - 17;
++  string held = release_cycles > 0 ? "" : ", held 16 ns";
++  string outcome;
++  string previous = "";
++  int from = 0;
++  int first_arrival = -1;
++  bit whole;
++  bit arrived;
++  copies_route(destinations);
 +  for (int d = 0; d <= last; d++) begin
-+    copies_trial(destinations, d, outcome, whole, arrived);
++    copies_trial(destinations, d, release_cycles, -1, outcome, whole, arrived);
 +    if (arrived && first_arrival < 0) first_arrival = d;
 +    if (!arrived && (first_arrival >= 0 || d >= 8))
-+      model.error($sformatf("copies to %0d slots, rst_sw_n %0d ns after the first beat: nothing of M came out%s",
-+                            destinations, d, first_arrival >= 0 ?
++      model.error($sformatf("copies to %0d slots, rst_sw_n %0d ns after the first beat%s: nothing of M came out%s",
++                            destinations, d, held, first_arrival >= 0 ?
 +                            $sformatf(", though it did for a reset at %0d ns", first_arrival) : ""));
 +    if (d > 0 && outcome != previous) begin
-+      $display("resets: %0d copies, rst_sw_n %0d to %0d ns after the first beat: %s", destinations, from, d - 1,
-+               previous);
++      $display("resets: %0d copies, rst_sw_n %0d to %0d ns after the first beat%s: %s", destinations, from, d - 1,
++               held, previous);
 +      from = d;
 +    end
 +    previous = outcome;
 +  end
-+  $display("resets: %0d copies, rst_sw_n %0d to %0d ns after the first beat: %s", destinations, from, last, previous);
-+  if (!whole)
++  $display("resets: %0d copies, rst_sw_n %0d to %0d ns after the first beat%s: %s", destinations, from, last, held,
++           previous);
++  if (release_cycles > 0 && !whole)
 +    model.error($sformatf("copies to %0d slots, rst_sw_n %0d ns after the first beat: the last reset of the sweep did not leave every copy of M and P whole",
 +                          destinations, last));
++endtask
++
++// Four copies with m_axis_tready low, each copy stalled in turn, and the
++// shortest reset at two points: a few cycles into the read of the stalled
++// copy (as the long-hold sweep shows it), and 24 cycles later, when the
++// engine has stopped. The rest of the cut copy and the copies after it can
++// then only come once the switch has taken the frames ahead, long after the
++// reset has ended.
++task automatic copies_stalled();
++  string outcome;
++  bit whole;
++  bit arrived;
++  copies_route(4);
++  for (int stalled = 0; stalled < 4; stalled++) begin
++    int start = stalled == 0 ? 4 : 16 * stalled + 16;
++    for (int d = start; d <= start + 24; d += 24) begin
++      copies_trial(4, d, 0, stalled, outcome, whole, arrived);
++      $display("resets: 4 copies, copy %0d stalled, rst_sw_n %0d ns after the first beat, held 16 ns: %s", stalled, d,
++               outcome);
++      if (!arrived)
++        model.error($sformatf("copies to 4 slots, rst_sw_n %0d ns after the first beat, held 16 ns, copy %0d stalled: nothing of M came out",
++                              d, stalled));
++    end
++  end
 +endtask
 +
 +task automatic run_reset_copies();
@@ -314,7 +414,11 @@ diff -ruN a/tb/runs_resets.svh b/tb/runs_resets.svh
 +  ingress_idle();
 +  sw_cycles(100);
 +  counter_command(OPCODE_READ_CLEAR, COUNT_PADDED, value);
-+  for (int destinations = 4; destinations >= 2; destinations--) copies_sweep(destinations);
++  for (int destinations = 4; destinations >= 2; destinations--) begin
++    copies_sweep(destinations, COPIES_RELEASE);
++    copies_sweep(destinations, 0);
++  end
++  copies_stalled();
 +  random_traffic(10);
 +  flush_and_check();
 +endtask

@@ -37,6 +37,25 @@ mirandela_pre_eco1,setup_slack_ns,0.019395
 mirandela_pre_eco1,synth_cells,54296
 mirandela_pre_eco1,timed_endpoints,102968
 mirandela_pre_eco1,wire_length_um,550104
+mirandela_pre_eco2,bench_egress_gbps,80
+mirandela_pre_eco2,bench_ingress_gbps,80
+mirandela_pre_eco2,bench_pdu_beats_per_cycle,1
+mirandela_pre_eco2,bench_rules_per_cycle,0.9977
+mirandela_pre_eco2,bench_workload_end_ns,11705.2
+mirandela_pre_eco2,bench_workload_start_ns,2105.2
+mirandela_pre_eco2,cell_area_um2,8878.78
+mirandela_pre_eco2,core_area_um2,30695
+mirandela_pre_eco2,die_area_um2,32271.5
+mirandela_pre_eco2,excepted_endpoints,32260
+mirandela_pre_eco2,exceptions,22
+mirandela_pre_eco2,hold_slack_ns,0.009432
+mirandela_pre_eco2,max_delays_ns,42.6
+mirandela_pre_eco2,period_ns,1
+mirandela_pre_eco2,power_mw,80.8928
+mirandela_pre_eco2,setup_slack_ns,0.066489
+mirandela_pre_eco2,synth_cells,37540
+mirandela_pre_eco2,timed_endpoints,110945
+mirandela_pre_eco2,wire_length_um,465571
 mirandela_pre_lp,bench_egress_gbps,80
 mirandela_pre_lp,bench_ingress_gbps,80
 mirandela_pre_lp,bench_pdu_beats_per_cycle,1

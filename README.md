@@ -9,13 +9,14 @@ pipeline stages. The block is one flat level in ASAP7 at a 1.0 GHz core clock,
 with nine SRAM macros, two clock controllers, clock gates on its register
 enables and three modes (func, shift, capture).
 
-![Release 2.1's routed layout, link band along the south edge, its 138 spare-cell groups in red](doc/images/layout_spare.png)
+![Release 2.2's routed layout, link band along the south edge, ECO 2's 59 registers in red beside the route table](doc/images/layout_eco2.png)
 
-Release 2.1 is the hand-off base. It is release 2.0's function and netlist
-(release 1.1's function with 1,739 clock gates), laid out anew in the same
-outline with the same pins, with spare cells on a grid for later changes made
-in metal alone and with the scan chains ordered by clock gate. The SoC top
-keeps the abstract of releases 1.1 and 2.0.
+Release 2.2 is the hand-off base. It is release 2.1 with ECO 2: a switch reset
+during the copies of a multi-destination PDU no longer loses the copies still
+owed, and the PDU behind no longer overtakes them. It is synthesized with
+release 2.0's clock gates and laid out anew as release 2.1 was, in the same
+outline with the same pins, spare grid points and chain order. The SoC top
+keeps the abstract of releases 1.1 to 2.1.
 
 The documents are in `doc/`: the specification, the ports and registers
 (`interface.rst`), the floorplan and budgets (`floorplan.rst`), the review
@@ -24,71 +25,71 @@ release history (`release_history.rst`). Run records are in `runs/`.
 
 ## Targets and results
 
-Figures of release 2.1 come from run 015 (`runs/015-release-2.1-layout.rst`):
-the layout of commit `4e7817e` (`final.def` md5 `8d4f1e6b`), its whole
-sign-off with `--record` and its own checks. The release run (run 016) rebuilt
-the same layout from a clean checkout, and its sign-off matched those figures
-(the record comparison, 21 items). Timing through the SRAMs rests on their
-typical-only models with a 10% derate, so those paths and the macro power are
-estimates.
+Figures of release 2.2 come from run 017 (`runs/017-release-2.2.rst`): the
+layout of commit `4888ed5` (`final.def` md5 `9fb2dd41`), its whole
+sign-off with `--record` and its own checks. Timing through the SRAMs rests
+on their typical-only models with a 10% derate, so those paths and the macro
+power are estimates.
 
-| Target | Required | Release 2.1 | Source |
+| Target | Required | Release 2.2 | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +75.7 ps func and capture, +692.7 ps shift | sign-off, slack (run 015) |
-| Hold, SS, TT and FF, all modes | slack >= 0 | +27.4 ps at SS, +17.0 ps at TT, +9.2 ps at FF, every mode | sign-off, slack (run 015) |
-| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off, sdc (run 015) |
-| Clock insertion, controller included, every mode | <= 350 ps | 310.6 ps clk_core, 227.1 ps clk_sw (func and capture); 296.9 and 212.4 ps in shift | own clock report (run 015) |
-| Skew within a domain | <= 80 ps | 31.0 ps clk_core, 7.7 ps clk_sw; the latest gated and ungated registers within 3.4 ps of each other | own clock report (run 015) |
-| Insertion, func against capture | <= 20 ps | 0.0 ps at every register | own clock report (run 015) |
-| Clock-gating checks, both controllers and all 1,739 gates | slack >= 0 | gate enables: setup +94.3 ps at SS, hold +63.9 ps at FF; test enables held in func and shift, +1,907.3 ps in capture | own clock report (run 015) |
-| Pulses per capture window | exactly 2 | 2 from the selected controller and 0 from the other, gated registers too, at zero delay and with the routed delays | own two-pulse simulation (run 015) |
-| PDU route, FIFO read to container write | <= 12 cycles | 11 (one-beat PDU), 12 (252-byte PDU) | own latency check on the patched RTL (run 015) |
-| SLVT share | <= 25% of cells | 0.93% (473 of 50,828) | own SLVT check (run 015) |
-| Utilization | 48% at the frozen outline | 47.96% (release 1.0's floorplan, judged); 44.96% with the spares at release 2.1's spares stage, reported | own utilization check (run 015) |
-| Outline, ports, pins, pin order | release 2.0's | equal | sign-off, frozen (run 015) |
-| Static IR drop per rail | <= 2% | VDD 1.56%, VSS 1.25% | sign-off, ir (run 015) |
-| Power on the workload at TT, traffic window | <= 81.2 mW (release 2.0's bound) | 81.14 mW (cells 27.31, macros 53.82); 65.83 mW with no traffic (`make power-idle`) | sign-off, power and goals (run 015) |
-| Scan chains | 16, one domain each, within 10% | 15 x 886 to 887 on clk_core, 1 x 890 on clk_sw, each gate's registers in one run | own chain and shift checks (run 015) |
-| Spare cells | about 100 groups, 14 um (10 um over the configuration unit), 16 um reach | 138 groups; farthest point 14.88 um, farthest register 13.66 um from a flop of its domain | floorplan check (run 015) |
-| Hold buffers on scan inputs | about half of release 2.0's 3,284 or fewer | 1,223 | `make spare-report-gates` (run 015) |
-| Ingress rate, workload | >= 80 Gb/s | 80.0 Gb/s in, 80.0 Gb/s out | sign-off, bench (run 015) |
-| Testbench | 12 runs | 12 pass; coverage and mutants within the bars | sign-off, bench, coverage, mutants (run 015) |
-| Hand-off views against the layout | as the views check states | 93 items pass; LEF equal to release 2.0's pin by pin | own views check, `make compare-abstracts` (run 015) |
-| DRC, LVS, routing on M1 to M7 | clean | 0 router violations, shorts or opens; DRC passes on the sign-off's sample of 69 of the die's 345 10 um windows; LVS passes | sign-off (run 015) |
-| Placed instances | about 48,000 (estimate) | 50,828 at 24 containers, the spares included | sign-off, placement (run 015) |
+| Setup, SS 0.63 V 100 C, 5% OCV, all modes | slack >= 0 | +66.5 ps func and capture, +729.6 ps shift | sign-off, slack (run 017) |
+| Hold, SS, TT and FF, all modes | slack >= 0 | +27.6 ps at SS, +16.5 ps at TT, +9.4 ps at FF, every mode | sign-off, slack (run 017) |
+| Uncertainty, port budgets, drivers, loads | as specified | met | sign-off, sdc (run 017) |
+| Clock insertion, controller included, every mode | <= 350 ps | 301.4 ps clk_core, 229.8 ps clk_sw (func and capture); 286.7 and 215.7 ps in shift | own clock report (run 017) |
+| Skew within a domain | <= 80 ps | 25.5 ps clk_core, 11.7 ps clk_sw | own clock report (run 017) |
+| Insertion, func against capture | <= 20 ps | 0.0 ps at every register | own clock report (run 017) |
+| Clock-gating checks, both controllers and all 1,720 gates | slack >= 0 | gate enables: setup +92.8 ps at SS, hold +71.8 ps at FF; test enables held in func and shift, +2,150.6 ps in capture | own clock report (run 017) |
+| Pulses per capture window | exactly 2 | 2 from the selected controller and 0 from the other, gated registers too, at zero delay and with the routed delays | own two-pulse simulation (run 017) |
+| PDU route, FIFO read to container write | <= 12 cycles | 11 (one-beat PDU), 12 (252-byte PDU) | own latency check on the patched RTL (run 017) |
+| Copies of a multi-destination PDU across a switch reset | every destination gets its copy, padded where the reset removed bytes, counted once; nothing behind it first | 359 trials pass (two to four destinations, reset at every core cycle through the last copy, long and 16 ns holds, egress stalled); 228 errors on release 2.1 | testbench, resets run (run 017) |
+| SLVT share | <= 25% of cells | 0.82% (404 of 49,516) | own SLVT check (run 017) |
+| Utilization | 48% at the frozen outline | 47.96% (release 1.0's floorplan, judged); 44.91% with the spares at release 2.2's spares stage, reported | own utilization check (run 017) |
+| Outline, ports, pins, pin order | release 2.1's | equal | sign-off, frozen (run 017) |
+| Static IR drop per rail | <= 2% | VDD 1.56%, VSS 1.02% | sign-off, ir (run 017) |
+| Power on the workload at TT, traffic window | <= 81.2 mW (release 2.0's bound) | 80.89 mW (cells 27.09, macros 53.80); 65.47 mW with no traffic (`make power-idle`) | sign-off, power and goals (run 017) |
+| Scan chains | 16, one domain each, within 10% | 15 x 890 to 891 on clk_core, 1 x 895 on clk_sw, each gate's registers in one run | own chain and shift checks (run 017) |
+| Spare cells | about 100 groups, 14 um (10 um over the configuration unit), 16 um reach | 138 groups; farthest point 14.88 um, farthest register 13.61 um from a flop of its domain | floorplan check (run 017) |
+| Hold buffers on scan inputs | about half of release 2.0's 3,284 or fewer | 943 | `make eco2-report-gates` (run 017) |
+| Ingress rate, workload | >= 80 Gb/s | 80.0 Gb/s in, 80.0 Gb/s out | sign-off, bench (run 017) |
+| Testbench | 12 runs | 12 pass; coverage and mutants within the bars | sign-off, bench, coverage, mutants (run 017) |
+| Hand-off views against the layout | as the views check states | 93 items pass; LEF equal to release 2.1's pin by pin | own views check, `make compare-abstracts` (run 017) |
+| DRC, LVS, routing on M1 to M7 | clean | 0 router violations, shorts or opens; DRC passes on the sign-off's sample of 69 of the die's 345 10 um windows; LVS passes | sign-off (run 017) |
+| Placed instances | about 48,000 (estimate) | 49,516 at 24 containers, the spares included | sign-off, placement (run 017) |
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is built by `make spare-gds` (rules in `spare/spare.mk`) and
-signed off by `signoff/mirandela_pre_spare.toml`, which includes release
-2.0's locked limits, points at the patched RTL and testbench, keeps ports,
-pins, pin order and outline frozen against release 2.0's routed DEF and has
-release 2.0's power bound as its goal. Run 015
-(`runs/015-release-2.1-layout.rst`) records how the layout was made: release
-2.0's shift paths, the spare trial on release 2.0's placement, four layouts
-and the power of the spares measured apart, and the whole sign-off of the
-last with `--record` (`final.def` md5 `8d4f1e6b`, SIGNOFF PASS with 29
-checks). Release 2.1 is commit `b0edcc0`. Its release run (run 016,
-`runs/016-release-2.1.rst`), a clean checkout of that commit with an empty
-`build/` and HOME running `make signoff SIGNOFF_ARGS=--release` as one
-command, rebuilt all four layouts to the same md5 (`a667f6e1`, `09dd17c0`,
-`a127a9c2`, `8d4f1e6b`) and gave SIGNOFF PASS with the release bars for all
-four configurations (release 2.1 with 30 checks, its frozen table, power goal
-and record comparison among them). Every own check passed on the four
-layouts and their views, as did the spares check on the routed layout,
-release 2.1's DRC on four further draws of sampled windows (0 violations in
-each) and the LEF comparison; `make check-cases` then saw every own check
-fail its bad case.
+Release 2.2 is built by `make eco2-gds` (rules in `eco/eco2.mk`) and signed
+off by `signoff/mirandela_pre_eco2.toml`, which includes release 2.0's locked
+limits, points at the twice-patched RTL and testbench, keeps ports, pins, pin
+order and outline frozen against release 2.1's routed DEF and has release
+2.0's power bound as its goal. The frozen `rtl/` and `tb/` stay as they are:
+`make eco2-sources` copies them into `build/eco2/src` and applies ECO 1's
+patches and then ECO 2's (`eco/eco2_rtl.patch`, `eco/eco2_tb.patch`).
 
-The spares stage places 138 groups as fixed cells before global placement,
-from `flow/spare_grid.tsv`, which `make spare-grid` writes from release 2.0's
-placement. The stitch orders the chains by clock gate (`SCAN_ORDER=gate`).
-`make check-floorplan-spares` holds the groups to the grid, their mix, names,
-tie nets, clocks and reach, and `make report-spares` gives the spares in
-reach of each unit. The floorplan document gives the grid and the chain order
-with their measured figures, the integration notes what changes at the SoC
-top (nothing in the abstract; the timing models, power and current, and the
-spare cells), and the release history what releases 1.0 to 2.0 were.
+ECO 2 changes the unpacker and the lookup. When a switch reset has emptied
+the ingress FIFO, the copies of a multi-destination PDU that the unpacker has
+not read are made by the lookup from the first pass's header, length and
+destination list, as the header followed by zero bytes, while the items
+behind the PDU wait. A copy that the reset cut is padded, and the PDU counts
+once in counter 3. The interface description's "Where requests meet" table
+states the outcome, and the specification's Multi-destination PDUs section
+the mechanism. The resets run holds the test: the reported frame with
+`rst_sw_n` at every d from 0 ns through the last copy's last beat, for two,
+three and four destinations, the reset held to a fixed release and for the
+minimum 16 ns, and with the egress stalled across it (359 trials), checking
+each copy, the PDU behind and counter 3. Its first version (231 trials)
+failed on release 2.1 with 228 errors and passes on release 2.2, as does
+this one.
+
+The change adds 59 registers and their logic to two units, more than the
+spare groups near the lookup hold, so release 2.2 is a new layout rather
+than a metal-only change. Its spare grid has release 2.1's 138 points, with
+seven groups given a flop of the other domain and one a clk_sw flop in place
+of its clk_core one (136 clk_core and 35 clk_sw flops), because the new
+placement put seven registers out of reach of a spare flop of their domain on
+release 2.1's grid; `make eco2-spare-grid` writes `flow/spare_grid_eco2.tsv`. Run 017 (`runs/017-release-2.2.rst`) records the
+cause, the fix, the test, the layout and its sign-off.
 
 ## Building
 
@@ -100,34 +101,42 @@ It runs the sign-off's lock, sources and testbench checks of each release's
 configuration (coverage and mutants on release 1.0's), the flow of release 1.0
 through global placement with the placement gate and the floorplan check, the
 layout of release 1.1 through its ECO stage, release 2.0's synthesis with
-clock gates and placement, and release 2.1's placement with the placement gate
-and the floorplan check's spare items and bad case, with the equivalence of
-each stitched or routed netlist with its RTL, and every own check on its bad
-case except those that need routed views. CI's run of
-`.ci/run` on `fc57411` passed in 2,675 s (44.6 minutes). A clean clone of
-`0e96cc2` (release 2.1 and its record) with an empty HOME ran `.ci/run` to
-exit 0 in 3,387 s (56.5 minutes), over the aim of about 45.
+clock gates and placement, and the placement of releases 2.1 and 2.2 with the
+placement gate and the floorplan check's spares items (release 2.1's bad case
+too), with the equivalence of each stitched or routed netlist with its RTL,
+the early sign-off of releases 1.0, 2.1 and 2.2, and every own check on its
+bad case except those that need routed views. It builds what these share
+first (release 1.0 to GDS, the patched sources, release 2.0's netlist) and
+then runs six jobs side by side, printing the time of each. CI aims at 20
+minutes. A clean clone of `660495c` with an empty HOME ran `.ci/run` to exit 0
+in 1,249 s (20.8 minutes) with a whole sign-off running beside it for most of
+that time; the longest job was the sign-off's sources, bench, coverage and
+mutants (1,045 s), after 204 s of shared builds.
 
 Each release builds by make from this checkout, to the same `final.def` as at
 its release:
 
-    make gds views-1.0       # release 1.0 (md5 a667f6e1), views in build/views_1.0
-    make eco1-gds views-1.1  # release 1.1 (09dd17c0), ECO 1 on release 1.0's routed database
-    make lp-gds views-2.0    # release 2.0 (a127a9c2), synthesis with clock gates
-    make spare-gds views     # release 2.1 (8d4f1e6b), spare cells and chains by gate, views in build/views
-    make signoff             # all four, their views, the whole sign-off of each compared with
-                             # runs/signoff.csv, two at a time, the own checks on each layout and
-                             # its views, and the abstracts compared (SIGNOFF_ARGS=--release for
-                             # the release bars, which also draws release 2.1's DRC four more times)
-    make check-cases         # every own check on its bad case, and the abstract comparison's
+    make gds views-1.0        # release 1.0 (md5 a667f6e1), views in build/views_1.0
+    make eco1-gds views-1.1   # release 1.1 (09dd17c0), ECO 1 on release 1.0's routed database
+    make lp-gds views-2.0     # release 2.0 (a127a9c2), synthesis with clock gates
+    make spare-gds views-2.1  # release 2.1 (8d4f1e6b), spare cells and chains by gate
+    make eco2-gds views       # release 2.2 (9fb2dd41), ECO 2 laid out anew, views in build/views
+    make signoff              # all five, their views, the whole sign-off of each compared with
+                              # runs/signoff.csv, two at a time, the own checks on each layout and
+                              # its views, and the abstracts compared (SIGNOFF_ARGS=--release for
+                              # the release bars, which also draws release 2.2's DRC four more times)
+    make check-cases          # every own check on its bad case, and the abstract comparison's
     make check-floorplan-spares check-floorplan-spares-case   # release 2.1's spares, and their bad case
-    make report-spares       # spares in reach of each unit, and their share of the utilization
-    make own-checks-spare    # the own checks on release 2.1 (own-checks, -eco1, -lp for the others)
-    make spare-report-gates  # clock gates against their registers, and hold buffers by class
-    make power-breakdown     # power by group and unit of sign-off power runs (POWER_RUNS)
-    make power-idle          # power with no traffic (IDLE_FLOW names the layout)
-    make power-ungated       # release 2.0's enable bits without a gate, by class
-    make picture-spare       # doc/images/layout_spare.png
+    make check-floorplan-spares SPARE_FLOW=build/eco2/flow SPARE_GRID_FILE=flow/spare_grid_eco2.tsv
+                              # release 2.2's spares
+    make report-spares        # spares in reach of each unit, and their share of the utilization
+    make own-checks-eco2      # the own checks on release 2.2 (own-checks, -eco1, -lp, -spare for the others)
+    make eco2-report-gates    # clock gates against their registers, and hold buffers by class
+    make eco2-spare-grid      # release 2.2's spare grid from the placements it rests on
+    make power-breakdown      # power by group and unit of sign-off power runs (POWER_RUNS)
+    make power-idle           # power with no traffic (IDLE_FLOW names the layout)
+    make power-ungated        # release 2.0's enable bits without a gate, by class
+    make picture-eco2         # doc/images/layout_eco2.png
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
 the committed files, and a stage runs again only when the content of its
@@ -141,62 +150,87 @@ each step.
 
 ## Still open or weak
 
-- CI took 56.5 minutes in its last rehearsal (clean clone of `0e96cc2`),
-  over the aim of about 45; the run before it took 44.6.
-- Release 2.1 meets release 2.0's power bound by 0.06 mW (81.14 mW against
-  81.2 mW). Two layouts with the same chains (run 015) drew 81.44 and 81.14 mW,
-  most of it because the tree builder gave one 379 clock buffers and the other
-  288, so the margin is smaller than that spread. `make
-  spare-report-clock-leaves` places the spread: both trees have the same 190
-  leaves at registers, but one got 141 leaves at clock gates (median 13
-  gates each) and the other 64 (median 31), and 21 against 8 trunk buffers,
-  though 1,657 of the 1,739 gates and 12,945 of the 14,052 registers stood in
-  the same place in both and none more than 3.6 um apart (run 016). The tree builder picks that
-  clustering itself; a fixed `-sink_clustering_size` or
-  `-sink_clustering_max_diameter` for the gates' leaves is the next thing to
-  try, and was not tried. 263 of release 2.0's gates stay open
-  with no traffic, and 2,835
-  gated bits sit behind enables that are high more than half the time in the
-  traffic window (run 013). Narrowing those enables needs an RTL change.
-- Of the 908 register bits that load under an enable but got no gate, 390
-  take their enable straight from `s_axis_tvalid` or `m_axis_tready`, which
-  synthesis counts as untimed, and 38 are in sets under four bits. Synthesis
-  counts none of the other 480: 310 kept `core_reset` as a synchronous reset
-  beside their enable, 164 in the FIFOs' switch side take their enable from a
-  stream handshake input and have a synchronous set or clear, and 6 are the
-  clock controllers' step counters on the exception list. `make power-ungated`
-  prints these classes and fails when they stop matching the synthesis log.
-  Gating them needs an RTL change (a registered handshake, or the reset moved
-  into the enable). Which of the two uncounted classes a bit is in rests on
-  the register's form in the RTL, not on a statement of synthesis.
+- CI misses its 20-minute aim by 49 s in its last rehearsal (1,249 s on
+  `660495c`, beside a whole sign-off). The shared builds take 204 s and the
+  six jobs then 765 to 1,045 s side by side, the longest being release 1.0's
+  mutants and coverage; run one by one on `fb2b03f` they took 2,600 s or so.
+- Release 2.2 meets release 2.0's power bound by 0.31 mW (80.89 mW against
+  81.2 mW). The tree builder picks its own clustering, and two layouts of
+  release 2.1 with the same chains drew 81.44 and 81.14 mW, most of it
+  because one got 379 clock buffers and the other 288 (run 015); release
+  2.2's has 277. `make spare-report-clock-leaves` traced that spread to the
+  leaves at clock gates (141 against 64) and the trunk (21 against 8), though
+  nearly every gate and register stood in the same place in both (run 016). A
+  fixed `-sink_clustering_size` or `-sink_clustering_max_diameter` for the
+  gates' leaves is the next thing to try, and was not tried. 263 of release
+  2.0's gates stay open with no traffic, and 2,835 gated bits sit behind
+  enables that are high more than half the time in the traffic window (run
+  013). Narrowing those enables needs an RTL change.
+- Of release 2.0's 908 register bits that load under an enable but got no
+  gate, 390 take their enable straight from `s_axis_tvalid` or
+  `m_axis_tready`, which synthesis counts as untimed, and 38 are in sets under
+  four bits. Synthesis counts none of the other 480: 310 kept `core_reset` as
+  a synchronous reset beside their enable, 164 in the FIFOs' switch side take
+  their enable from a stream handshake input and have a synchronous set or
+  clear, and 6 are the clock controllers' step counters on the exception
+  list. `make power-ungated` prints these classes for release 2.0 and fails
+  when they stop matching the synthesis log; release 2.2's synthesis (1,720
+  gates) was not classed. Gating them needs an RTL change.
+- ECO 2's test checks one clock phase of the reset against the switch clock
+  (eight offsets), one shape of frame (M of 200 bytes from the frame's first
+  beat, P of 20 bytes behind it, bus 0, way 1, distinct slots), and "nothing
+  behind the PDU before its last copy" only as "P comes out only when every
+  copy does", since copies and P retire by timeout in any order. P left out
+  is accepted wherever the rule allows it. In the random reset runs the
+  reference model bounds counter 3 loosely after a reset that cuts a
+  multi-destination PDU, so the exact count is checked by the new test alone.
+- Two mutants survive within the bars: 10 (the core clock controller's
+  select stuck at 1 at its mux) and 100 (the unpacker's end-of-frame test
+  stuck at 0), release 2.1's 10 and 99. Mutant 104, in ECO 2's fill item,
+  survived the test's first version, which held the switch reset well past
+  the cut copy, and is caught since the test also holds it for the minimum
+  16 ns and stalls the egress across it.
+- The unpacker tells a PDU's copies from a new first pass by a one-bit epoch
+  that flips at each switch reset. Two switch resets while an item read before
+  the first is still in cycles 0 to 6 (a stall across both) would make that
+  item's report look current, and its replay would rewind the FIFO to a
+  cleared checkpoint. This is found by reading the RTL; no test reaches it,
+  and ECO 2 does not change it.
 - The spares serve a change of about 90 gates and 8 flops within 28 um of
   most registers, and of about 10 groups over the configuration unit. The
   link band has one group every 28 um, so a change in the link finds only a
   few gates at hand (its points lie within 30.7 um of a group). A change the
-  size of ECO 1 (528 cells) needs new base layers. The grid has 138 groups
-  against the plan's 100 or so, because the channels beside the configuration
-  unit hold two columns each.
-- Release 2.1 has 5,442 hold buffers (release 2.0: 6,996, release 1.1:
-  4,243). Of them 1,223 drive scan inputs (3,284), 1,998 functional D pins,
-  840 macro pins and 1,381 other logic (`make
-  spare-report-gates`). The scan-input buffers left are at the links
-  between gates, where two branches of the tree meet.
+  size of ECO 1 (528 cells) or ECO 2 (59 registers and their logic) needs new
+  base layers. The grid has 138 groups against the plan's 100 or so, because
+  the channels beside the configuration unit hold two columns each. Each
+  group's flop domains follow the placement they were written from, so a new
+  netlist needs a grid of its own (`make eco2-spare-grid` for release 2.2).
+- Release 2.2 has 5,481 hold buffers (release 2.1: 5,442, release 2.0:
+  6,996). Of them 943 drive scan inputs (release 2.1: 1,223), 2,192
+  functional D pins, 1,248 macro pins and 1,098 other logic (`make
+  eco2-report-gates`). The scan-input buffers left are at the links between
+  gates, where two branches of the tree meet.
 - The tree builder is given the two roots, not the gated nets (review row P8,
   run 013). Each gate's place among its registers is reported, not judged.
 - DRC runs the deck on the sign-off's sample of the die's 10 um windows (69
-  of 345), not on the whole die; release 2.1's was drawn five times at its
-  release. Markers in 14 or 15 rules that stock blocks break too are not
-  judged by the sign-off.
+  of 345), not on the whole die; release 2.2's was drawn five times (run
+  017). Markers in 14 or 15 rules that stock
+  blocks break too are not judged by the sign-off.
+- Release 2.2 was not taken through `make signoff` from a clean checkout:
+  the last such run (run 016) covered releases 1.0 to 2.1. In the working
+  tree all five layouts rebuilt to their `final.def` md5 after the make
+  changes of this release, and release 2.2's sign-off and own checks ran
+  there (run 017).
 - Release 1.1's setup slack at SS is +19.4 ps against release 1.0's
   +40.4 ps, and the ECO stage holds every old net as a special net while it
   routes the patch, which leans on the router treating special nets as fixed.
-- The placed design has about 50,000 instances against the first estimate of
+- The placed design has about 49,500 instances against the first estimate of
   48,000 at 24 containers, the lowest count accepted.
-- Three mutants survive within the bars (10, 99 and 108), and six hand-made
-  mutants of the FIFO reset logic were not tried again after the resets run's
-  last case (release history). The reference model can misassign a frame
-  after a switch reset that leaves PDUs uncertain, and accepts either outcome
-  for a timeout written within about 30 ns of the old expiry.
+- The reference model can misassign a frame after a switch reset that leaves
+  PDUs uncertain, and accepts either outcome for a timeout written within
+  about 30 ns of the old expiry. Six hand-made mutants of the FIFO reset
+  logic were not tried again after the resets run's last case (release
+  history).
 - The route latency limit is counted with the FIFO handing over one beat per
   core cycle (review row R21), and the stress run's rule rate (0.998 per
   cycle) passes inside the testbench's four-beat allowance.
@@ -206,22 +240,18 @@ each step.
   after a rising clk_shift edge would pass the timing model and miss at the
   mux. The 4 ns port budget leaves 5.6 ns before that.
 - The power scripts take the synthesis log's gating summary through a helper
-  in `tools/`. The spare grid is written from release 2.0's placement and the
-  floorplan's channels, so a new floorplan needs `make spare-grid` and a look
-  at where the configuration unit lands.
+  in `tools/`. A new floorplan needs `make spare-grid` and a look at where the
+  configuration unit lands.
 
-Closed in release 2.1: the shift paths of release 2.0 read before repair, and
-the chains ordered by clock gate (scan-input hold buffers 3,284 to 1,223);
-the spare trial on release 2.0's placement through the sign-off's structure,
-design, equiv, rtl and lvs checks; spare groups on the grid with the
-floorplan check's spares items and their bad case, on the stitched and the
-routed layout, and the spare report by unit; the spares' power and the hold
-buffers' measured apart; the configuration `mirandela_pre_spare` with its
-figures recorded; four releases in `make signoff`; `EQUIV_DIR` in place of
-the tool's name; DRC's sampling stated; the 908 ungated enable bits by
-class; review rows S1 to S17; the release run of all four releases from a
-clean checkout (run 016). The items closed by releases 1.0 to 2.0 are in the
-release history.
+Closed in release 2.2: the copies of a multi-destination PDU across a switch
+reset (ECO 2, its test in the resets run, the interface's row and the
+specification's paragraph); release 2.2 laid out and signed off with its own
+configuration (`mirandela_pre_eco2`, figures recorded) and its own checks;
+its spare grid; five releases in `make signoff`; CI's jobs side by side with
+the time of each. The documents now state what a switch reset drops and
+counts, `clk_shift` in functional mode, the scan chains, the padded-PDU
+count, the table clear, the closing beat and the start of the expiry timer.
+The items closed by releases 1.0 to 2.1 are in the release history.
 
 ## Repository
 
@@ -229,10 +259,10 @@ release history.
 |---|---|
 | `rtl/`, `models/`, `tb/` | the frozen RTL, macro models, the reference model and testbenches |
 | `constraints/` | one SDC per mode and the flow's SDC |
-| `flow/` | one script per layout stage with its settings, the spare grid, and the view scripts |
+| `flow/` | one script per layout stage with its settings, the spare grids, and the view scripts |
 | `tools/` | the tool-specific make include, synthesis script, equivalence jobs and simulator runs |
 | `scripts/` | the floorplan check, own checks, power scripts, reports and the layout picture |
 | `signoff/` | the sign-off configuration of each release and the locked limits |
-| `eco/`, `lp/`, `spare/` | the make rules of releases 1.1 (ECO 1 and its patches), 2.0 and 2.1 |
+| `eco/`, `lp/`, `spare/` | the make rules of releases 1.1 (ECO 1 and its patches), 2.0, 2.1 and 2.2 (ECO 2 and its patches, in `eco/`) |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
 | `doc/`, `runs/` | documents and run records |
