@@ -578,7 +578,9 @@ named by stage or by the sign-off group that judges them.
        well past the cut copy, and the queue is cleared for as long as the
        reset lasts.
      - low
-     - The copies sweep also holds the reset for the minimum 16 ns and
-       stalls the egress across it, so the fill item leaves after the reset
-       has ended.
-     - mutants check (104 caught by ``+test=resets``)
+     - The copies sweep also holds the reset for the minimum 16 ns, and
+       eight trials stall the engine across it through a full egress, so
+       the fill item leaves after the reset has ended. The 16 ns holds alone
+       do not: the fill item still left under the reset.
+     - mutants check (104 caught by ``+test=resets``, in the stalled
+       trials)

@@ -93,10 +93,15 @@ out, as the reset reaches the engine before its header.
 The sign-off's mutation check on the final layout (below) left mutant 104
 alive: the fill item also popping the checkpoint queue. The queue is cleared
 for as long as the switch reset lasts, and the first version of the test
-held the reset well past the cut copy, so the pop did no harm. With the 16
-ns holds and the stalls the fill item leaves after the reset, and the
-mutants check run again (``--only mutants``) caught 104 in the resets run;
-10 and 100 (release 2.1's 10 and 99) survive within the bars.
+held the reset well past the cut copy, so the pop did no harm. The 16 ns
+holds alone did not change that: a probe of the unpacker (not kept) saw all
+25 fill items of that sweep leave while the reset was still active, at the
+closest one core cycle before its end. In the stalled trials a full egress
+holds the engine, and the 4 fill items left 678 ns after the reset. The
+mutants check run again (``--only mutants``) caught 104 in the resets run,
+at the first trial with copy 1 stalled (the configuration frame after the
+reset never got its status frame); 10 and 100 (release 2.1's 10 and 99)
+survive within the bars, control 19 of 20.
 
 On the first version of the mend the run failed 36 times, all on counter 3
 (four destinations, d = 61 to 72 ns; three, d = 45 to 52 ns): the last copy
@@ -181,7 +186,12 @@ gave::
      - 99.75%, 99.28%
    * - Mutants, all and control
      - within the bars
-     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20 (18 before the test's second version)
+
+After the test's second version (above) the whole sign-off ran again with
+``--record``, alone on the machine at ``-j 12`` (1,707 s): SIGNOFF PASS with
+29 checks and the same figures (``runs/signoff.csv`` unchanged), mutants 29
+of 30 and 19 of 20, survivors 10 and 100.
 
 The DRC check ran the deck on its default sample of 69 of the 345 windows:
 0 violations, 64,474 markers in 15 rules that stock blocks break too, not
@@ -205,6 +215,36 @@ between the registers). ``make eco2-equivalence-placed`` now proves the
 synthesized netlist against the RTL (14 s) and the stitched netlist against
 the synthesized one register by register (5 s), as ECO 1's routed netlist is
 proved.
+
+CI
+--
+
+Each rehearsal was a clean clone with an empty HOME running ``.ci/run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - CI
+     - Result
+     - Time
+   * - ``fb2b03f``
+     - steps one by one, beside a whole sign-off
+     - failed at ``ci-eco2``, the spares reach (E2 in the review table)
+     - 2,269 s to the failure; sign-off's checks 525 s, early sign-off
+       227 s, releases 1.1 to 2.1 473, 350 and 272 s
+   * - ``3d82a6b``
+     - shared builds, then six jobs side by side, beside a whole sign-off
+     - failed at ``ci-eco2``, the one-step equivalence gave no answer (E3)
+     - five jobs passed within 744 s
+   * - ``660495c``
+     - the same, beside a whole sign-off
+     - pass
+     - 1,249 s (shared builds 204 s, jobs 765 to 1,045 s)
+   * - ``2cf8d64``
+     - the same, alone on the machine
+     - pass
+     - 748 s (shared builds 172 s, jobs 348 to 576 s)
 
 Not run
 -------

@@ -35,3 +35,4 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 016,2026-12-27,b0edcc0,release 2.1: clean checkout; make signoff SIGNOFF_ARGS=--release for all four configurations then the cases,75.7,0.0,,9.2,,0,30695.0,50828,SIGNOFF PASS --release mirandela_pre (29) eco1 (30) lp (30) spare (30 incl. frozen goals record); layouts a667f6e1 09dd17c0 a127a9c2 8d4f1e6b; own checks of all four pass; DRC draws 1-4 pass (0 violations); check-cases all fail as expected; 13681 s
 017a,2026-12-27,fb2b03f,release 2.2 first layout (ECO 2 on release 2.1's spare grid) and whole sign-off,47.8,0.0,271.1,10.0,0,,30695.0,,router's figures; final.def b2be7738; the floorplan check's spares reach failed in CI (7 registers beyond 16 um); sign-off stopped after 15 checks had passed
 017,2026-12-27,4888ed5,release 2.2 layout on its own spare grid and whole sign-off with --record,66.5,0.0,,9.4,,0,30695.0,49516,final.def 9fb2dd41; SIGNOFF PASS 29 checks; power 80.893 mW (goal 81.2); setup +66.5 ps; hold +27.6/+16.5/+9.4 ps
+017b,2026-12-27,2cf8d64,release 2.2 whole sign-off again with --record after the test's second version (layout 9fb2dd41),66.5,0.0,,9.4,,0,30695.0,49516,SIGNOFF PASS 29 checks; same figures; mutants 29/30 all and 19/20 control (104 caught); CI clean clone alone 748 s

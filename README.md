@@ -88,8 +88,11 @@ than a metal-only change. Its spare grid has release 2.1's 138 points, with
 seven groups given a flop of the other domain and one a clk_sw flop in place
 of its clk_core one (136 clk_core and 35 clk_sw flops), because the new
 placement put seven registers out of reach of a spare flop of their domain on
-release 2.1's grid; `make eco2-spare-grid` writes `flow/spare_grid_eco2.tsv`. Run 017 (`runs/017-release-2.2.rst`) records the
-cause, the fix, the test, the layout and its sign-off.
+release 2.1's grid; `make eco2-spare-grid` writes `flow/spare_grid_eco2.tsv`.
+Run 017 (`runs/017-release-2.2.rst`) records the cause, the fix, the test,
+the layout, its two whole sign-offs with `--record` (SIGNOFF PASS with 29
+checks, the second after the test's last change), its own checks, four
+further DRC draws (all passing) and the CI rehearsals.
 
 ## Building
 
@@ -108,10 +111,11 @@ the early sign-off of releases 1.0, 2.1 and 2.2, and every own check on its
 bad case except those that need routed views. It builds what these share
 first (release 1.0 to GDS, the patched sources, release 2.0's netlist) and
 then runs six jobs side by side, printing the time of each. CI aims at 20
-minutes. A clean clone of `660495c` with an empty HOME ran `.ci/run` to exit 0
-in 1,249 s (20.8 minutes) with a whole sign-off running beside it for most of
-that time; the longest job was the sign-off's sources, bench, coverage and
-mutants (1,045 s), after 204 s of shared builds.
+minutes, and meets it: a clean clone of `2cf8d64` with an empty HOME ran
+`.ci/run` to exit 0 in 748 s (12.5 minutes) with nothing else on the
+machine. The shared builds took 172 s and the six jobs then 348 to 576 s side
+by side, the longest being release 1.0's configuration with coverage and
+mutants. Beside a whole sign-off the same CI took 1,249 s (on `660495c`).
 
 Each release builds by make from this checkout, to the same `final.def` as at
 its release:
@@ -150,10 +154,6 @@ each step.
 
 ## Still open or weak
 
-- CI misses its 20-minute aim by 49 s in its last rehearsal (1,249 s on
-  `660495c`, beside a whole sign-off). The shared builds take 204 s and the
-  six jobs then 765 to 1,045 s side by side, the longest being release 1.0's
-  mutants and coverage; run one by one on `fb2b03f` they took 2,600 s or so.
 - Release 2.2 meets release 2.0's power bound by 0.31 mW (80.89 mW against
   81.2 mW). The tree builder picks its own clustering, and two layouts of
   release 2.1 with the same chains drew 81.44 and 81.14 mW, most of it
@@ -187,9 +187,12 @@ each step.
 - Two mutants survive within the bars: 10 (the core clock controller's
   select stuck at 1 at its mux) and 100 (the unpacker's end-of-frame test
   stuck at 0), release 2.1's 10 and 99. Mutant 104, in ECO 2's fill item,
-  survived the test's first version, which held the switch reset well past
-  the cut copy, and is caught since the test also holds it for the minimum
-  16 ns and stalls the egress across it.
+  survived the test's first version and is caught only by the four trials
+  that stall the engine across the reset with copy 1 or 2 under way: even
+  with the minimum 16 ns hold the fill item always left while the reset was
+  still active (one core cycle before its end at the closest). The bench
+  cannot see at the ports that the stall happened, P is always absent in the
+  stalled trials, and counter 6 is only bounded there (1 to 4).
 - The unpacker tells a PDU's copies from a new first pass by a one-bit epoch
   that flips at each switch reset. Two switch resets while an item read before
   the first is still in cycles 0 to 6 (a stall across both) would make that
@@ -248,7 +251,7 @@ reset (ECO 2, its test in the resets run, the interface's row and the
 specification's paragraph); release 2.2 laid out and signed off with its own
 configuration (`mirandela_pre_eco2`, figures recorded) and its own checks;
 its spare grid; five releases in `make signoff`; CI's jobs side by side with
-the time of each. The documents now state what a switch reset drops and
+the time of each, 12.5 minutes against the 20-minute aim. The documents now state what a switch reset drops and
 counts, `clk_shift` in functional mode, the scan chains, the padded-PDU
 count, the table clear, the closing beat and the start of the expiry timer.
 The items closed by releases 1.0 to 2.1 are in the release history.
