@@ -89,7 +89,8 @@ seven groups given a flop of the other domain and one a clk_sw flop in place
 of its clk_core one (136 clk_core and 35 clk_sw flops), because the new
 placement put seven registers out of reach of a spare flop of their domain on
 release 2.1's grid; `make eco2-spare-grid` writes `flow/spare_grid_eco2.tsv`.
-Run 017 (`runs/017-release-2.2.rst`) records the cause, the fix, the test,
+Release 2.2 is commit `6619768`. Run 017 (`runs/017-release-2.2.rst`)
+records the cause, the fix, the test,
 the layout, its two whole sign-offs with `--record` (SIGNOFF PASS with 29
 checks, the second after the test's last change), its own checks, four
 further DRC draws (all passing) and the CI rehearsals.
