@@ -253,5 +253,6 @@ Not run
   releases) was not run. In the working tree the five layouts rebuilt to
   ``a667f6e1``, ``09dd17c0``, ``a127a9c2``, ``8d4f1e6b`` and ``9fb2dd41``
   after this release's make changes.
-- ``make check-cases`` and ``make power-cases`` were not run again; CI ran
-  the own checks' cases that need no routed views.
+- ``make power-cases`` was not run again. ``make check-cases`` ran in the
+  working tree after the last change to the make rules: every own check and
+  the abstract comparison failed its bad case, as they must.
