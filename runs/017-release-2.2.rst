@@ -246,13 +246,13 @@ Each rehearsal was a clean clone with an empty HOME running ``.ci/run``.
      - pass
      - 748 s (shared builds 172 s, jobs 348 to 576 s)
 
-Not run
--------
+Not run, and cases
+------------------
 
 - ``make signoff`` from a clean checkout (the release run of all five
   releases) was not run. In the working tree the five layouts rebuilt to
   ``a667f6e1``, ``09dd17c0``, ``a127a9c2``, ``8d4f1e6b`` and ``9fb2dd41``
   after this release's make changes.
-- ``make power-cases`` was not run again. ``make check-cases`` ran in the
-  working tree after the last change to the make rules: every own check and
-  the abstract comparison failed its bad case, as they must.
+- ``make check-cases`` and ``make power-cases`` ran in the working tree after
+  the last change to the make rules: every own check, the abstract
+  comparison and each power script failed its bad case, as they must.
