@@ -43,6 +43,10 @@ proc load_stage {odb {corners slow}} {
   global platform_dir dont_use_cells signal_layers clock_layers
   read_timing_libraries $corners
   read_db $odb
+  set ::loaded_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::loaded_cells [$inst getName] 1
+  }
   read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -156,6 +160,8 @@ proc scan_candidates {} {
 
 # Cells that a repair or the tree builder adds join no fence, and the legalizer would push
 # them out of the link band. Those that landed inside a fence join it before legalizing.
+# Cells loaded with the stage stay out: an engine cell that a repair moved into the band
+# is legalized back out of it rather than kept there.
 proc adopt_fenced_cells {} {
   set block [ord::get_db_block]
   set adopted 0
@@ -164,6 +170,7 @@ proc adopt_fenced_cells {} {
     set boxes [$region getBoundaries]
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} { continue }
+      if {[dict exists $::loaded_cells [$inst getName]]} { continue }
       lassign [$inst getLocation] x y
       foreach box $boxes {
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
