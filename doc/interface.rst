@@ -273,9 +273,11 @@ in one of three ways:
 - Expiry. The slot's timeout is not 0, and 16 times the timeout in core
   cycles have passed since the first append after the slot opened. A timeout
   of 62 retires the slot 992 ns after its first append at the earliest. The
-  first append is the reservation (cycle 7) of the slot's first item, 9 to 11
-  core cycles after its first beat is accepted on ``s_axis`` when nothing is
-  ahead of it, and three cycles later for a signal PDU.
+  first append is the reservation (cycle 7) of the slot's first item, on the
+  10th core clock edge (9.0 to 10.0 ns) after its first beat is accepted on
+  ``s_axis`` when nothing is ahead of it and the PDU ends in that beat, on the
+  11th or 12th edge (10.6 to 11.6 ns) when it runs into the next beat, sent
+  in the next switch cycle, and three edges later for a signal PDU.
 
 The scheduler retires one full or expired slot per core cycle, so the expiry
 time is a lower bound on the retirement. A slot whose previous frame has not finished draining is not
