@@ -37,11 +37,11 @@ lp-gds: $(LP_NETLIST) $(LP_PINS_DEF)
 # scan held off (the clock gates' test enables on scan_en among it)
 lp-equivalence: $(LP_NETLIST) $(ECO1_DIR)/rtl.f
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
-	  EQUIV_DIR=$(LP_DIR)/equivalence
+	  SYNTH_GATING="$(LP_SYNTH_GATING)" EQUIV_DIR=$(LP_DIR)/equivalence
 lp-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
 	$(LP_MAKE) $(LP_FLOW)/5_stitch.v
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
-	  EQUIV_DIR=$(LP_DIR)/equivalence PLACED_NETLIST=$(LP_FLOW)/5_stitch.v
+	  SYNTH_GATING="$(LP_SYNTH_GATING)" EQUIV_DIR=$(LP_DIR)/equivalence PLACED_NETLIST=$(LP_FLOW)/5_stitch.v
 
 # Where the gates stand against their registers, and the gates above each macro clock pin
 .PHONY: lp-report-gates

@@ -54,7 +54,7 @@ spare-equivalence-placed: $(LP_NETLIST) $(ECO1_DIR)/rtl.f $(LP_PINS_DEF)
 	@mkdir -p $(dir $(SPARE_FUNCTION))
 	python3 scripts/netlist_without_spares.py $(SPARE_FLOW)/5_stitch.v $(SPARE_FUNCTION)
 	$(MAKE) --no-print-directory -f tools/tools.mk equivalence-placed SYNTH_LIST=$(ECO1_DIR)/rtl.f SYNTH_DIR=$(LP_SYNTH) \
-	  EQUIV_DIR=$(SPARE_DIR)/equivalence PLACED_NETLIST=$(SPARE_FUNCTION)
+	  SYNTH_GATING="$(LP_SYNTH_GATING)" EQUIV_DIR=$(SPARE_DIR)/equivalence PLACED_NETLIST=$(SPARE_FUNCTION)
 
 # Release 2.1's gates against their registers, hold buffers by class, macro clocks
 .PHONY: spare-report-gates
