@@ -15,6 +15,7 @@ include eco/eco1.mk
 include lp/lp.mk
 include spare/spare.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include scripts/spares.mk
 include scripts/power.mk
 
@@ -29,7 +30,7 @@ export FLOW_DIR PLATFORM_DIR FLOW_SDC NETLIST
 COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp picture-spare picture-eco2 \
+.PHONY: floorplan pdn scan gpl stitch place cts cts-repair global-route route eco gds clocks views picture-eco1 picture-lp picture-spare picture-eco2 picture-eco3 \
   signoff-timing signoff-full picture check-floorplan check-floorplan-cases ci ci-signoff ci-cases ci-early placement-gate placement-gate-case signoff FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -200,14 +201,15 @@ $(FLOW_DIR)/clock_%.rpt: $(FLOW_DIR)/final.odb flow/clock_report.tcl
 # Each mode's constraints are written as the final layout resolves them, and the timing
 # models are written from a copy without set_driving_cell and with the model's own
 # exceptions (flow/views_sdc.tcl), one session a corner. They come from the newest
-# release, 2.2 (make views-1.0, views-1.1, views-2.0 and views-2.1 write the older releases'
-# into build/views_1.0, build/views_1.1, build/views_2.0 and build/views_2.1).
+# release, 2.3 (make views-1.0, views-1.1, views-2.0, views-2.1 and views-2.2 write the older
+# releases' into build/views_1.0, build/views_1.1, build/views_2.0, build/views_2.1 and
+# build/views_2.2).
 VIEWS_DIR ?= build/views
-VIEW_FLOW ?= $(ECO2_FLOW)
+VIEW_FLOW ?= $(ECO3_FLOW)
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 export VIEWS_DIR
-.PHONY: views-1.0 views-1.1 views-2.0 views-2.1 compare-abstracts
+.PHONY: views-1.0 views-1.1 views-2.0 views-2.1 views-2.2 compare-abstracts
 views-1.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(FLOW_DIR) VIEWS_DIR=build/views_1.0
 views-1.1:
@@ -216,15 +218,21 @@ views-2.0:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(LP_FLOW) VIEWS_DIR=build/views_2.0
 views-2.1:
 	$(MAKE) --no-print-directory views VIEW_FLOW=$(SPARE_FLOW) VIEWS_DIR=build/views_2.1
+views-2.2:
+	$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO2_FLOW) VIEWS_DIR=build/views_2.2
 
-# Releases 2.0 to 2.2 keep release 1.1's abstract: the LEFs pin by pin, each release against
+# Releases 2.0 to 2.3 keep release 1.1's abstract: the LEFs pin by pin, each release against
 # the one before
 compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views_1.1/mirandela_pre.lef build/views_2.0/mirandela_pre.lef
 	python3 scripts/compare_abstracts.py build/views_2.0/mirandela_pre.lef build/views_2.1/mirandela_pre.lef
-	python3 scripts/compare_abstracts.py build/views_2.1/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
+	python3 scripts/compare_abstracts.py build/views_2.1/mirandela_pre.lef build/views_2.2/mirandela_pre.lef
+	python3 scripts/compare_abstracts.py build/views_2.2/mirandela_pre.lef $(VIEWS_DIR)/mirandela_pre.lef
 # The newest release's views build its layout first; the older releases' are built by their
 # own targets
+ifeq ($(VIEW_FLOW),$(ECO3_FLOW))
+views: eco3-gds
+endif
 ifeq ($(VIEW_FLOW),$(ECO2_FLOW))
 views: eco2-gds
 endif
@@ -251,32 +259,37 @@ ECO1_CONFIG := signoff/mirandela_pre_eco1.toml
 LP_CONFIG := signoff/mirandela_pre_lp.toml
 SPARE_CONFIG := signoff/mirandela_pre_spare.toml
 ECO2_CONFIG := signoff/mirandela_pre_eco2.toml
+ECO3_CONFIG := signoff/mirandela_pre_eco3.toml
 
-# Everything from the checkout to GDS for releases 1.0 to 2.2, the views of each (side by
+# Everything from the checkout to GDS for releases 1.0 to 2.3, the views of each (side by
 # side, one session a mode and corner each), then the whole sign-off of each, the own checks
 # on each layout and its views, and the abstracts compared. Two whole sign-offs at a time keep
 # the memory within the machine's: releases 1.0 and 1.1 first, then 2.0 and 2.1 beside the own
-# checks of the first two, then 2.2 beside the own checks of 2.0 and 2.1, then the own checks
-# of 2.2. The floorplan check's spares items run on the routed layouts of 2.1 and 2.2.
-# With --release, release 2.2's DRC runs again with four further draws of sampled windows.
-# Logs are in build/. ECO1_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, SPARE_SIGNOFF_ARGS and
-# ECO2_SIGNOFF_ARGS add to one configuration's run alone.
+# checks of the first two, then 2.2 beside the own checks of 2.0 and 2.1, then 2.3 beside the
+# own checks of 2.2, then the own checks of 2.3. The floorplan check's spares items run on the
+# routed layouts of 2.1, 2.2 and 2.3. With --release, release 2.3's DRC runs again with four
+# further draws of sampled windows. Logs are in build/. ECO1_SIGNOFF_ARGS, LP_SIGNOFF_ARGS,
+# SPARE_SIGNOFF_ARGS, ECO2_SIGNOFF_ARGS and ECO3_SIGNOFF_ARGS add to one configuration's run.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 SPARE_SIGNOFF_ARGS ?=
 ECO2_SIGNOFF_ARGS ?=
+ECO3_SIGNOFF_ARGS ?=
 DRC_SEEDS := 1 2 3 4
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds spare-gds eco2-gds
-	@echo "== views of the five releases"
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds lp-gds spare-gds eco2-gds eco3-gds
+	@echo "== views of the six releases"
 	@$(MAKE) --no-print-directory views-1.0 > build/views_1.0.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory views-1.1 > build/views_1.1.log 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory views-2.0 > build/views_2.0.log 2>&1 & third=$$!; \
 	$(MAKE) --no-print-directory views-2.1 > build/views_2.1.log 2>&1 & fourth=$$!; \
-	$(MAKE) --no-print-directory views > build/views.log 2>&1; fifth=$$?; \
+	$(MAKE) --no-print-directory views-2.2 > build/views_2.2.log 2>&1 & fifth=$$!; \
+	$(MAKE) --no-print-directory views > build/views.log 2>&1; sixth=$$?; \
 	wait $$first; first=$$?; wait $$second; second=$$?; wait $$third; third=$$?; wait $$fourth; fourth=$$?; \
-	tail -n 3 build/views_1.0.log build/views_1.1.log build/views_2.0.log build/views_2.1.log build/views.log; \
-	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0
+	wait $$fifth; fifth=$$?; \
+	tail -n 3 build/views_1.0.log build/views_1.1.log build/views_2.0.log build/views_2.1.log build/views_2.2.log build/views.log; \
+	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0 \
+	  && test $$sixth -eq 0
 	@echo "== sign-off of $(SIGNOFF_CONFIG) and $(ECO1_CONFIG)"
 	@signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 & first=$$!; \
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
@@ -298,17 +311,24 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.def $(EC
 	third=$$?; wait $$first; first=$$?; wait $$second; second=$$?; \
 	cat build/signoff_eco2.log build/own_checks_lp.log build/own_checks_spare.log; \
 	test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
-	@echo "== own checks of release 2.2$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and its DRC on four more draws)"
+	@echo "== sign-off of $(ECO3_CONFIG), and the own checks of release 2.2"
 	@{ $(MAKE) --no-print-directory own-checks-eco2 && $(MAKE) --no-print-directory check-floorplan-spares-final SPARE_FLOW=$(ECO2_FLOW) SPARE_GRID_FILE=$(ECO2_GRID_FILE); } \
 	  > build/own_checks_eco2.log 2>&1 & first=$$!; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory eco2-drc-seeds > build/drc_seeds.log 2>&1; second=$$?;,second=0;) \
-	wait $$first; first=$$?; cat build/own_checks_eco2.log; \
+	signoff run $(ECO3_CONFIG) -j 9 $(SIGNOFF_ARGS) $(ECO3_SIGNOFF_ARGS) --out build/signoff_eco3 > build/signoff_eco3.log 2>&1; \
+	second=$$?; wait $$first; first=$$?; \
+	cat build/signoff_eco3.log build/own_checks_eco2.log; \
+	test $$first -eq 0 && test $$second -eq 0
+	@echo "== own checks of release 2.3$(if $(findstring --release,$(SIGNOFF_ARGS)),$(comma) and its DRC on four more draws)"
+	@{ $(MAKE) --no-print-directory own-checks-eco3 && $(MAKE) --no-print-directory check-floorplan-spares-final SPARE_FLOW=$(ECO3_FLOW) SPARE_GRID_FILE=$(ECO3_GRID_FILE); } \
+	  > build/own_checks_eco3.log 2>&1 & first=$$!; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory eco3-drc-seeds > build/drc_seeds.log 2>&1; second=$$?;,second=0;) \
+	wait $$first; first=$$?; cat build/own_checks_eco3.log; \
 	$(if $(findstring --release,$(SIGNOFF_ARGS)),cat build/drc_seeds.log;) \
 	test $$first -eq 0 && test $$second -eq 0
 	$(MAKE) --no-print-directory compare-abstracts
 
 # Further draws of the sampled DRC windows of one release, all at once on three cores each; a
-# draw passes only with its drc check passed. Release 2.1's were drawn at its release.
+# draw passes only with its drc check passed. Releases 2.1 and 2.2 had theirs drawn at their release.
 define drc_seeds
 	@pids=""; \
 	for seed in $(DRC_SEEDS); do \
@@ -322,11 +342,13 @@ define drc_seeds
 	done; \
 	exit $$status
 endef
-.PHONY: spare-drc-seeds eco2-drc-seeds
+.PHONY: spare-drc-seeds eco2-drc-seeds eco3-drc-seeds
 spare-drc-seeds:
 	$(call drc_seeds,$(SPARE_CONFIG),spare)
 eco2-drc-seeds:
 	$(call drc_seeds,$(ECO2_CONFIG),eco2)
+eco3-drc-seeds:
+	$(call drc_seeds,$(ECO3_CONFIG),eco3)
 
 # Continuous integration: sources, bench, coverage and mutants, then the flow
 # through global placement with its gate, equivalence of the stitched netlist,
@@ -336,8 +358,8 @@ CI_DIR := build/ci
 # netlist, the cell models), one make at a time, so that the jobs side by side only check
 # those stages' content sums (review row S17). The jobs then run at once, each with its log
 # in the CI folder, and the times of each are printed at the end.
-CI_PREPARE := $(FLOW_DIR)/final.gds eco1-sources eco2-sources $(LP_NETLIST) $(CHECK_CELLS)
-CI_JOBS := ci-signoff ci-flow ci-eco1 ci-lp ci-spare ci-eco2
+CI_PREPARE := $(FLOW_DIR)/final.gds eco1-sources eco2-sources eco3-sources $(LP_NETLIST) $(CHECK_CELLS)
+CI_JOBS := ci-signoff ci-flow ci-eco1 ci-lp ci-spare ci-eco2 ci-eco3
 .PHONY: ci-flow
 ci-flow: placement-gate placement-gate-case equivalence-placed ci-early check-floorplan check-floorplan-cases ci-cases
 ci-signoff:
@@ -388,6 +410,19 @@ ci-eco2: eco2-sources
 	  && $(MAKE) --no-print-directory eco2-equivalence-placed \
 	  && signoff run $(ECO2_CONFIG) --early $(ECO2_FLOW)/5_stitch.def --out $(CI_DIR)/early_eco2; \
 	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_eco2.log; \
+	test $$status -eq 0 && test $$bench_status -eq 0
+# Release 2.3, as release 2.2: ECO 3's tests among the bench's runs, then the flow through
+# placement with its gate, the spares items, the early sign-off, and equivalence, whose first
+# step (the sign-off's rtl check) needs the routed layout
+.PHONY: ci-eco3
+ci-eco3: eco3-sources
+	@mkdir -p $(CI_DIR)
+	@signoff run $(ECO3_CONFIG) -j 4 --only lock,design,bench --out $(CI_DIR)/signoff_eco3 > $(CI_DIR)/signoff_eco3.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory eco3-place && $(ECO3_MAKE) placement-gate \
+	  && $(MAKE) --no-print-directory check-floorplan-spares SPARE_FLOW=$(ECO3_FLOW) SPARE_GRID_FILE=$(ECO3_GRID_FILE) \
+	  && signoff run $(ECO3_CONFIG) --early $(ECO3_FLOW)/5_stitch.def --out $(CI_DIR)/early_eco3 \
+	  && $(MAKE) --no-print-directory eco3-equivalence-placed; \
+	status=$$?; wait $$bench; bench_status=$$?; cat $(CI_DIR)/signoff_eco3.log; \
 	test $$status -eq 0 && test $$bench_status -eq 0
 ci-early: $(FLOW_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(CI_DIR)/early
@@ -474,6 +509,18 @@ doc/images/layout_eco2.png: $(ECO2_FLOW)/final.def scripts/layout_picture.tcl sc
 	test -s $(PICTURE_DIR)/layout_eco2_full.png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_eco2_full.png -rd target=$@ \
 	  -rd marks=$< -rd 'mark_name=$(ECO2_MARKS)' -r scripts/layout_picture.py
+
+# Release 2.3 with ECO 3's registers in red: the stale marks of the items in the unpacker's
+# cycles 2 and 3 and the lookup's cycles 5 and 6, and of the first-pass report
+ECO3_MARKS := u_lookup\/done_stale,u_lookup\/stage5\[0\],u_lookup\/stage6\[0\],u_unpacker\/pdu_stale,u_unpacker\/stage2\[0\],u_unpacker\/stage3\[0\]
+picture-eco3: doc/images/layout_eco3.png
+doc/images/layout_eco3.png: $(ECO3_FLOW)/final.def scripts/layout_picture.tcl scripts/layout_picture.py
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	LAYOUT_DEF=$< PICTURE=$(abspath $(PICTURE_DIR))/layout_eco3_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_DIR)/picture_eco3.log 2>&1
+	test -s $(PICTURE_DIR)/layout_eco3_full.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PICTURE_DIR)/layout_eco3_full.png -rd target=$@ \
+	  -rd marks=$< -rd 'mark_name=$(ECO3_MARKS)' -r scripts/layout_picture.py
 
 # Floorplan and scan targets, on the stitched design
 check-floorplan: $(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/scan_chains.txt

@@ -610,8 +610,11 @@ outcome could still be in doubt.
        header followed by zero bytes. The PDU counts once in counter 3 if any
        copy was padded. What the engine had read behind the PDU comes out
        after its last copy, a PDU cut there padded and counted (counter 3).
-       The rest of the frame is dropped with the FIFO. A reset before the
-       engine has read the PDU's header leaves no copy.
+       The rest of the frame is dropped with the FIFO. A copy whose header
+       the reset cuts is not counted in counter 7. Further switch resets
+       before the last copy is out change nothing more when no beat was
+       accepted between them. A reset before the engine has read the PDU's
+       header leaves no copy.
    * - read and clear of a stream counter (0 to 4, 7) and the items next to it
      - The item directly ahead of the command is in the returned count, the
        item directly behind it in the new count. The engine sends nothing

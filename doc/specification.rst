@@ -523,17 +523,21 @@ never change them. After the last copy the unpacker goes on with the bytes
 after the PDU.
 
 A switch reset empties the FIFO, so a copy that the unpacker has not read by
-then cannot be read again. When the first pass's report meets a reset since
-its first beat, the unpacker does not replay, and the lookup makes every
-copy itself from the header, length and destination list of the first pass:
-the 4-byte header and then zero bytes to the PDU's length, one beat per
-cycle, while the items behind wait in cycles 4 to 6. When the reset comes
-during the copies, the unpacker finishes the copy that it is reading from the
-beats it holds, padded where they end, and then sends a fill item that names
-the first copy it left out, and the lookup makes that copy and the rest in
-the same way. Either way the items behind the PDU are kept and follow its
-last copy, and the PDU counts once in counter 3 however many of its copies
-were padded.
+then cannot be read again. Every item that a reset finds in cycles 2 to 6 is
+marked stale where it stands, and so is every item parsed from the beats read
+before it, so the mark holds however long a stall keeps the item and however
+many resets follow. When the first pass's report is stale, the unpacker does
+not replay, and the lookup makes every copy itself from the header, length
+and destination list of the first pass: the 4-byte header and then zero bytes
+to the PDU's length, one beat per cycle, while the items behind wait in
+cycles 4 to 6. When the reset comes during the copies, the unpacker finishes
+the copy that it is reading from the beats it holds, padded where they end,
+and then sends a fill item that names the first copy it left out, and the
+lookup makes that copy and the rest in the same way. A copy whose header the
+beats held cut short is left to the fill item as well, and is not counted as
+malformed. Either way the items behind the PDU are kept and follow its last
+copy, and the PDU counts once in counter 3 however many of its copies were
+padded.
 
 The FIFO's read pointer, as the write side sees it, stays at the first beat of
 the oldest PDU in cycles 0 to 6 until its copies have started, so rewound

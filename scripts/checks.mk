@@ -11,7 +11,7 @@ OWN_CHECKS := scan_shift reset_x clock_report capture_pulses slvt_share chains u
 OWN_CHECKS += pdu_latency
 OWN_CHECKS += views
 
-.PHONY: own-checks own-checks-eco1 own-checks-lp own-checks-spare own-checks-eco2 check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+.PHONY: own-checks own-checks-eco1 own-checks-lp own-checks-spare own-checks-eco2 own-checks-eco3 check-cases $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
 # Layout under check, release 1.0 unless a target or the command line sets these
 CHECK_FLOW = $(FLOW_DIR)
@@ -120,8 +120,19 @@ own-checks-eco2: CHECK_FLOORPLAN = $(FLOW_DIR)/1_floorplan.def
 own-checks-eco2: CHECK_FLOORPLAN_REPORTED = build/eco2/flow/3_spares.def
 own-checks-eco2: CHECK_DESIGN = eco/eco2_design.json
 own-checks-eco2: CHECK_SIGNOFF = build/signoff_eco2
-own-checks-eco2: CHECK_VIEWS = build/views
+own-checks-eco2: CHECK_VIEWS = build/views_2.2
 own-checks-eco2:
+	$(run_own_checks)
+
+# Release 2.3, ECO 3 laid out as release 2.2 was
+own-checks-eco3: CHECKS_DIR = build/checks_eco3
+own-checks-eco3: CHECK_FLOW = build/eco3/flow
+own-checks-eco3: CHECK_FLOORPLAN = $(FLOW_DIR)/1_floorplan.def
+own-checks-eco3: CHECK_FLOORPLAN_REPORTED = build/eco3/flow/3_spares.def
+own-checks-eco3: CHECK_DESIGN = eco/eco3_design.json
+own-checks-eco3: CHECK_SIGNOFF = build/signoff_eco3
+own-checks-eco3: CHECK_VIEWS = build/views
+own-checks-eco3:
 	$(run_own_checks)
 
 # Bad cases
