@@ -22,7 +22,10 @@ scripts and run records, and the rows after them from a reading of release
 2.1's spare stage, chain order, floorplan check and configuration once its
 layout was routed. E1 to E4 were found by release 2.2's own runs (ECO 2,
 copies of a multi-destination PDU across a switch reset): its new test, CI,
-the equivalence proof and the sign-off's mutation check.
+the equivalence proof and the sign-off's mutation check. E5 to E8 were found
+by release 2.3's runs (ECO 3, stale first-pass reports and cut copy headers):
+its first layout's floorplan check, a rebuilt netlist and its equivalence
+proof.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The former runs
 ``reset_core``, ``reset_sw`` and ``reset_both`` are parts of ``resets`` now. Flow steps are
@@ -584,3 +587,47 @@ named by stage or by the sign-off group that judges them.
        do not: the fill item still left under the reset.
      - mutants check (104 caught by ``+test=resets``, in the stalled
        trials)
+   * - E5
+     - Release 2.3's first layout: the floorplan check's band item failed on
+       the routed layout with an engine cell (``u_egress/_0503_``) in the link
+       band. Repair had moved it there, and the step that lets new repair
+       cells join the link fences took every cell outside a group, so the
+       engine cell joined a fence and stayed.
+     - medium
+     - Only the cells that a stage adds join a fence; the cells loaded with
+       the stage are left out, so the legalizer moves such a cell back out.
+       Releases 1.0 to 2.2 rebuild to their ``final.def`` md5.
+     - the floorplan check's band and spares items on release 2.3's routed
+       layout (``make signoff``); the five older layouts rebuilt (run 018)
+   * - E6
+     - The equivalence targets of releases 2.0 to 2.3 synthesize again
+       through the tool include's rule when the RTL copy is newer than the
+       netlist, and did so without the clock-gating options, so release
+       2.3's netlist was once replaced by an ungated one and the next layout
+       run took it.
+     - medium
+     - The calls pass the same gating options as the synthesis rules.
+     - release 2.3 rebuilt from the gated netlist to the same timing and
+       ``final.def`` (run 018)
+   * - E7
+     - The project's own proof of release 2.3's synthesized netlist against
+       its RTL gave no answer (no relation found between the registers,
+       820 s; mode settled 1,200 s; clock gates as enables 900 s), where
+       release 2.2's takes 14 s. The ungated netlist of the same RTL proves
+       in 16 s.
+     - medium
+     - The sign-off's rtl check stands for that step in
+       ``make eco3-equivalence-placed`` (after the layout, which it needs),
+       beside the own register-by-register proof of the stitched netlist.
+       The own proof stays open.
+     - ``make eco3-equivalence-placed`` in CI (rtl check 163 s, paired
+       proof 3 s)
+   * - E8
+     - The sign-off's mutation check on release 2.3: mutant 31 (the stale
+       mark of the unpacker's cycle 3 stuck at 0) is caught only by the
+       copy-header sweep of ECO 3's test, through a PDU behind the copies
+       that goes missing.
+     - low
+     - None needed; the copy-header sweep runs in ``+test=resets``.
+     - mutants check (29 of 30, 19 of 20 control; 10 and 99 survive, as in
+       release 2.2)

@@ -14,11 +14,25 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the routed
-database of the newest release, release 2.2, and ``make check-views`` reads
-each one back against that layout. ``make views-2.1``, ``make views-2.0``,
-``make views-1.1`` and ``make views-1.0`` write the older releases' views into
-``build/views_2.1/``, ``build/views_2.0/``, ``build/views_1.1/`` and
-``build/views_1.0/``.
+database of the newest release, release 2.3, and ``make check-views`` reads
+each one back against that layout. ``make views-2.2``, ``make views-2.1``,
+``make views-2.0``, ``make views-1.1`` and ``make views-1.0`` write the older
+releases' views into ``build/views_2.2/``, ``build/views_2.1/``,
+``build/views_2.0/``, ``build/views_1.1/`` and ``build/views_1.0/``.
+
+Release 2.3 is release 2.2's function with ECO 3 (stale reports and cut copy
+headers across switch resets, below), synthesized with the same clock gates
+and laid out anew in the same outline, with the same pins, spare grid and
+chain order. ``make compare-abstracts`` finds its LEF equal to release 2.2's
+in size, in all 1,522 pins and in the obstructions. Its GDS, netlist, SPEF,
+scan chain description, timing models and SDCs change, and the figures below
+give release 2.3's beside the older ones where they differ. The port budgets
+refer to the register at the mean clock arrival of this layout
+(``u_containers/buffer_header_q[1][24]`` for clk_core and
+``u_egress_fifo/port_keep[3]`` for clk_sw in func and capture,
+``u_containers/queue_fill_q[19][6]`` in shift, each the clock pin of that
+register), and ``make check-views`` passes 93 items on release 2.3's views
+(run 018).
 
 Release 2.2 is release 2.1's function with ECO 2 (copies of a
 multi-destination PDU across a switch reset, below), synthesized with the same
@@ -197,7 +211,12 @@ should take release 2.1's figures.
 Release 2.2 keeps the grid and supply pins. In the same window it draws
 80.89 mW at TT (cells 27.09 mW, macros 53.80 mW), about 116 mA from 0.7 V,
 and 65.47 mW (94 mA) with no traffic (run 017). The static drop is VDD 1.56%
-and VSS 1.02%. The top's budgets should take release 2.2's figures.
+and VSS 1.02%.
+
+Release 2.3 keeps the grid and supply pins. In the same window it draws
+81.01 mW at TT (cells 27.19 mW, macros 53.82 mW), about 116 mA from 0.7 V,
+and 65.62 mW (94 mA) with no traffic (run 018). The static drop is VDD 1.57%
+and VSS 1.31%. The top's budgets should take release 2.3's figures.
 
 Routing over the block
 ----------------------
@@ -427,6 +446,32 @@ it to these figures (run 017, as above):
      - 215.7 ps
      - 11.7 ps
 
+Release 2.3's tree is built anew again (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Insertion
+     - Skew
+   * - func, capture
+     - ``clk_core``
+     - 310.6 ps
+     - 27.7 ps
+   * - func, capture
+     - ``clk_sw``
+     - 235.0 ps
+     - 12.6 ps
+   * - shift
+     - ``clk_shift``, core registers
+     - 296.4 ps
+     - 27.7 ps
+   * - shift
+     - ``clk_shift``, switch registers
+     - 219.9 ps
+     - 12.6 ps
+
 The link's neighbours on ``clk_core`` must be balanced to the
 block's ``clk_core`` latency, since the link budgets assume it.
 
@@ -516,6 +561,10 @@ the release's ``scan_chains.txt`` (its ``# chain`` lines):
      - 890 or 891 cells (spare flops among them)
      - chain 15, 895 cells (35 spare flops among them)
      - 895
+   * - 2.3
+     - 890 or 891 cells (spare flops among them)
+     - chain 15, 895 cells (35 spare flops among them)
+     - 895
 
 The scan cells pass on their inverted output, so each cell holds
 the complement of the bit before it, and ``scan_chains.txt`` gives the
@@ -561,7 +610,8 @@ so on), and ``flow/spare_grid.tsv`` gives each group's point, region and
 flop domains. Release 2.2 has the same 138 groups at the same points. Seven
 of them hold a flop of the other domain as well and one has a clk_sw flop in
 place of its clk_core one (1,827 cells, 221.3 um2, 136 clk_core and 35 clk_sw
-flops), as ``flow/spare_grid_eco2.tsv`` gives.
+flops), as ``flow/spare_grid_eco2.tsv`` gives. Release 2.3 keeps release
+2.2's grid.
 
 A spare flop holds D at 0, takes ``scan_en`` on SE, sits on a chain of its
 domain and is clocked from an ungated leaf of that domain, so a change that
@@ -588,6 +638,14 @@ had read behind it come out after its last copy. Releases 1.0 to 2.1 gave only
 the copies read before the reset, counted none of the others and let the PDU
 behind pass them. The interface description gives the outcome in its "Where
 requests meet" table.
+
+Release 2.3 keeps that outcome where release 2.2 could lose it. After two
+switch resets in a row during a stall, release 2.2 could take a PDU read
+before the first for a current one, read other frames' bytes as its copies
+and deliver them to its destinations, duplicating PDUs. It also counted a
+copy whose header a reset cut in counter 7 (malformed frames), which software
+that watches counter 7 after a switch reset would have taken for a fault of
+the switch. Release 2.3 does neither, and nothing else changes for software.
 
 Read-and-clear of the counters
 ------------------------------

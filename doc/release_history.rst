@@ -1,13 +1,13 @@
 Mirandela-PRE release history
 =============================
 
-Releases 1.0 to 2.1 are signed off and stay buildable by make from the
+Releases 1.0 to 2.2 are signed off and stay buildable by make from the
 checkout, each to the same ``final.def`` as at its release. This page keeps
 what the README said of each when it was the newest, with the figures of its
-release run, and the items that each release closed. Release 2.2, the newest,
+release run, and the items that each release closed. Release 2.3, the newest,
 is in the README, which also gives today's build commands: the commands and
-folders named below are those of their time (release 2.1's views, for
-example, are now ``make views-2.1`` into ``build/views_2.1``).
+folders named below are those of their time (release 2.2's views, for
+example, are now ``make views-2.2`` into ``build/views_2.2``).
 
 Release 1.0
 -----------
@@ -186,6 +186,163 @@ The cells draw 26.7% less than release 1.1's in the traffic window, against
 the quarter asked for. The figures are run 014's; the own clock report's
 use the sign-off's extraction. Gated and ungated registers of a domain end
 within 3 ps of each other in every mode.
+
+Release 2.2
+-----------
+
+Release 2.2, the hand-off base until release 2.3, is release 2.1 with ECO 2: a switch reset
+during the copies of a multi-destination PDU no longer loses the copies still
+owed, and the PDU behind no longer overtakes them. It is synthesized with
+release 2.0's clock gates and laid out anew as release 2.1 was, in the same
+outline with the same pins, spare grid points and chain order. The SoC top
+keeps the abstract of releases 1.1 to 2.1.
+
+.. figure:: images/layout_eco2.png
+
+   Release 2.2's routed layout, link band along the south edge, ECO 2's 59
+   registers in red beside the route table
+
+Release 2.2 is built by ``make eco2-gds`` (rules in ``eco/eco2.mk``) and signed
+off by ``signoff/mirandela_pre_eco2.toml``, which includes release 2.0's locked
+limits, points at the twice-patched RTL and testbench, keeps ports, pins, pin
+order and outline frozen against release 2.1's routed DEF and has release
+2.0's power bound as its goal. The frozen ``rtl/`` and ``tb/`` stay as they are:
+``make eco2-sources`` copies them into ``build/eco2/src`` and applies ECO 1's
+patches and then ECO 2's (``eco/eco2_rtl.patch``, ``eco/eco2_tb.patch``).
+
+ECO 2 changes the unpacker and the lookup. When a switch reset has emptied
+the ingress FIFO, the copies of a multi-destination PDU that the unpacker has
+not read are made by the lookup from the first pass's header, length and
+destination list, as the header followed by zero bytes, while the items
+behind the PDU wait. A copy that the reset cut is padded, and the PDU counts
+once in counter 3. The interface description's "Where requests meet" table
+states the outcome, and the specification's Multi-destination PDUs section
+the mechanism. The resets run holds the test: the reported frame with
+``rst_sw_n`` at every d from 0 ns through the last copy's last beat, for two,
+three and four destinations, the reset held to a fixed release and for the
+minimum 16 ns, and with the egress stalled across it (359 trials), checking
+each copy, the PDU behind and counter 3. Its first version (231 trials)
+failed on release 2.1 with 228 errors and passes on release 2.2, as does
+this one.
+
+The change adds 59 registers and their logic to two units, more than the
+spare groups near the lookup hold, so release 2.2 is a new layout rather
+than a metal-only change. Its spare grid has release 2.1's 138 points, with
+seven groups given a flop of the other domain and one a clk_sw flop in place
+of its clk_core one (136 clk_core and 35 clk_sw flops), because the new
+placement put seven registers out of reach of a spare flop of their domain on
+release 2.1's grid; ``make eco2-spare-grid`` writes ``flow/spare_grid_eco2.tsv``.
+Release 2.2 is commit ``6619768``. Run 017 (``runs/017-release-2.2.rst``)
+records the cause, the fix, the test,
+the layout, its two whole sign-offs with ``--record`` (SIGNOFF PASS with 29
+checks, the second after the test's last change), its own checks, four
+further DRC draws (all passing) and the CI rehearsals.
+
+Figures of release 2.2 come from run 017 (``runs/017-release-2.2.rst``): the
+layout of commit ``4888ed5`` (``final.def`` md5 ``9fb2dd41``), its whole
+sign-off with ``--record`` and its own checks. Timing through the SRAMs rests
+on their typical-only models with a 10% derate, so those paths and the macro
+power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 2.2
+     - Source
+   * - Setup, SS 0.63 V 100 C, 5% OCV, all modes
+     - slack >= 0
+     - +66.5 ps func and capture, +729.6 ps shift
+     - sign-off, slack (run 017)
+   * - Hold, SS, TT and FF, all modes
+     - slack >= 0
+     - +27.6 ps at SS, +16.5 ps at TT, +9.4 ps at FF, every mode
+     - sign-off, slack (run 017)
+   * - Uncertainty, port budgets, drivers, loads
+     - as specified
+     - met
+     - sign-off, sdc (run 017)
+   * - Clock insertion, controller included, every mode
+     - <= 350 ps
+     - 301.4 ps clk_core, 229.8 ps clk_sw (func and capture); 286.7 and 215.7 ps in shift
+     - own clock report (run 017)
+   * - Skew within a domain
+     - <= 80 ps
+     - 25.5 ps clk_core, 11.7 ps clk_sw
+     - own clock report (run 017)
+   * - Insertion, func against capture
+     - <= 20 ps
+     - 0.0 ps at every register
+     - own clock report (run 017)
+   * - Clock-gating checks, both controllers and all 1,720 gates
+     - slack >= 0
+     - gate enables: setup +92.8 ps at SS, hold +71.8 ps at FF; test enables held in func and shift, +2,150.6 ps in capture
+     - own clock report (run 017)
+   * - Pulses per capture window
+     - exactly 2
+     - 2 from the selected controller and 0 from the other, gated registers too, at zero delay and with the routed delays
+     - own two-pulse simulation (run 017)
+   * - PDU route, FIFO read to container write
+     - <= 12 cycles
+     - 11 (one-beat PDU), 12 (252-byte PDU)
+     - own latency check on the patched RTL (run 017)
+   * - Copies of a multi-destination PDU across a switch reset
+     - every destination gets its copy, padded where the reset removed bytes, counted once; nothing behind it first
+     - 359 trials pass (two to four destinations, reset at every core cycle through the last copy, long and 16 ns holds, egress stalled); 228 errors on release 2.1
+     - testbench, resets run (run 017)
+   * - SLVT share
+     - <= 25% of cells
+     - 0.82% (404 of 49,516)
+     - own SLVT check (run 017)
+   * - Utilization
+     - 48% at the frozen outline
+     - 47.96% (release 1.0's floorplan, judged); 44.91% with the spares at release 2.2's spares stage, reported
+     - own utilization check (run 017)
+   * - Outline, ports, pins, pin order
+     - release 2.1's
+     - equal
+     - sign-off, frozen (run 017)
+   * - Static IR drop per rail
+     - <= 2%
+     - VDD 1.56%, VSS 1.02%
+     - sign-off, ir (run 017)
+   * - Power on the workload at TT, traffic window
+     - <= 81.2 mW (release 2.0's bound)
+     - 80.89 mW (cells 27.09, macros 53.80); 65.47 mW with no traffic (``make power-idle``)
+     - sign-off, power and goals (run 017)
+   * - Scan chains
+     - 16, one domain each, within 10%
+     - 15 x 890 to 891 on clk_core, 1 x 895 on clk_sw, each gate's registers in one run
+     - own chain and shift checks (run 017)
+   * - Spare cells
+     - about 100 groups, 14 um (10 um over the configuration unit), 16 um reach
+     - 138 groups; farthest point 14.88 um, farthest register 13.61 um from a flop of its domain
+     - floorplan check (run 017)
+   * - Hold buffers on scan inputs
+     - about half of release 2.0's 3,284 or fewer
+     - 943
+     - ``make eco2-report-gates`` (run 017)
+   * - Ingress rate, workload
+     - >= 80 Gb/s
+     - 80.0 Gb/s in, 80.0 Gb/s out
+     - sign-off, bench (run 017)
+   * - Testbench
+     - 12 runs
+     - 12 pass; coverage and mutants within the bars
+     - sign-off, bench, coverage, mutants (run 017)
+   * - Hand-off views against the layout
+     - as the views check states
+     - 93 items pass; LEF equal to release 2.1's pin by pin
+     - own views check, ``make compare-abstracts`` (run 017)
+   * - DRC, LVS, routing on M1 to M7
+     - clean
+     - 0 router violations, shorts or opens; DRC passes on the sign-off's sample of 69 of the die's 345 10 um windows; LVS passes
+     - sign-off (run 017)
+   * - Placed instances
+     - about 48,000 (estimate)
+     - 49,516 at 24 containers, the spares included
+     - sign-off, placement (run 017)
 
 Release 2.1
 -----------
@@ -498,6 +655,16 @@ sign-off's clock-pin slew bar (60 ps at TT) applies.
 
 Closed items
 ------------
+
+Closed in release 2.2: the copies of a multi-destination PDU across a switch
+reset (ECO 2, its test in the resets run, the interface's row and the
+specification's paragraph); release 2.2 laid out and signed off with its own
+configuration (``mirandela_pre_eco2``, figures recorded) and its own checks;
+its spare grid; five releases in ``make signoff``; CI's jobs side by side with
+the time of each, 12.5 minutes against the 20-minute aim. The documents now
+state what a switch reset drops and counts, ``clk_shift`` in functional mode,
+the scan chains, the padded-PDU count, the table clear, the closing beat and
+the start of the expiry timer.
 
 Closed in release 2.0: release 1.1's power by
 group, unit and enable in the whole run, the traffic window and with no

@@ -36,3 +36,5 @@ run,date,commit or netlist md5,stage reached,clk_core WNS ps,clk_core TNS ps,clk
 017a,2026-12-27,fb2b03f,release 2.2 first layout (ECO 2 on release 2.1's spare grid) and whole sign-off,47.8,0.0,271.1,10.0,0,,30695.0,,router's figures; final.def b2be7738; the floorplan check's spares reach failed in CI (7 registers beyond 16 um); sign-off stopped after 15 checks had passed
 017,2026-12-27,4888ed5,release 2.2 layout on its own spare grid and whole sign-off with --record,66.5,0.0,,9.4,,0,30695.0,49516,final.def 9fb2dd41; SIGNOFF PASS 29 checks; power 80.893 mW (goal 81.2); setup +66.5 ps; hold +27.6/+16.5/+9.4 ps
 017b,2026-12-27,2cf8d64,release 2.2 whole sign-off again with --record after the test's second version (layout 9fb2dd41),66.5,0.0,,9.4,,0,30695.0,49516,SIGNOFF PASS 29 checks; same figures; mutants 29/30 all and 19/20 control (104 caught); CI clean clone alone 748 s
+018a,2026-12-28,a62a9c9 with ECO 3 uncommitted,release 2.3 first layout (ECO 3 on release 2.2's stages and spare grid),37.0,0.0,266.9,9.6,0,,30695.0,,router's figures; the floorplan check's band item failed on the routed layout (u_egress/_0503_ adopted into a link fence); fence adoption then limited to new cells
+018,2026-12-28,885d1de,release 2.3 layout and whole sign-off with --record,45.3,0.0,,9.3,,0,30695.0,49910,final.def eacfc724; SIGNOFF PASS 29 checks (2688 s beside a CI rehearsal); power 81.007 mW (goal 81.2); setup +45.3 ps; hold +27.8/+16.9/+9.3 ps; mutants 29/30 and 19/20

@@ -56,6 +56,25 @@ mirandela_pre_eco2,setup_slack_ns,0.066489
 mirandela_pre_eco2,synth_cells,37540
 mirandela_pre_eco2,timed_endpoints,110945
 mirandela_pre_eco2,wire_length_um,465571
+mirandela_pre_eco3,bench_egress_gbps,80
+mirandela_pre_eco3,bench_ingress_gbps,80
+mirandela_pre_eco3,bench_pdu_beats_per_cycle,1
+mirandela_pre_eco3,bench_rules_per_cycle,0.9977
+mirandela_pre_eco3,bench_workload_end_ns,11705.2
+mirandela_pre_eco3,bench_workload_start_ns,2105.2
+mirandela_pre_eco3,cell_area_um2,8925.21
+mirandela_pre_eco3,core_area_um2,30695
+mirandela_pre_eco3,die_area_um2,32271.5
+mirandela_pre_eco3,excepted_endpoints,32256
+mirandela_pre_eco3,exceptions,22
+mirandela_pre_eco3,hold_slack_ns,0.009321
+mirandela_pre_eco3,max_delays_ns,42.6
+mirandela_pre_eco3,period_ns,1
+mirandela_pre_eco3,power_mw,81.0065
+mirandela_pre_eco3,setup_slack_ns,0.045261
+mirandela_pre_eco3,synth_cells,37484
+mirandela_pre_eco3,timed_endpoints,110931
+mirandela_pre_eco3,wire_length_um,470812
 mirandela_pre_lp,bench_egress_gbps,80
 mirandela_pre_lp,bench_ingress_gbps,80
 mirandela_pre_lp,bench_pdu_beats_per_cycle,1
