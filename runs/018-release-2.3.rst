@@ -9,6 +9,7 @@ it was read again was counted as malformed. ECO 3 mends both in the unpacker
 and the lookup (``eco/eco3_rtl.patch``) and adds a test to the resets run
 (``eco/eco3_tb.patch``). Release 2.3 is laid out anew as release 2.2 was, with
 ``make eco3-gds``: the same outline, pins, spare grid and chain order.
+Release 2.3 is commit ``4c92f82``.
 
 Cause
 -----
@@ -230,6 +231,11 @@ Each rehearsal was a clean clone with an empty HOME running ``.ci/run``.
        sign-off
      - pass
      - 1,521 s (shared builds 194 s, jobs 907 to 1,327 s, the longest
+       ``ci-eco3``)
+   * - ``4c92f82``
+     - the same, alone on the machine
+     - pass
+     - 1,092 s (shared builds 199 s, jobs 544 to 892 s, the longest
        ``ci-eco3``)
 
 

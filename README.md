@@ -91,8 +91,8 @@ the stale mark must load while a stage holds, so the mark's bit of the
 unpacker's cycles 2 and 3 and the lookup's cycles 5 and 6, behind clock gates
 in release 2.2, is ungated in release 2.3. A change in metal would have had
 to move those four registers to ungated clock leaves, so release 2.3 is a new
-layout, on release 2.2's stages and spare grid, whose reach it meets. Run
-018 (`runs/018-release-2.3.rst`) records the causes, the fix, the test, the
+layout, on release 2.2's stages and spare grid, whose reach it meets.
+Release 2.3 is commit `4c92f82`. Run 018 (`runs/018-release-2.3.rst`) records the causes, the fix, the test, the
 layout and the flow faults it found, its whole sign-off with `--record`
 (SIGNOFF PASS with 29 checks), its own checks, four further DRC draws and the
 CI rehearsal.
@@ -115,10 +115,12 @@ for the own proof that gives no answer there), the early sign-off of
 releases 1.0, 2.1, 2.2 and 2.3, and every own check on its bad case except
 those that need routed views. It builds what these share first (release 1.0
 to GDS, the patched sources, release 2.0's netlist) and then runs seven jobs
-side by side, printing the time of each. CI aims at 20 minutes. A clean clone of
-`885d1de` with an empty HOME ran `.ci/run` to exit 0 in 1,521 s beside
-release 2.3's whole sign-off (shared builds 194 s, the seven jobs 907 to
-1,327 s); release 2.2's CI ran alone in 748 s (on `2cf8d64`).
+side by side, printing the time of each. CI aims at 20 minutes, and meets
+it: a clean clone of `4c92f82` with an empty HOME ran `.ci/run` to exit 0 in
+1,092 s (18.2 minutes) with nothing else on the machine. The shared builds
+took 199 s and the seven jobs then 544 to 892 s side by side, the longest
+being release 2.3's (its layout to GDS for the rtl check). Beside a whole
+sign-off the same CI took 1,521 s (on `885d1de`).
 
 Each release builds by make from this checkout, to the same `final.def` as at
 its release:
