@@ -49,7 +49,7 @@ only. Synthesis gives two registers fewer than release 2.2 (14,125 against
 Test
 ----
 
-The helper tasks ``run_reset_twice`` and ``run_reset_copy_headers`` run in the
+The tasks ``run_reset_twice`` and ``run_reset_copy_headers`` run in the
 resets run after ECO 2's test. The first sends the reported frame (M0 of 241
 payload bytes to four slots, M1 of 14 to three, P of 20 to one) and drops
 ``rst_sw_n`` F ns after the first beat's acceptance for 16 ns, G ns high and
