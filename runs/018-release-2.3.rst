@@ -195,7 +195,9 @@ proof of the synthesized netlist against the RTL, which settles release
 2.2's in 14 s, gave no answer on release 2.3's (no relation found between
 the registers after 820 s; 1,200 s in mode settled and 900 s with clock gates
 taken as enables gave none either), while the ungated netlist of the same RTL
-proved in 16 s. ``make eco3-equivalence-placed`` therefore runs the
+proved in 16 s. A scratch copy of the RTL without the branches that mark a
+held stage stale gave no answer within 240 s either, so those branches alone
+are not the cause; it was not found. ``make eco3-equivalence-placed`` therefore runs the
 sign-off's rtl check on its own for that step (163 s) and the project's
 register-by-register proof of the stitched netlist against the synthesized
 one (3 s). The rtl check needs the routed DEF, so that target builds the
